@@ -270,7 +270,9 @@ Finds
 A label read from the left column's slot was a root when it was written. A find resolves it to its
 current root in this order:
 
-#. The root map (512 flops) says whether the label is still a root. A root resolves to itself.
+#. The root map (512 flops) says whether the label has lost a union. A label that has not lost
+   resolves to itself. That covers live roots and also the roots closed at a frame's end, whose
+   words the next frame's first centre column still reads.
 #. The redirect list (32 entries, fully associative, label to current root) gives the root of a label
    that lost a union.
 #. Otherwise the union-find table gives its parent. There are two identical copies, each with one read a

@@ -55,7 +55,7 @@ module mec_labeler
   label_t [2:0] previous;
   label_t [NEAR-1:0][2:0] near;
   logic [2:0] near_count;
-  label_t [NEAR-1:0][2:0] near_base;
+  label_t [7:0][2:0] near_base;
   label_t [NEAR-1:0][2:0] near_next;
   logic [1:0] near_used;
   logic [2:0] near_kept;
@@ -110,6 +110,7 @@ module mec_labeler
   label_t [1:0] commit_loser;
   label_t [1:0] commit_winner;
   logic column_end;
+  logic frame_end;
 
   // label slot writes
   logic write_valid;
@@ -259,6 +260,7 @@ module mec_labeler
   assign feed_pull = near_count <= 3'd4 ? (feed_count >= 4'd2 ? 2'd2 : 2'(feed_count)) : 2'd0;
   assign near_filled = near_count + 3'(feed_pull);
 
+  // near_base has two spare words, so that a shift by near_used stays in range
   always_comb begin
     if (!fire) begin
       near_used = 2'd0;
@@ -270,6 +272,7 @@ module mec_labeler
       near_used = 2'd1;
     end
     near_kept = near_count - 3'(near_used);
+    near_base = {(3 * 8){LABEL_NONE}};
     for (int w = 0; w < NEAR; w++) begin
       for (int q = 0; q < 3; q++) begin
         near_base[w][q] = near[w][q];
@@ -286,9 +289,9 @@ module mec_labeler
     near_next = near;
     for (int w = 0; w < NEAR; w++) begin
       if (3'(w) < near_kept) begin
-        near_next[w] = near_base[(w + int'(near_used)) % NEAR];
+        near_next[w] = near_base[3'(w) + 3'(near_used)];
       end else if (3'(w) < near_kept + 3'(feed_pull)) begin
-        near_next[w] = feed_word[(w - int'(near_kept)) % 2];
+        near_next[w] = feed_word[1'(3'(w) - near_kept)];
       end
     end
   end
@@ -398,9 +401,11 @@ module mec_labeler
       out_union_column <= '0;
       commit_valid <= '0;
       column_end <= 1'b0;
+      frame_end <= 1'b0;
     end else begin
       commit_valid <= emit ? pick_valid : 2'b00;
       column_end <= emit_last && ev_beam.beam == 8'd255;
+      frame_end <= emit_last && ev_beam.beam == 8'd255 && ev_beam.frame_last;
       if (out_free) begin
         out_valid <= emit_last;
         out_union_valid <= emit ? pick_valid : 2'b00;
@@ -542,6 +547,7 @@ module mec_labeler
     .loser_valid(commit_valid),
     .loser_label(commit_loser),
     .column_end(column_end),
+    .frame_end(frame_end),
     .free_valid(free_valid),
     .free_label(free_label),
     .offer_valid(offer_valid),

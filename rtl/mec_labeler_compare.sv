@@ -49,6 +49,8 @@ module mec_labeler_compare
   logic [2:0] need;
   logic [2:0][1:0] slot;
   logic [2:0] granted;
+  label_t [3:0] offered;
+  logic [3:0] offered_ok;
 
   // usable links
   always_comb begin
@@ -227,16 +229,19 @@ module mec_labeler_compare
     end
   end
 
-  // new labels in plane order
+  // new labels in plane order, with a fourth entry that is never selected, so that the
+  // selects stay in range
   always_comb begin
+    offered = {LABEL_NONE, fresh};
+    offered_ok = {1'b0, fresh_ok};
     need = return_ok & ~rooted;
     slot[0] = 2'd0;
     slot[1] = {1'b0, need[0]};
     slot[2] = 2'(need[0]) + 2'(need[1]);
     exhausted = 1'b0;
     for (int p = 0; p < 3; p++) begin
-      granted[p] = need[p] & fresh_ok[slot[p]];
-      if (need[p] && !fresh_ok[slot[p]]) begin
+      granted[p] = need[p] & offered_ok[slot[p]];
+      if (need[p] && !offered_ok[slot[p]]) begin
         exhausted = 1'b1;
       end
       if (!return_ok[p]) begin
@@ -244,7 +249,7 @@ module mec_labeler_compare
       end else if (rooted[p]) begin
         label[p] = winner[p];
       end else if (granted[p]) begin
-        label[p] = fresh[slot[p]];
+        label[p] = offered[slot[p]];
       end else begin
         label[p] = LABEL_NONE;
       end

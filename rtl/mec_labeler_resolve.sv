@@ -153,6 +153,7 @@ module mec_labeler_resolve
   label_t [FEED_DEPTH-1:0][2:0] feed;
   label_t [FEED_DEPTH-1:0][2:0] feed_next;
   label_t [FEED_DEPTH-1:0][2:0] feed_renamed;
+  label_t [15:0][2:0] feed_shift;
   label_t [2:0] push_word;
   logic [3:0] feed_base;
 
@@ -393,7 +394,8 @@ module mec_labeler_resolve
     end
   end
 
-  // feed of resolved words, renamed by every union
+  // feed of resolved words, renamed by every union. The shift reads a copy of 16 words,
+  // empty above the feed, so that no select falls outside it.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       push_word[i] = p5_result[i];
@@ -403,13 +405,11 @@ module mec_labeler_resolve
         feed_renamed[j][i] = rename(feed[j][i], union_valid, union_loser, union_winner);
       end
     end
+    feed_shift = {(3 * 16){LABEL_NONE}};
+    feed_shift[FEED_DEPTH-1:0] = feed_renamed;
     feed_base = feed_count - 4'(feed_pull);
     for (int j = 0; j < FEED_DEPTH; j++) begin
-      if (j + int'(feed_pull) < FEED_DEPTH) begin
-        feed_next[j] = feed_renamed[j + int'(feed_pull)];
-      end else begin
-        feed_next[j] = {3{LABEL_NONE}};
-      end
+      feed_next[j] = feed_shift[4'(j) + 4'(feed_pull)];
       if (p5_done && 4'(j) == feed_base) begin
         feed_next[j] = push_word;
       end

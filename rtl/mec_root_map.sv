@@ -12,6 +12,7 @@ module mec_root_map
   input  logic [1:0] loser_valid,
   input  label_t [1:0] loser_label,
   input  logic column_end,
+  input  logic frame_end,
   input  logic free_valid,
   input  label_t free_label,
   input  logic offer_valid,
@@ -26,13 +27,14 @@ module mec_root_map
   localparam int HIGH = LABELS / 8;
 
   // per label: root bit, state and column member bit
-  //   root 1, state 00: live root (member bit: seen in this column)
-  //   root 0, state 00: free, 01: taken (offered, or closed and not yet returned)
-  //   root 0, state 01 with member bit set: waiting to be closed
-  //   root 0, state 10: lost in this column, 11: lost in the column before
+  //   root 1, state 10: live root (member bit: seen in this column)
+  //   root 0, state 10: free, 11: taken (offered, or closed and not yet returned)
+  //   root 0, state 11 with member bit set: waiting to be closed
+  //   root 0, state 00: lost in this column, 01: lost in the column before
   logic [LABELS-1:0] root;
   logic [LABELS-1:0][1:0] state;
   logic [LABELS-1:0] member;
+  logic [LABELS-1:0] settled;
   logic [QUERIES-1:0][LABEL_WIDTH:0][LABELS-1:0] lookup;
 
   // predecoded ports, high part 6 bits and low part 3 bits
@@ -52,10 +54,12 @@ module mec_root_map
   logic [LABELS-1:0] take_close;
   logic [LABELS-1:0] take_free;
 
-  // lookups as trees of two-way selects, one address bit a level
+  // a query hits every label that has not lost, so a root resolves to itself. The roots
+  // closed at a frame end hit too, because the next frame's first column still resolves
+  // their words and their table entries are stale.
   always_comb begin
     for (int q = 0; q < QUERIES; q++) begin
-      lookup[q][0] = root;
+      lookup[q][0] = settled;
       for (int level = 1; level <= LABEL_WIDTH; level++) begin
         lookup[q][level] = '0;
         for (int k = 0; k < (LABELS >> level); k++) begin
@@ -105,48 +109,51 @@ module mec_root_map
     end
   end
 
-  // state views for the free list and the close scan
+  // state views for the finds, the free list and the close scan
   always_comb begin
     for (int k = 0; k < LABELS; k++) begin
-      free[k] = !root[k] && state[k] == 2'b00;
-      closing[k] = !root[k] && state[k] == 2'b01 && member[k];
+      settled[k] = state[k][1];
+      free[k] = !root[k] && state[k] == 2'b10;
+      closing[k] = !root[k] && state[k] == 2'b11 && member[k];
     end
   end
 
-  // a loser at the column end already counts as lost in the column before
+  // a loser at the column end already counts as lost in the column before; at a frame
+  // end every root closes, members or not
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       root <= '0;
-      state <= '0;
       member <= '0;
-      state[LABELS-1] <= 2'b01;
+      for (int k = 0; k < LABELS; k++) begin
+        state[k] <= k == LABELS - 1 ? 2'b11 : 2'b10;
+      end
     end else begin
       for (int k = 0; k < LABELS; k++) begin
         if (lose[k]) begin
           root[k] <= 1'b0;
-          state[k] <= column_end ? 2'b11 : 2'b10;
+          state[k] <= column_end ? 2'b01 : 2'b00;
           member[k] <= 1'b0;
         end else if (take_close[k]) begin
           member[k] <= 1'b0;
         end else if (mark[k]) begin
           root[k] <= 1'b1;
-          state[k] <= 2'b00;
+          state[k] <= 2'b10;
           member[k] <= 1'b1;
         end else if (root[k]) begin
           if (column_end) begin
             member[k] <= 1'b0;
-            if (!member[k]) begin
+            if (!member[k] || frame_end) begin
               root[k] <= 1'b0;
-              state[k] <= 2'b01;
+              state[k] <= 2'b11;
               member[k] <= 1'b1;
             end
           end
-        end else if (column_end && state[k][1]) begin
-          state[k] <= state[k][0] ? 2'b00 : 2'b11;
+        end else if (column_end && !state[k][1]) begin
+          state[k] <= state[k][0] ? 2'b10 : 2'b01;
         end else if (release_label[k]) begin
-          state[k] <= 2'b00;
+          state[k] <= 2'b10;
         end else if (take_free[k]) begin
-          state[k] <= 2'b01;
+          state[k] <= 2'b11;
         end
       end
     end
