@@ -167,6 +167,14 @@ def teeth_column(teeth):
     return column_of(f)
 
 
+def split_column(column):
+    """Two returns of a beam link to one cluster and the third to another, in turn by blocks of 8 beams."""
+    def f(beam, plane):
+        near = (0, 2) if (beam // 8 + column) % 2 == 0 else (1, 2)
+        return m.make_return(1000 + 3 * plane if plane in near else 5000, 700, 40)
+    return column_of(f)
+
+
 def run_column():
     return column_of(lambda beam, plane: m.make_return(1000 * (plane + 1) + 3, 800, 40))
 
@@ -197,7 +205,8 @@ def alternate_config():
     config = m.Config()
     config.gate_base = 20
     config.gate_slope = 100
-    config.leaf_class = [m.RAIN, m.VEGETATION, m.RAIN, m.SURFACE,
+    # leaf 2 holds code 3, which the classifier takes as rain
+    config.leaf_class = [m.RAIN, m.VEGETATION, 3, m.SURFACE,
                          m.VEGETATION, m.VEGETATION, m.SURFACE, m.SURFACE]
     return config
 
@@ -271,6 +280,8 @@ def run_frames():
     stream.beats[-1]["eof"] = True
     for beam in range(20):
         stream.beat(cut[1][100 + beam], junk=True)
+    # both markers on one beat while hunting: a frame of one padded column
+    stream.beat(cut[1][200], sof=True, eof=True)
     stream.frame(scene(generator, 2))
     # disable during back-to-back frames, enable during the memory test
     stream.mark("disable")
@@ -315,7 +326,19 @@ def run_chains():
     # staircase: later teeth start in earlier columns, so each tooth met takes over as winner
     steps = [set(range(30, 40)), set(range(20, 40)), set(range(10, 40)), teeth]
     stream.frame([teeth_column(step) for step in steps] + [run_column(), teeth_column(teeth)])
+    stream.frame([split_column(column) for column in range(3)])
     return dict(stream=stream, configs=[structure_config()])
+
+
+def mid_frame_commits(stream, generator, config, first, second):
+    """A frame that commits two sets while it runs and pauses after them, so only the frame itself holds
+    its set. The second commit must wait for the frame to leave the front, and the next frame uses it."""
+    base = len(stream.beats)
+    stream.frame(scene(generator, 4), config=config)
+    stream.beats[base + 10].update(commit=True, config=first)
+    stream.beats[base + 20].update(commit=True, config=second)
+    stream.beats[base + 600]["pause"] = 3000
+    stream.frame(scene(generator, 2), config=second)
 
 
 def run_config():
@@ -324,7 +347,10 @@ def run_config():
     stream.frame(scene(generator, 3), config=0)
     stream.frame(scene(generator, 3), config=1)
     stream.frame(scene(generator, 2), config=1)
-    return dict(stream=stream, configs=[default_config(), alternate_config()])
+    # once for each set held by the running frame
+    mid_frame_commits(stream, generator, 0, 1, 2)
+    mid_frame_commits(stream, generator, 2, 0, 1)
+    return dict(stream=stream, configs=[default_config(), alternate_config(), structure_config()])
 
 
 def run_exhaustion():
@@ -379,6 +405,7 @@ def echo_word(beat):
     data = beat["data"][0] | beat["data"][1] << 40 | beat["data"][2] << 80
     return pack([(0, 120, data), (120, 1, int(beat["sof"])), (121, 1, int(beat["eof"])),
                  (122, 1, int(beat["junk"])), (124, 4, beat["config"]), (128, 16, beat["pause"]),
+                 (123, 1, int(beat.get("commit", False))),
                  (144, 4, beat["segment"]), (148, 1, int(beat["wait_idle"])),
                  (150, 10, beat.get("columns_before", 0))])
 

@@ -9,6 +9,11 @@ module mec_tb;
   localparam int LABEL_NONE = 511;
   localparam int MAX_FAILURES = 10;
 
+  // outputs are judged in a power-on reset only after this many edges of the domain's clock: two
+  // synchronizer flops, the edge that clears the logic behind them, and one of margin
+  localparam int SYNC_DEPTH = 2;
+  localparam int RESET_SETTLE = SYNC_DEPTH + 2;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -85,10 +90,10 @@ module mec_tb;
   mec dut (.*);
 
   // run settings and stimulus
-  string test;
-  string folder;
-  int seed;
-  real period_ns;
+  string test = "";
+  string folder = "";
+  int seed = 1;
+  real period_ns = 1.0;
 
   logic [159:0] echo_mem [ECHO_MAX];
   logic [495:0] lab_mem [LAB_MAX];
@@ -97,15 +102,19 @@ module mec_tb;
   logic [47:0] config_mem [CONFIG_MAX];
   logic [31:0] info [32];
 
-  int echo_lines;
-  int lab_lines;
-  int close_lines;
-  int column_lines;
+  int echo_lines = 0;
+  int lab_lines = 0;
+  int close_lines = 0;
+  int column_lines = 0;
 
   // bench state
   longint cycle = 0;
   int core_reset_edges = 0;
   int fabric_reset_edges = 0;
+  int tap_reset_edges = 0;
+  bit core_reset_known = 1'b0;
+  bit fabric_reset_known = 1'b0;
+  bit tap_reset_known = 1'b0;
   int failures = 0;
   int epoch = 0;
   int current_config = -1;
@@ -178,11 +187,14 @@ module mec_tb;
     end
   end
 
+  // reset edges in each domain; once a reset has settled, the synchronizer holds a known state and
+  // later assertions act at their first edge, as the reset table states
   always @(posedge clk_core) begin
     cycle++;
     if (!rst_core_n) begin
       core_reset_edges++;
     end else begin
+      core_reset_known |= core_reset_edges >= RESET_SETTLE;
       core_reset_edges = 0;
     end
   end
@@ -191,9 +203,27 @@ module mec_tb;
     if (!rst_fabric_n) begin
       fabric_reset_edges++;
     end else begin
+      fabric_reset_known |= fabric_reset_edges >= RESET_SETTLE;
       fabric_reset_edges = 0;
     end
   end
+
+  always @(negedge tck) begin
+    if (!trst_n) begin
+      tap_reset_edges++;
+    end else begin
+      tap_reset_known |= tap_reset_edges >= RESET_SETTLE;
+      tap_reset_edges = 0;
+    end
+  end
+
+  function automatic bit core_reset_acted();
+    return core_reset_edges >= (core_reset_known ? 1 : RESET_SETTLE);
+  endfunction
+
+  function automatic bit fabric_reset_acted();
+    return fabric_reset_edges >= (fabric_reset_known ? 1 : RESET_SETTLE);
+  endfunction
 
   // random source for back-pressure
   int unsigned random_state = 32'h1234_5678;
@@ -222,11 +252,11 @@ module mec_tb;
   endfunction
 
   // output monitors: transfers are decided at the falling edge, where ready and valid are stable
-  logic [255:0] lab_held_data;
-  logic lab_held_last;
+  logic [255:0] lab_held_data = '0;
+  logic lab_held_last = 1'b0;
   bit lab_holding = 1'b0;
-  logic [127:0] rec_held_data;
-  logic [10:0] rec_held_user;
+  logic [127:0] rec_held_data = '0;
+  logic [10:0] rec_held_user = '0;
   bit rec_holding = 1'b0;
 
   always @(negedge clk_core) begin
@@ -248,15 +278,17 @@ module mec_tb;
       rec_tready = 1'b1;
     end
 
-    if (core_reset_edges > 0) begin
+    if (!rst_core_n) begin
+      lab_holding = 1'b0;
+      rec_holding = 1'b0;
+    end
+    if (core_reset_acted()) begin
       if (echo_ready !== 1'b0) begin
         fail("echo_ready is high while rst_core_n is low");
       end
       if (lab_tvalid !== 1'b0 || rec_tvalid !== 1'b0) begin
         fail("an output stream is valid while rst_core_n is low");
       end
-      lab_holding = 1'b0;
-      rec_holding = 1'b0;
     end else if (rst_core_n) begin
       if (lab_holding && (lab_tvalid !== 1'b1 || lab_tdata !== lab_held_data || lab_tlast !== lab_held_last)) begin
         fail("lab stream changed before it was taken");
@@ -287,7 +319,7 @@ module mec_tb;
   end
 
   always @(negedge clk_fabric) begin
-    if (fabric_reset_edges > 0 && ahb_hreadyout !== 1'b0) begin
+    if (fabric_reset_acted() && ahb_hreadyout !== 1'b0) begin
       fail("ahb_hreadyout is high while rst_fabric_n is low");
     end
   end
@@ -446,6 +478,45 @@ module mec_tb;
     end
   endtask
 
+  // tap controller states, to check tdo_en in every tck cycle
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR,
+    TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic high);
+    case (state)
+      TAP_RESET: return high ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return high ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return high ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return high ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return high ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return high ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return high ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return high ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return high ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return high ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return high ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return high ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return high ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return high ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return high ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return high ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // tdo_en was set at the falling edge from the state now held
+  always @(posedge tck) begin
+    if ((tap_reset_known || tap_reset_edges >= RESET_SETTLE)
+        && tdo_en !== (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR)) begin
+      fail($sformatf("tdo_en %b in TAP state %s", tdo_en, tap_state.name()));
+    end
+    tap_state = trst_n ? tap_next(tap_state, tms) : TAP_RESET;
+  end
+
   // test access port: tms and tdi change at the falling edge, tdo is taken at the rising edge
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
@@ -493,6 +564,85 @@ module mec_tb;
     tap_step(1'b0, 1'b0, out);
   endtask
 
+  // instruction and data scans that pause halfway, and scans that skip the shift
+  task automatic tap_paths();
+    bit out;
+    logic [3:0] captured_ir;
+    logic [31:0] captured;
+
+    // IR scan of IDCODE through Pause-IR, left from Exit2-IR to Update-IR
+    tap_ir(IR_BYPASS, captured_ir);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 1 || bit_index == 3, IR_IDCODE[bit_index], out);
+      captured_ir[bit_index] = out;
+      if (bit_index == 1 || bit_index == 3) begin
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        if (bit_index == 1) begin
+          tap_step(1'b0, 1'b0, out);
+        end
+      end
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured_ir[1:0] !== 2'b01) begin
+      fail($sformatf("paused IR scan captures %b, expected xx01", captured_ir));
+    end
+
+    // DR scan of IDCODE paused after bit 15
+    captured = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      tap_step(bit_index == 15 || bit_index == 31, 1'b0, out);
+      captured[bit_index] = out;
+      if (bit_index == 15) begin
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+      end
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read with a pause reads %08h", captured));
+    end
+
+    // Capture-IR straight to Exit1-IR: Update-IR loads the captured 0001, which is IDCODE
+    tap_ir(IR_BYPASS, captured_ir);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+
+    // Capture-DR straight to Exit1-DR, through Pause-DR into Shift-DR
+    captured = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      tap_step(bit_index == 31, 1'b0, out);
+      captured[bit_index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after an IR update without shift reads %08h", captured));
+    end
+  endtask
+
   task automatic tap_idcode(input string when);
     logic [3:0] captured_ir;
     logic [31:0] captured;
@@ -503,6 +653,20 @@ module mec_tb;
     tap_dr(32, 32'h0, captured);
     if (captured !== IDCODE_VALUE) begin
       fail($sformatf("IDCODE %s reads %08h, expected %08h", when, captured, IDCODE_VALUE));
+    end
+  endtask
+
+  // commits that a running frame asks for, one after the other beside the driver
+  int commit_queue [$];
+  int commits_waiting = 0;
+
+  task automatic commit_worker();
+    forever begin
+      @(negedge clk_fabric);
+      if (commit_queue.size() != 0) begin
+        commit_config(commit_queue.pop_front(), 1'b1);
+        commits_waiting--;
+      end
     end
   endtask
 
@@ -557,7 +721,15 @@ module mec_tb;
       for (int gap = 0; gap < int'(word[143:128]); gap++) begin
         @(negedge clk_core);
       end
-      if (word[120] && int'(word[127:124]) != current_config) begin
+      if (word[120]) begin
+        while (commits_waiting != 0) begin
+          @(negedge clk_core);
+        end
+      end
+      if (word[123]) begin
+        commit_queue.push_back(int'(word[127:124]));
+        commits_waiting++;
+      end else if (word[120] && int'(word[127:124]) != current_config) begin
         commit_config(int'(word[127:124]), 1'b1);
       end
       echo_valid = 1'b1;
@@ -1062,6 +1234,7 @@ module mec_tb;
     logic [31:0] captured;
 
     // register port corner cases
+    fabric_reset_pulse(1'b1);
     ahb_read(REG_ID, value);
     if (value !== ID_VALUE) begin
       fail($sformatf("ID reads %08h", value));
@@ -1092,6 +1265,7 @@ module mec_tb;
     if (captured[7:0] !== 8'h4A) begin
       fail($sformatf("BYPASS shifts out %02h for a5, expected 4a", captured[7:0]));
     end
+    tap_paths();
 
     // clean runs from both ports
     mbist_tap(10'h000, "clean run over the TAP", tap_status);
@@ -1102,6 +1276,9 @@ module mec_tb;
     mbist_ahb(10'h000, "clean run over AHB", status);
     ahb_read(REG_MBIST_CYCLES, value);
     $display("FIGURE mbist_cycles %0d", value);
+    if (value[15:0] > 16'd20000 || value[15:0] < 16'd5376) begin
+      fail($sformatf("memory test took %0d cycles, expected 5,376 operation cycles and at most 20,000 in all", value));
+    end
 
     // one fault in each macro
     for (int macro = 0; macro < 10; macro++) begin
@@ -1138,11 +1315,38 @@ module mec_tb;
     driver_go = 1'b1;
   endtask
 
+  // fabric reset with an ID read in the first cycle after it; test_mode bypasses the synchronizer
+  task automatic fabric_reset_pulse(input bit bypass);
+    logic [31:0] value;
+    logic resp;
+    ahb_lock();
+    @(negedge clk_fabric);
+    test_mode = bypass;
+    rst_fabric_n = 1'b0;
+    repeat (10) @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    @(negedge clk_fabric);
+    if (ahb_hreadyout !== bypass) begin
+      fail($sformatf("ahb_hreadyout %b one fabric cycle after rst_fabric_n rose with test_mode %b", ahb_hreadyout,
+                     bypass));
+    end
+    if (!bypass) begin
+      repeat (2) @(negedge clk_fabric);
+      if (ahb_hreadyout !== 1'b1) begin
+        fail("ahb_hreadyout still low three fabric cycles after rst_fabric_n rose");
+      end
+    end
+    ahb_cycle(1'b0, REG_ID, 32'h0, 3'd2, value, resp);
+    test_mode = 1'b0;
+    ahb_unlock();
+    if (value !== ID_VALUE || resp !== 1'b0) begin
+      fail($sformatf("AHB read in the first cycle after rst_fabric_n: %08h resp %b", value, resp));
+    end
+  endtask
+
   // resets, each alone in the middle of traffic
 
   task automatic scenario_resets();
-    logic [31:0] value;
-    logic resp;
     bit unused;
 
     driver_go = 1'b1;
@@ -1151,16 +1355,7 @@ module mec_tb;
     while (echo_line < int'(info[16])) begin
       @(negedge clk_core);
     end
-    ahb_lock();
-    @(negedge clk_fabric);
-    rst_fabric_n = 1'b0;
-    repeat (10) @(negedge clk_fabric);
-    rst_fabric_n = 1'b1;
-    ahb_cycle(1'b0, REG_ID, 32'h0, 3'd2, value, resp);
-    ahb_unlock();
-    if (value !== ID_VALUE || resp !== 1'b0) begin
-      fail($sformatf("AHB read in the first cycle after rst_fabric_n: %08h resp %b", value, resp));
-    end
+    fabric_reset_pulse(1'b0);
     $display("NOTE resets: rst_fabric_n pulsed at echo beat %0d, ID read after it", echo_line);
     commit_config(current_config, 1'b1);
 
@@ -1254,6 +1449,32 @@ module mec_tb;
   // main sequence_number
 
   initial begin
+    // memories start defined although only their filled lines are read
+    for (int index = 0; index < ECHO_MAX; index++) begin
+      echo_mem[index] = '0;
+      accept_cycle[index] = 0;
+    end
+    for (int index = 0; index < LAB_MAX; index++) begin
+      lab_mem[index] = '0;
+    end
+    for (int index = 0; index < CLOSE_MAX; index++) begin
+      close_mem[index] = '0;
+    end
+    for (int index = 0; index < COLUMN_MAX; index++) begin
+      column_mem[index] = '0;
+      tlast_cycle[index] = 0;
+    end
+    for (int index = 0; index < CONFIG_MAX; index++) begin
+      config_mem[index] = '0;
+    end
+    for (int index = 0; index < 32; index++) begin
+      info[index] = '0;
+    end
+    for (int label = 0; label < 512; label++) begin
+      label_id[label] = -1;
+      loser_sequence[label] = -100;
+    end
+
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
@@ -1263,6 +1484,10 @@ module mec_tb;
     random_state = 32'h9E37_79B9 ^ seed;
     folder = {"tests/cases/", test};
     $readmemh({folder, "/info.hex"}, info);
+    if (info[0] == 0 || info[1] == 0 || info[4] == 0) begin
+      fail({"no stimulus read from ", folder, "/info.hex"});
+      $finish;
+    end
     echo_lines = int'(info[0]);
     lab_lines = int'(info[1]);
     close_lines = int'(info[2]);
@@ -1280,8 +1505,10 @@ module mec_tb;
     $readmemh({folder, "/config.hex"}, config_mem, 0, int'(info[4]) * 9 - 1);
     backpressure = test == "backpressure" || test == "random";
 
-    // power on
-    repeat (20) @(negedge clk_core);
+    // power on: every domain sees its reset settle before any is released
+    while (core_reset_edges < 20 || fabric_reset_edges < 10 || tap_reset_edges < RESET_SETTLE) begin
+      @(negedge clk_core);
+    end
     rst_fabric_n = 1'b1;
     trst_n = 1'b1;
     rst_core_n = 1'b1;
@@ -1296,7 +1523,22 @@ module mec_tb;
     fork
       echo_driver();
       check_stream();
+      commit_worker();
     join_none
+
+    // test_mode high for a while in the backpressure run: with every reset released the bypass changes nothing
+    if (test == "backpressure") begin
+      fork
+        begin
+          while (echo_line < 1000) begin
+            @(negedge clk_core);
+          end
+          test_mode = 1'b1;
+          repeat (2000) @(negedge clk_core);
+          test_mode = 1'b0;
+        end
+      join_none
+    end
 
     case (test)
       "mbist": scenario_mbist();
@@ -1322,10 +1564,17 @@ module mec_tb;
       end
       $display("FIGURE column_cycles %0.2f", real'(tlast_cycle[8'(last)] - tlast_cycle[8'(first)]) / real'(last - first));
       $display("FIGURE column_stall_allowance %0.2f", real'(allowance) / real'(last - first));
+      if (tlast_cycle[8'(last)] - tlast_cycle[8'(first)] - longint'(allowance) > longint'(BEAMS * (last - first))) begin
+        fail($sformatf("throughput: %0d cycles over %0d columns with a stall allowance of %0d", tlast_cycle[8'(last)]
+                       - tlast_cycle[8'(first)], last - first, allowance));
+      end
     end
     if (test == "latency") begin
       $display("NOTE latency: largest at %s", latency_where);
       $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_max > 272) begin
+        fail($sformatf("latency %0d cycles at %s, above the limit of 272", latency_max, latency_where));
+      end
     end
     if (test != "workload" && checker_sequence > 2) begin
       $display("NOTE %s: %0.1f cycles a column over the run", test,
