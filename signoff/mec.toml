@@ -47,3 +47,72 @@ reason = "scan chains are stitched and lockup latches inserted after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the last bit of a chain segment for half a cycle where the chain changes clock or edge"
+
+[[allow]]
+what = "constant_output"
+names = ["lab_tdata[56]", "lab_tdata[57]", "lab_tdata[58]", "lab_tdata[59]", "lab_tdata[60]", "lab_tdata[61]", "lab_tdata[62]", "lab_tdata[63]", "lab_tdata[120]", "lab_tdata[121]", "lab_tdata[122]", "lab_tdata[123]", "lab_tdata[124]", "lab_tdata[125]", "lab_tdata[126]", "lab_tdata[127]", "lab_tdata[184]", "lab_tdata[185]", "lab_tdata[186]", "lab_tdata[187]", "lab_tdata[188]", "lab_tdata[189]", "lab_tdata[190]", "lab_tdata[191]", "lab_tdata[215]", "lab_tdata[216]", "lab_tdata[217]", "lab_tdata[218]", "lab_tdata[219]", "lab_tdata[220]", "lab_tdata[221]", "lab_tdata[222]", "lab_tdata[223]", "lab_tdata[224]", "lab_tdata[225]", "lab_tdata[226]", "lab_tdata[227]", "lab_tdata[228]", "lab_tdata[229]", "lab_tdata[230]", "lab_tdata[231]", "lab_tdata[232]", "lab_tdata[233]", "lab_tdata[234]", "lab_tdata[235]", "lab_tdata[236]", "lab_tdata[237]", "lab_tdata[238]", "lab_tdata[239]", "lab_tdata[240]", "lab_tdata[241]", "lab_tdata[242]", "lab_tdata[243]", "lab_tdata[244]", "lab_tdata[245]", "lab_tdata[246]", "lab_tdata[247]", "lab_tdata[248]", "lab_tdata[249]", "lab_tdata[250]", "lab_tdata[251]", "lab_tdata[252]", "lab_tdata[253]", "lab_tdata[254]", "lab_tdata[255]"]
+reason = "reserved bits of the labeled echo word are driven low, as the interface's labeled echo word layout gives"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hmastlock", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave ignores burst, protection and lock attributes and decodes each beat alone, so htrans[1] alone marks a transfer; no register has a writable bit above 27"
+
+# test modes first: test_mode routes each reset straight from its port, and the tester holds the resets
+# steady through shift and capture
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the resets are held inactive by the tester during shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config_handshake.request", "u_control.u_config_handshake.acknowledge", "u_control.u_start_handshake.request", "u_control.u_start_handshake.acknowledge", "u_control.u_status_handshake.request", "u_control.u_status_handshake.acknowledge", "u_control.u_registers.enable_request", "u_control.u_tck_bridge.start_request", "u_control.u_tck_bridge.start_acknowledge", "u_control.u_tck_bridge.status_request", "u_control.u_tck_bridge.status_acknowledge"]
+reason = "handshake requests and acknowledges, memory test start toggles and the pipeline enable level cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_registers.committed"]
+to = ["u_control.u_config_sets.config_0", "u_control.u_config_sets.config_1"]
+reason = "the shadow configuration is held stable from the commit request until its acknowledge, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_core_status.status"]
+to = ["u_control.u_registers.status_seen"]
+reason = "status and counters are held stable under the status handshake and captured in the fabric on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_tck_bridge.status_hold"]
+to = ["u_control.u_tck_bridge.status_seen"]
+reason = "the memory test status is held in the core under the status handshake and captured in TCK on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+reason = "two-flop reset synchronizer with asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sync.first", "u_fabric_reset_sync.second"]
+reason = "two-flop reset synchronizer with asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_control.u_tck_bridge.u_core_sync.first"]
+reason = "the TAP reset reaches the core as a synchronized level, so that the core side of the bridge clears its handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second", "u_fabric_reset_sync.second"]
+reason = "each domain sees the other domain's reset as a level through a two-flop synchronizer and clears its end of the handshakes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n", "trst_n"]
+reason = "reset assertion is asynchronous by design: the synchronizer's asynchronous clear passes assertion to the synchronous-reset logic at once, which is held for at least two edges, and the TAP takes trst_n as an asynchronous reset as IEEE 1149.1 requires; release is synchronized, or for trst_n comes with TCK stopped"
