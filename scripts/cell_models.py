@@ -3,6 +3,10 @@
 
 The kit has RVT models only and repeats some primitives in several files, so every module is written again
 under its LVT and SLVT names and every primitive once.
+
+Without timing the clock tree of a routed netlist is a chain of zero-delay buffers, and a flop clocked at the
+end of a long branch could take the new output of a flop clocked early in the same edge. Every flop and latch
+state therefore changes STATE_DELAY after its clock, later than any edge takes to pass the tree.
 """
 
 import argparse
@@ -13,6 +17,8 @@ from pathlib import Path
 FLAVORS = ("R", "L", "SL")
 SKIPPED = {"dff.v"}
 ITEM = re.compile(r"^\s*(module|primitive)\s+(\w+)")
+STATE = re.compile(r"^(\s*altos_(?:dff|latch)\w*?)(?<!_err) \(")
+STATE_DELAY = "#0.01"
 
 
 def items(path):
@@ -54,7 +60,7 @@ def main():
             elif name in modules:
                 sys.exit(f"{path}: module {name} is defined twice")
             else:
-                modules[name] = text
+                modules[name] = "\n".join(STATE.sub(rf"\1 {STATE_DELAY} (", line) for line in text.splitlines())
 
     with arguments.output.open("w") as output:
         output.write("`timescale 1ns/10ps\n`celldefine\n")
@@ -65,7 +71,8 @@ def main():
             for flavor in FLAVORS:
                 output.write(text.replace(name, base + flavor, 1) + "\n\n")
         output.write("`endcelldefine\n")
-    print(f"{len(modules)} cells in {len(FLAVORS)} flavors, {len(primitives)} primitives")
+    delayed = sum(1 for text in modules.values() if STATE_DELAY in text)
+    print(f"{len(modules)} cells in {len(FLAVORS)} flavors, {delayed} of them with state, {len(primitives)} primitives")
 
 
 if __name__ == "__main__":
