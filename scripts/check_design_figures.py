@@ -368,6 +368,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--netlist", required=True, help="netlist written with that DEF")
     parser.add_argument("--lef", nargs="*", help="LEF files with the cell and macro sizes")
+    parser.add_argument("--routed", action="store_true", help="fail unless the DEF carries routed wires")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -375,7 +376,7 @@ def main():
         folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
         lefs = sorted(folder.glob("*.lef"))
     try:
-        results = figures(arguments.def_file, arguments.netlist, lefs)
+        results = figures(arguments.def_file, arguments.netlist, lefs, arguments.routed)
     except (FigureError, OSError, ValueError, IndexError) as error:
         print(f"DESIGN FIGURES FAIL: {error}")
         return 1
@@ -389,7 +390,7 @@ def main():
     return 1 if failed else 0
 
 
-def figures(def_file, netlist_file, lefs):
+def figures(def_file, netlist_file, lefs, routed=False):
     sizes, sites = read_lef(lefs)
     design = read_def(def_file)
     netlist = Netlist(*read_netlist(netlist_file))
@@ -450,7 +451,7 @@ def figures(def_file, netlist_file, lefs):
     # scan wirelength: nets that only scan uses count whole; where a chain taps a functional net, the tap
     # counts as the distance from its pin's cell to the nearest other cell on that net
     if not design["routed"]:
-        results.append(("scan_wire_share", "N/A", "the DEF is not routed", "n/a"))
+        results.append(("scan_wire_share", "N/A", "the DEF is not routed", "FAIL" if routed else "n/a"))
         return results
     total = sum(length for _, length in design["nets"].values())
     hops = defaultdict(set)
