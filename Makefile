@@ -18,6 +18,9 @@ FAULTS = $(BUILD)/faults
 .PHONY: help ci bench front cases early
 .PHONY: reset-x reset-x-synth scan-shift design-figures floorplan-check
 .PHONY: check-faults fault-reset-x fault-scan-chains fault-scan-shift fault-design-figures fault-floorplan
+.PHONY: netlist-checks netlist-scan-shift netlist-reset-x netlist-mbist netlist-figures netlist-floorplan netlist-port-skew
+.PHONY: netlist-check-faults fault-netlist-scan-shift fault-netlist-scan-order fault-netlist-reset-x fault-netlist-mbist
+.PHONY: fault-netlist-figures fault-netlist-port-skew
 
 # checks of every landing
 ci: bench place floorplan-check design-figures flow-check fault-flow-check equiv early reset-x check-faults
@@ -28,6 +31,8 @@ help:
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make model     model-check the labeler and accumulator protocols"
 	@echo "make place     synthesis, floorplan and placement"
+	@echo "make netlist-checks        own checks of the final netlist and layout that make final wrote (FINAL=folder)"
+	@echo "make netlist-check-faults  each of those checks on a bad input, where it must fail"
 
 # function
 bench:
@@ -98,3 +103,113 @@ fault-floorplan:
 	mkdir -p $(FAULTS)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_mirrored.def \
 	  --chains tests/cases/scan_chains_unbalanced.txt > $(FAULTS)/floorplan.log 2>&1
+
+# final netlist and layout as make final writes them; the checks only read them, so FINAL may name another build
+FINAL ?= $(BUILD)/final
+FINAL_CHECKS = $(CHECKS)/final
+FINAL_FAULTS = $(FAULTS)/final
+
+netlist-checks: netlist-scan-shift reset-x netlist-reset-x netlist-mbist netlist-figures netlist-floorplan netlist-port-skew
+
+netlist-scan-shift:
+	tools/scan_shift.sh $(FINAL)/mec.v $(FINAL)/scan_chains.txt $(FINAL_CHECKS)/scan_shift
+
+netlist-reset-x:
+	tools/reset_x.sh --netlist $(FINAL)/mec.v $(FINAL_CHECKS)/reset_x
+
+netlist-mbist:
+	tools/mbist_sim.sh --netlist $(FINAL)/mec.v $(FINAL_CHECKS)/mbist
+
+netlist-figures:
+	mkdir -p $(FINAL_CHECKS)
+	python3 scripts/check_design_figures.py --routed --def $(FINAL)/mec.def --netlist $(FINAL)/mec.v \
+	  | tee $(FINAL_CHECKS)/design_figures.txt; exit $${PIPESTATUS[0]}
+
+netlist-floorplan:
+	mkdir -p $(FINAL_CHECKS)
+	python3 scripts/check_floorplan.py --def $(FINAL)/mec.def --chains $(FINAL)/scan_chains.txt \
+	  | tee $(FINAL_CHECKS)/floorplan.txt; exit $${PIPESTATUS[0]}
+
+# register clock arrival on port paths, at each corner in a session of its own
+SKEW_CORNERS = SS TT FF
+SKEW_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,R L SL,$(addprefix $(SKEW_LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)) \
+  $(SKEW_LIB_DIR)/fakeram_256x128.lib $(SKEW_LIB_DIR)/fakeram7_256x34.lib $(SKEW_LIB_DIR)/fakeregfile_128x64.lib
+
+# $(1) database, $(2) corner, $(3) output folder
+define port_skew
+	SKEW_DB=$(1) SKEW_LIBS="$(call corner_libs,$(2))" SKEW_SDC=$(FUNC_SDC) SKEW_CORNER=$(2) SKEW_PARASITICS=extracted \
+	  SKEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SKEW_REPORT=$(3)/$(2).txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) scripts/port_skew.tcl > $(3)/$(2).log 2>&1
+endef
+
+netlist-port-skew:
+	rm -rf $(FINAL_CHECKS)/port_skew
+	mkdir -p $(FINAL_CHECKS)/port_skew
+	@status=0; $(foreach corner,$(SKEW_CORNERS),\
+	  echo "port skew at $(corner), log $(FINAL_CHECKS)/port_skew/$(corner).log"; \
+	  $(call port_skew,$(FINAL)/mec.odb,$(corner),$(FINAL_CHECKS)/port_skew); \
+	  cat $(FINAL_CHECKS)/port_skew/$(corner).txt; \
+	  grep -qx 'port skew PASS at $(corner)' $(FINAL_CHECKS)/port_skew/$(corner).log || status=1;) \
+	exit $$status
+
+# each final netlist check on a bad input
+netlist-check-faults: fault-netlist-scan-shift fault-netlist-scan-order fault-netlist-reset-x fault-netlist-mbist \
+  fault-netlist-figures fault-netlist-port-skew
+
+fault-netlist-scan-shift:
+	rm -rf $(FINAL_FAULTS)/scan_shift
+	mkdir -p $(FINAL_FAULTS)/scan_shift
+	sed -f tests/faults/scan_out_swap.sed $(FINAL)/mec.v > $(FINAL_FAULTS)/scan_shift/mec.v
+	! cmp -s $(FINAL)/mec.v $(FINAL_FAULTS)/scan_shift/mec.v
+	! tools/scan_shift.sh $(FINAL_FAULTS)/scan_shift/mec.v $(FINAL)/scan_chains.txt $(FINAL_FAULTS)/scan_shift/run
+	grep -q '^SCAN SHIFT FAIL' $(FINAL_FAULTS)/scan_shift/run/sim.log
+
+# two flops swapped in the chain file only: scan_out still passes, and the element probes must fail
+fault-netlist-scan-order:
+	rm -rf $(FINAL_FAULTS)/scan_order
+	mkdir -p $(FINAL_FAULTS)/scan_order
+	awk -f tests/faults/scan_order_swap.awk $(FINAL)/scan_chains.txt > $(FINAL_FAULTS)/scan_order/scan_chains.txt
+	! cmp -s $(FINAL)/scan_chains.txt $(FINAL_FAULTS)/scan_order/scan_chains.txt
+	! tools/scan_shift.sh $(FINAL)/mec.v $(FINAL_FAULTS)/scan_order/scan_chains.txt $(FINAL_FAULTS)/scan_order/run
+	grep -q '^SCAN SHIFT PASS' $(FINAL_FAULTS)/scan_order/run/sim.log
+	grep -q '^SCAN PROBE FAIL' $(FINAL_FAULTS)/scan_order/run/sim.log
+	grep -q 'chain 5 position 100 ' $(FINAL_FAULTS)/scan_order/run/sim.log
+
+fault-netlist-reset-x:
+	rm -rf $(FINAL_FAULTS)/reset_x
+	mkdir -p $(FINAL_FAULTS)/reset_x
+	sed -f tests/faults/reset_x_hresp_netlist.sed $(FINAL)/mec.v > $(FINAL_FAULTS)/reset_x/mec.v
+	! cmp -s $(FINAL)/mec.v $(FINAL_FAULTS)/reset_x/mec.v
+	! tools/reset_x.sh --netlist $(FINAL_FAULTS)/reset_x/mec.v $(FINAL_FAULTS)/reset_x/run
+	grep -q 'unknown ahb_hresp' $(FINAL_FAULTS)/reset_x/run/sim.log
+
+# bit 3 of word 5 of the first cluster bank (macro 8) stuck at 1: status reads done, fail and macro 8 failed
+fault-netlist-mbist:
+	rm -rf $(FINAL_FAULTS)/mbist
+	! tools/mbist_sim.sh --netlist $(FINAL)/mec.v $(FINAL_FAULTS)/mbist +stuck_macro=8
+	grep -q '^mbist TAP: status 1006,' $(FINAL_FAULTS)/mbist/sim.log
+	grep -q '^mbist AHB: status 1006,' $(FINAL_FAULTS)/mbist/sim.log
+
+# the bad case as routed, and the same case with its wires taken off, which the routed check must not accept
+fault-netlist-figures:
+	mkdir -p $(FINAL_FAULTS)
+	! python3 scripts/check_design_figures.py --routed --def tests/cases/design_figures.def \
+	  --netlist tests/cases/design_figures.v > $(FINAL_FAULTS)/design_figures.log
+	test "$$(grep -c '^[a-z_].* FAIL$$' $(FINAL_FAULTS)/design_figures.log)" -eq 6
+	sed 's/ + ROUTED .* + USE / + USE /' tests/cases/design_figures.def > $(FINAL_FAULTS)/design_figures_unrouted.def
+	! grep -q ROUTED $(FINAL_FAULTS)/design_figures_unrouted.def
+	! python3 scripts/check_design_figures.py --routed --def $(FINAL_FAULTS)/design_figures_unrouted.def \
+	  --netlist tests/cases/design_figures.v > $(FINAL_FAULTS)/design_figures_unrouted.log
+	grep -q '^scan_wire_share .*the DEF is not routed FAIL$$' $(FINAL_FAULTS)/design_figures_unrouted.log
+
+fault-netlist-port-skew:
+	rm -rf $(FINAL_FAULTS)/port_skew
+	mkdir -p $(FINAL_FAULTS)/port_skew
+	FAULT_SOURCE=$(FINAL)/mec.odb FAULT_DB=$(FINAL_FAULTS)/port_skew/mec.odb \
+	  $(OPENROAD_EXE) -exit -no_init tests/faults/port_skew_clock_root.tcl > $(FINAL_FAULTS)/port_skew/make.log 2>&1
+	@echo "port skew at SS, log $(FINAL_FAULTS)/port_skew/SS.log"
+	@! $(call port_skew,$(FINAL_FAULTS)/port_skew/mec.odb,SS,$(FINAL_FAULTS)/port_skew)
+	grep '^FAIL clk_core at SS: u_front.u_ingest.echo_ready\$$_SDFF_PP0_/CLK ' $(FINAL_FAULTS)/port_skew/SS.txt
