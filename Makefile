@@ -205,11 +205,14 @@ fault-netlist-figures:
 	  --netlist tests/cases/design_figures.v > $(FINAL_FAULTS)/design_figures_unrouted.log
 	grep -q '^scan_wire_share .*the DEF is not routed FAIL$$' $(FINAL_FAULTS)/design_figures_unrouted.log
 
-fault-netlist-port-skew:
-	rm -rf $(FINAL_FAULTS)/port_skew
-	mkdir -p $(FINAL_FAULTS)/port_skew
-	FAULT_SOURCE=$(FINAL)/mec.odb FAULT_DB=$(FINAL_FAULTS)/port_skew/mec.odb \
-	  $(OPENROAD_EXE) -exit -no_init tests/faults/port_skew_clock_root.tcl > $(FINAL_FAULTS)/port_skew/make.log 2>&1
+# a slow branch of the clock tree ahead of the register behind echo_ready, as a layout with a late port register
+$(FINAL_FAULTS)/port_skew/mec.odb: $(FINAL)/mec.odb tests/faults/port_skew_slow_branch.tcl
+	mkdir -p $(dir $@)
+	FAULT_SOURCE=$< FAULT_DB=$@ $(OPENROAD_EXE) -exit -no_init tests/faults/port_skew_slow_branch.tcl \
+	  > $(dir $@)make.log 2>&1
+
+fault-netlist-port-skew: $(FINAL_FAULTS)/port_skew/mec.odb
+	rm -f $(FINAL_FAULTS)/port_skew/SS.*
 	@echo "port skew at SS, log $(FINAL_FAULTS)/port_skew/SS.log"
 	@! $(call port_skew,$(FINAL_FAULTS)/port_skew/mec.odb,SS,$(FINAL_FAULTS)/port_skew)
 	grep '^FAIL clk_core at SS: u_front.u_ingest.echo_ready\$$_SDFF_PP0_/CLK ' $(FINAL_FAULTS)/port_skew/SS.txt

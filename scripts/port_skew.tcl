@@ -9,9 +9,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SKEW_SDC)
 set_propagated_clock [all_clocks]
 
+# the timer sees extracted wires only once they are read back as SPEF
 if {$::env(SKEW_PARASITICS) eq "extracted"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(SKEW_RULES)
+  set spef [file rootname $::env(SKEW_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
