@@ -140,7 +140,7 @@ corner_libs = $(foreach vt,R L SL,$(addprefix $(SKEW_LIB_DIR)/asap7sc7p5t_,\
 
 # $(1) database, $(2) corner, $(3) output folder
 define port_skew
-	SKEW_DB=$(1) SKEW_LIBS="$(call corner_libs,$(2))" SKEW_SDC=$(FUNC_SDC) SKEW_CORNER=$(2) SKEW_PARASITICS=extracted \
+	SKEW_DB=$(1) SKEW_LIBS="$(call corner_libs,$(2))" SKEW_SDC=$(FUNC_SDC) SKEW_CORNER=$(2) \
 	  SKEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SKEW_REPORT=$(3)/$(2).txt \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) scripts/port_skew.tcl > $(3)/$(2).log 2>&1
 endef

@@ -1,5 +1,4 @@
 # clock arrival at the registers on port paths against the mean arrival of their clock, at one corner
-# env: SKEW_DB, SKEW_LIBS, SKEW_SDC, SKEW_CORNER, SKEW_PARASITICS (extracted or placement), SKEW_RULES, SKEW_REPORT
 
 foreach lib $::env(SKEW_LIBS) {
   read_liberty $lib
@@ -10,16 +9,12 @@ read_sdc $::env(SKEW_SDC)
 set_propagated_clock [all_clocks]
 
 # the timer sees extracted wires only once they are read back as SPEF
-if {$::env(SKEW_PARASITICS) eq "extracted"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(SKEW_RULES)
-  set spef [file rootname $::env(SKEW_REPORT)].spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-} else {
-  estimate_parasitics -placement
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(SKEW_RULES)
+set spef [file rootname $::env(SKEW_REPORT)].spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 set corner $::env(SKEW_CORNER)
 set report [open $::env(SKEW_REPORT) w]
