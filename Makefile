@@ -151,8 +151,9 @@ netlist-port-skew:
 	@status=0; $(foreach corner,$(SKEW_CORNERS),\
 	  echo "port skew at $(corner), log $(FINAL_CHECKS)/port_skew/$(corner).log"; \
 	  $(call port_skew,$(FINAL)/mec.odb,$(corner),$(FINAL_CHECKS)/port_skew); \
-	  cat $(FINAL_CHECKS)/port_skew/$(corner).txt; \
-	  grep -qx 'port skew PASS at $(corner)' $(FINAL_CHECKS)/port_skew/$(corner).log || status=1;) \
+	  cat $(FINAL_CHECKS)/port_skew/$(corner).txt 2>/dev/null; \
+	  grep -qx 'port skew PASS at $(corner)' $(FINAL_CHECKS)/port_skew/$(corner).log \
+	    || { tail -n 2 $(FINAL_CHECKS)/port_skew/$(corner).log; status=1; };) \
 	exit $$status
 
 # each final netlist check on a bad input
