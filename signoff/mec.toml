@@ -116,3 +116,50 @@ reason = "each domain sees the other domain's reset as a level through a two-flo
 scheme = "other"
 from = ["rst_core_n", "rst_fabric_n", "trst_n"]
 reason = "reset assertion is asynchronous by design: the synchronizer's asynchronous clear passes assertion to the synchronous-reset logic at once, which is held for at least two edges, and the TAP takes trst_n as an asynchronous reset as IEEE 1149.1 requires; release is synchronized, or for trst_n comes with TCK stopped"
+
+# faults of the own checks: each must make its check fail
+[[fault]]
+name = "scan_out_swap"
+build = "sed -i -f tests/faults/scan_out_swap.sed build/final/mec.v"
+command = "make netlist-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/final/mec.v", "build/final/scan_chains.txt"]
+
+[[fault]]
+name = "scan_order_swap"
+build = "awk -f tests/faults/scan_order_swap.awk build/final/scan_chains.txt > build/final/scan_chains.swapped && mv build/final/scan_chains.swapped build/final/scan_chains.txt"
+command = "make netlist-scan-shift"
+says = "SCAN PROBE FAIL"
+needs = ["build/final/mec.v", "build/final/scan_chains.txt"]
+
+[[fault]]
+name = "reset_x_hresp_netlist"
+build = "sed -i -f tests/faults/reset_x_hresp_netlist.sed build/final/mec.v"
+command = "make netlist-reset-x"
+says = "unknown ahb_hresp"
+needs = ["build/final/mec.v"]
+
+[[fault]]
+patch = "tests/faults/reset_x_hresp.patch"
+command = "make reset-x"
+says = "unknown ahb_hresp"
+
+[[fault]]
+patch = "tests/faults/mbist_stuck_bit.patch"
+command = "make netlist-mbist"
+says = "MBIST FAIL"
+needs = ["build/final/mec.v"]
+
+[[fault]]
+name = "design_figures_slvt"
+build = "sed -i -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' build/final/mec.def"
+command = "make netlist-figures"
+says = "DESIGN FIGURES FAIL"
+needs = ["build/final/mec.def", "build/final/mec.v"]
+
+[[fault]]
+name = "port_skew_slow_branch"
+build = "make build/faults/final/port_skew/mec.odb && cp build/faults/final/port_skew/mec.odb build/final/mec.odb"
+command = "make netlist-port-skew"
+says = "FAIL clk_core at SS"
+needs = ["build/final/mec.odb"]
