@@ -11,11 +11,13 @@ export FLOW_HOME
 
 SIGNOFF = signoff run signoff/mec.toml
 SIGNOFF_JOBS ?= 8
+# the whole run holds up to four copies of the routed design at once; three jobs stay inside 48 GB
+SIGNOFF_FULL_JOBS ?= 3
 SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS = $(BUILD)/checks
 FAULTS = $(BUILD)/faults
 
-.PHONY: help ci bench front cases early
+.PHONY: help ci bench front cases early signoff
 .PHONY: reset-x reset-x-synth scan-shift design-figures floorplan-check
 .PHONY: check-faults fault-reset-x fault-scan-chains fault-scan-shift fault-design-figures fault-floorplan
 .PHONY: netlist-checks netlist-scan-shift netlist-reset-x netlist-mbist netlist-figures netlist-floorplan netlist-port-skew
@@ -31,8 +33,14 @@ help:
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make model     model-check the labeler and accumulator protocols"
 	@echo "make place     synthesis, floorplan and placement"
+	@echo "make final     the layout to GDS, with the ECO stage"
+	@echo "make signoff   every result from a clean checkout: layout, own checks and the whole sign-off"
 	@echo "make netlist-checks        own checks of the final netlist and layout that make final wrote (FINAL=folder)"
 	@echo "make netlist-check-faults  each of those checks on a bad input, where it must fail"
+
+# every result from a clean checkout: layout to GDS, the own checks on the final netlist, and the whole sign-off
+signoff: final netlist-checks netlist-check-faults
+	$(SIGNOFF) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full
 
 # function
 bench:
