@@ -17,7 +17,7 @@ SCAN_WIRE_MAX = 0.05
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
-PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP = re.compile(r"^DLL")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
