@@ -64,6 +64,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # eco
 export ECO_HOLD_MARGIN = 5
+export ECO_CROSSING_HOLD_UNCERTAINTY = 18
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

@@ -7,6 +7,7 @@ BUILD ?= build
 export BUILD
 RTL = rtl/mec_pkg.sv $(filter-out rtl/mec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC = constraints/mec_func.sdc
+SHIFT_SDC = constraints/mec_shift.sdc
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 FLOW_INPUTS = flow/config.mk tools/tools.mk
 
@@ -140,17 +141,18 @@ $(BUILD)/route/done: $(BUILD)/stamps/route
 	grep -hE 'Number of violations|Total wire length =' $(LOGS)/5_2_route.log | tail -2 >> $(BUILD)/route/summary.txt
 	touch $@
 
-# repair of what still fails on extracted parasitics, routed again where it changes anything
+# repair of what still fails on extracted parasitics in the functional and shift modes, routed again where it
+# changes anything
 $(BUILD)/stamps/eco: $(BUILD)/route/done FORCE
 	$(call settings,eco) > $(BUILD)/stamps/eco.settings
-	$(call stamp,$(BUILD)/route/mec.odb $(BUILD)/route/mec.sdc $(BUILD)/stamps/eco.settings flow/eco.tcl)
+	$(call stamp,$(BUILD)/route/mec.odb $(BUILD)/route/mec.sdc $(SHIFT_SDC) $(BUILD)/stamps/eco.settings flow/eco.tcl)
 
 $(BUILD)/eco/done: $(BUILD)/stamps/eco
 	mkdir -p $(BUILD)/eco
 	cp $(BUILD)/route/mec.odb $(RESULTS)/5_route.odb
 	cp $(BUILD)/route/mec.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DB=5_route.odb ECO_SDC=5_route.sdc \
-	  ECO_DIR=$(abspath $(BUILD)/eco) > $(BUILD)/eco/run.log 2>&1
+	  ECO_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_DIR=$(abspath $(BUILD)/eco) > $(BUILD)/eco/run.log 2>&1
 	cat $(BUILD)/eco/eco.txt
 	touch $@
 
