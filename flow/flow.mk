@@ -177,3 +177,39 @@ $(BUILD)/final/done: $(BUILD)/stamps/final
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD)/final/mec.def LAYOUT_PICTURE=$(BUILD)/final/mec.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 1 flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	touch $@
+
+# hand-off views of the final database: each timing model and its parasitics from a session with one corner
+# loaded, and from constraints without set_driving_cell, whose cell the model would count into every arc;
+# the flow's written constraints name the slow library in that command, which the fast session lacks
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift capture mbist
+VIEW = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(VIEWS))
+
+.PHONY: views
+views: $(VIEWS)/mec.gds $(VIEWS)/mec.v $(VIEWS)/mec.lef $(VIEW_CORNERS:%=$(VIEWS)/mec_%.lib) \
+  $(VIEW_MODES:%=$(VIEWS)/mec_%.sdc)
+
+$(VIEWS)/final.done: $(BUILD)/final/done
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/mec.odb $(RESULTS)/6_final.odb
+	sed '/^set_driving_cell/d' $(BUILD)/final/mec.sdc > $(RESULTS)/6_final_undriven.sdc
+	touch $@
+
+$(VIEWS)/mec.gds $(VIEWS)/mec.v: $(VIEWS)/mec.%: $(VIEWS)/final.done
+	cp $(BUILD)/final/mec.$* $@
+
+$(VIEWS)/mec.lef: $(VIEWS)/final.done
+	$(VIEW) RUN_LOG_NAME_STEM=views_lef VIEW_CORNER= VIEW_MODE= > $(VIEWS)/mec.lef.log 2>&1
+
+$(VIEWS)/undriven.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/mec_%.lib: $(VIEWS)/final.done $(VIEWS)/undriven.sdc
+	$(VIEW) RUN_LOG_NAME_STEM=views_$* CORNERS=$* VIEW_CORNER=$* VIEW_MODE= VIEW_SDC=$(abspath $(VIEWS))/undriven.sdc \
+	  > $(VIEWS)/mec_$*.lib.log 2>&1
+
+$(VIEWS)/mec_%.sdc: constraints/mec_%.sdc $(VIEWS)/final.done
+	$(VIEW) RUN_LOG_NAME_STEM=views_$* CORNERS=slow VIEW_CORNER= VIEW_MODE=$* VIEW_SDC=$(CURDIR)/$< \
+	  > $(VIEWS)/mec_$*.sdc.log 2>&1
