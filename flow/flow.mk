@@ -213,3 +213,8 @@ $(VIEWS)/mec_%.lib: $(VIEWS)/final.done $(VIEWS)/undriven.sdc
 $(VIEWS)/mec_%.sdc: constraints/mec_%.sdc $(VIEWS)/final.done
 	$(VIEW) RUN_LOG_NAME_STEM=views_$* CORNERS=slow VIEW_CORNER= VIEW_MODE=$* VIEW_SDC=$(CURDIR)/$< \
 	  > $(VIEWS)/mec_$*.sdc.log 2>&1
+
+# supply feed points of the sign-off configuration: the final layout's M9 straps under each bump
+.PHONY: bumps
+bumps: $(BUILD)/final/done
+	python3 flow/bumps.py --def $(BUILD)/final/mec.def --config signoff/mec.toml
