@@ -7,6 +7,7 @@ BUILD ?= build
 export BUILD
 RTL = rtl/mec_pkg.sv $(filter-out rtl/mec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC = constraints/mec_func.sdc
+SHIFT_SDC = constraints/mec_shift.sdc
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 FLOW_INPUTS = flow/config.mk tools/tools.mk
 
@@ -140,17 +141,18 @@ $(BUILD)/route/done: $(BUILD)/stamps/route
 	grep -hE 'Number of violations|Total wire length =' $(LOGS)/5_2_route.log | tail -2 >> $(BUILD)/route/summary.txt
 	touch $@
 
-# repair of what still fails on extracted parasitics, routed again where it changes anything
+# repair of what still fails on extracted parasitics in the functional and shift modes, routed again where it
+# changes anything
 $(BUILD)/stamps/eco: $(BUILD)/route/done FORCE
 	$(call settings,eco) > $(BUILD)/stamps/eco.settings
-	$(call stamp,$(BUILD)/route/mec.odb $(BUILD)/route/mec.sdc $(BUILD)/stamps/eco.settings flow/eco.tcl)
+	$(call stamp,$(BUILD)/route/mec.odb $(BUILD)/route/mec.sdc $(SHIFT_SDC) $(BUILD)/stamps/eco.settings flow/eco.tcl)
 
 $(BUILD)/eco/done: $(BUILD)/stamps/eco
 	mkdir -p $(BUILD)/eco
 	cp $(BUILD)/route/mec.odb $(RESULTS)/5_route.odb
 	cp $(BUILD)/route/mec.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DB=5_route.odb ECO_SDC=5_route.sdc \
-	  ECO_DIR=$(abspath $(BUILD)/eco) > $(BUILD)/eco/run.log 2>&1
+	  ECO_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_DIR=$(abspath $(BUILD)/eco) > $(BUILD)/eco/run.log 2>&1
 	cat $(BUILD)/eco/eco.txt
 	touch $@
 
@@ -175,3 +177,44 @@ $(BUILD)/final/done: $(BUILD)/stamps/final
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD)/final/mec.def LAYOUT_PICTURE=$(BUILD)/final/mec.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 1 flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	touch $@
+
+# hand-off views of the final database: each timing model and its parasitics from a session with one corner
+# loaded, and from constraints without set_driving_cell, whose cell the model would count into every arc;
+# the flow's written constraints name the slow library in that command, which the fast session lacks
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift capture mbist
+VIEW = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(VIEWS))
+
+.PHONY: views
+views: $(VIEWS)/mec.gds $(VIEWS)/mec.v $(VIEWS)/mec.lef $(VIEW_CORNERS:%=$(VIEWS)/mec_%.lib) \
+  $(VIEW_MODES:%=$(VIEWS)/mec_%.sdc)
+
+$(VIEWS)/final.done: $(BUILD)/final/done
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/mec.odb $(RESULTS)/6_final.odb
+	sed '/^set_driving_cell/d' $(BUILD)/final/mec.sdc > $(RESULTS)/6_final_undriven.sdc
+	touch $@
+
+$(VIEWS)/mec.gds $(VIEWS)/mec.v: $(VIEWS)/mec.%: $(VIEWS)/final.done
+	cp $(BUILD)/final/mec.$* $@
+
+$(VIEWS)/mec.lef: $(VIEWS)/final.done
+	$(VIEW) RUN_LOG_NAME_STEM=views_lef VIEW_CORNER= VIEW_MODE= > $(VIEWS)/mec.lef.log 2>&1
+
+$(VIEWS)/undriven.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/mec_%.lib: $(VIEWS)/final.done $(VIEWS)/undriven.sdc
+	$(VIEW) RUN_LOG_NAME_STEM=views_$* CORNERS=$* VIEW_CORNER=$* VIEW_MODE= VIEW_SDC=$(abspath $(VIEWS))/undriven.sdc \
+	  > $(VIEWS)/mec_$*.lib.log 2>&1
+
+$(VIEWS)/mec_%.sdc: constraints/mec_%.sdc $(VIEWS)/final.done
+	$(VIEW) RUN_LOG_NAME_STEM=views_$* CORNERS=slow VIEW_CORNER= VIEW_MODE=$* VIEW_SDC=$(CURDIR)/$< \
+	  > $(VIEWS)/mec_$*.sdc.log 2>&1
+
+# supply feed points of the sign-off configuration: the final layout's M9 straps under each bump
+.PHONY: bumps
+bumps: $(BUILD)/final/done
+	python3 flow/bumps.py --def $(BUILD)/final/mec.def --config signoff/mec.toml
