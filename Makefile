@@ -13,6 +13,8 @@ SIGNOFF = signoff run signoff/mec.toml
 SIGNOFF_JOBS ?= 8
 # the whole run holds up to four copies of the routed design at once; three jobs stay inside 48 GB
 SIGNOFF_FULL_JOBS ?= 3
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS = $(BUILD)/checks
 FAULTS = $(BUILD)/faults
@@ -39,8 +41,8 @@ help:
 	@echo "make netlist-check-faults  each of those checks on a bad input, where it must fail"
 
 # every result from a clean checkout: layout to GDS, the own checks on the final netlist, and the whole sign-off
-signoff: final netlist-checks netlist-check-faults
-	$(SIGNOFF) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full
+signoff: final views bumps netlist-checks netlist-check-faults
+	$(SIGNOFF) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 # function
 bench:
