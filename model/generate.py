@@ -188,6 +188,63 @@ def isolated_column():
     return column_of(f)
 
 
+def redirect_columns(early=14, late=43):
+    """Losers of column 1 that column 2 reads back after the redirect list has moved on, so that
+    their roots come from the union-find table. Each loser runs down column 1 and then meets column
+    0, where a run of plane 1 holds the winning cluster. Ranges step by 20 from that run to the
+    returns that reach it and on to column 1, so column 1 links only where it is meant to, and
+    column 2 links back to column 1 alone. One union every fourth beam gives each union its own
+    write queue entry, and the 32 entries of the redirect list have turned over before column 2
+    reads the first losers."""
+    columns = [[list(m.EMPTY_BEAM) for _ in range(m.BEAMS)] for _ in range(3)]
+    # two labels ahead of the winner's, so that the winner's label (2) has bit 1 set
+    columns[0][0][0] = m.make_return(8000, 900, 40)
+    columns[0][0][1] = m.make_return(9000, 900, 40)
+    # three more labels ahead of the losers, so that a loser 4n + 3 takes the twelfth write
+    # queue entry
+    for plane in range(m.PLANES):
+        columns[1][0][plane] = m.make_return(6000 + 500 * plane, 900, 40)
+    for beam in range(1, 80 + 4 * late):
+        columns[0][beam][1] = m.make_return(1000, 900, 40)
+
+    def loser(plane, first, last, far=False):
+        for beam in range(first, last + 1):
+            columns[1][beam][plane] = m.make_return(3002 if far else 1040, 900, 40)
+            if not far:
+                columns[2][beam][plane] = m.make_return(1045, 900, 40)
+        columns[0][last + 1][0 if far else plane] = m.make_return(3000 if far else 1020, 900, 40)
+
+    loser(0, 8, 9)
+    loser(2, 8, 10)
+    # one union every fourth beam, in planes 0 and 2 in turn
+    for index in range(early):
+        loser(2 * (index % 2), 14 + 4 * index, 15 + 4 * index)
+    last = 18 + 4 * early
+    loser(1, 8, last, far=True)
+    for index in range(late):
+        loser(2 * (index % 2), last + 4 + 4 * index, last + 5 + 4 * index)
+    return [[tuple(beam) for beam in column] for column in columns]
+
+
+def lone_columns():
+    """Two returns of a beam in one cluster and the third apart. In beams 0 to 63 planes 0 and 2 join
+    and plane 1 links to nothing. In beams 128 to 191 planes 1 and 2 join and plane 0 runs as a
+    cluster of its own, whose label is taken first and so is the smaller."""
+    def f(column):
+        def g(beam, plane):
+            if beam < 64:
+                if plane == 1:
+                    return m.make_return(5000 + 500 * (beam % 2 + 2 * (column % 2)), 700, 40)
+                return m.make_return(1000 + 4 * plane, 700, 40)
+            if 128 <= beam < 192:
+                if plane == 0:
+                    return m.make_return(5000, 700, 40)
+                return m.make_return(1000 + 4 * plane, 700, 40)
+            return 0
+        return g
+    return [column_of(f(column)) for column in range(2)]
+
+
 def road_column(column):
     def f(beam, plane):
         pulse = 200 if beam >= 240 else 50
@@ -232,6 +289,8 @@ def run_workload():
 def run_latency():
     generator = random.Random(202)
     stream = Stream()
+    # first after reset, so that the labels of column 0 are the smaller
+    stream.frame(redirect_columns())
     stream.frame(scene(generator, 3, objects=6, noise=0.0))
     stream.frame(scene(generator, 3, objects=6, noise=0.0))
     return dict(stream=stream, configs=[default_config()], uncontended=True)
@@ -327,6 +386,7 @@ def run_chains():
     steps = [set(range(30, 40)), set(range(20, 40)), set(range(10, 40)), teeth]
     stream.frame([teeth_column(step) for step in steps] + [run_column(), teeth_column(teeth)])
     stream.frame([split_column(column) for column in range(3)])
+    stream.frame(lone_columns())
     return dict(stream=stream, configs=[structure_config()])
 
 
