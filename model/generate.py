@@ -200,6 +200,9 @@ def redirect_columns(early=14, late=43):
     # two labels ahead of the winner's, so that the winner's label (2) has bit 1 set
     columns[0][0][0] = m.make_return(8000, 900, 40)
     columns[0][0][1] = m.make_return(9000, 900, 40)
+    # the first return of plane 2 since the reset joins label 0, which the accumulator's plane 2
+    # slot holds after reset
+    columns[0][1][2] = m.make_return(8000, 900, 40)
     # three more labels ahead of the losers, so that a loser 4n + 3 takes the twelfth write
     # queue entry
     for plane in range(m.PLANES):
