@@ -296,7 +296,8 @@ def run_latency():
     stream.frame(redirect_columns())
     stream.frame(scene(generator, 3, objects=6, noise=0.0))
     stream.frame(scene(generator, 3, objects=6, noise=0.0))
-    return dict(stream=stream, configs=[default_config()], uncontended=True)
+    # no frame follows, so the last frame's clusters must close without one
+    return dict(stream=stream, configs=[default_config()], uncontended=True, flush=False)
 
 
 def run_mbist():
@@ -542,7 +543,8 @@ def write(path, words, digits, comments=()):
 def build(name, spec):
     stream = spec["stream"]
     configs = spec["configs"]
-    stream.flush()
+    if spec.get("flush", True):
+        stream.flush()
     segments = sorted(set(beat["segment"] for beat in stream.beats))
 
     lab_words = []

@@ -8,6 +8,10 @@ module mec_tb;
   localparam int BEAMS = 256;
   localparam int LABEL_NONE = 511;
   localparam int MAX_FAILURES = 10;
+  // the closes of a frame's last column follow its last labeled beat without a next frame; with
+  // both streams ready this allows two column times and four cycles for each close missing then
+  localparam int CLOSE_WAIT = 2 * BEAMS;
+  localparam int CLOSE_WAIT_EACH = 4;
 
   // outputs are judged in a power-on reset only after this many edges of the domain's clock: two
   // synchronizer flops, the edge that clears the logic behind them, and one of margin
@@ -1148,8 +1152,23 @@ module mec_tb;
   // end of a run
 
   task automatic drain(input string what);
-    while (!(driver_done && checker_done && open_expected == 0 && open_got == 0 && pair_queue.size() == 0)) begin
+    longint limit;
+    bit late;
+    while (!checker_done) begin
       @(negedge clk_core);
+    end
+    limit = longint'(CLOSE_WAIT + CLOSE_WAIT_EACH * open_expected);
+    late = 1'b0;
+    while (!(driver_done && open_expected == 0 && open_got == 0 && pair_queue.size() == 0)) begin
+      @(negedge clk_core);
+      if (!late && !backpressure && cycle - last_lab_cycle > limit) begin
+        fail($sformatf("%s: %0d close records still missing %0d cycles after the last labeled beat", what,
+                       open_expected, limit));
+        late = 1'b1;
+      end
+    end
+    if (last_rec_cycle > last_lab_cycle) begin
+      $display("NOTE %s: last record %0d cycles after the last labeled beat", what, last_rec_cycle - last_lab_cycle);
     end
     repeat (500) @(negedge clk_core);
     if (lab_queue.size() != 0 || pair_queue.size() != 0 || open_got != 0) begin
