@@ -1,5 +1,7 @@
 include = "signoff/mec.limits.toml"
 design = "design.json"
+# the routed design holds 160,000 cells and 220,000 fill and tap instances, so each tool gets three times its default time
+patience = 3
 
 [vars]
 build = "build"
