@@ -27,11 +27,12 @@ FAULTS = $(BUILD)/faults
 .PHONY: fault-netlist-figures fault-netlist-port-skew
 
 # checks of every landing
-ci: bench place floorplan-check design-figures flow-check fault-flow-check equiv early reset-x check-faults
+ci: front place floorplan-check design-figures flow-check fault-flow-check equiv early reset-x check-faults
 
 help:
 	@echo "make ci        checks of every landing: front sign-off checks, flow to placement, own checks, early sign-off"
 	@echo "make bench     testbench on the RTL through the sign-off command"
+	@echo "make front     testbench, coverage and mutants through the sign-off command"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make model     model-check the labeler and accumulator protocols"
 	@echo "make place     synthesis, floorplan and placement"
@@ -49,7 +50,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 front:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/front
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/front
 
 cases:
 	python3 model/generate.py
