@@ -188,7 +188,7 @@ VIEW = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(VIEW
 
 .PHONY: views
 views: $(VIEWS)/mec.gds $(VIEWS)/mec.v $(VIEWS)/mec.lef $(VIEW_CORNERS:%=$(VIEWS)/mec_%.lib) \
-  $(VIEW_MODES:%=$(VIEWS)/mec_%.sdc)
+  $(VIEW_MODES:%=$(VIEWS)/mec_%.sdc) $(VIEWS)/scan_chains.txt
 
 $(VIEWS)/final.done: $(BUILD)/final/done
 	mkdir -p $(VIEWS)
@@ -198,6 +198,10 @@ $(VIEWS)/final.done: $(BUILD)/final/done
 
 $(VIEWS)/mec.gds $(VIEWS)/mec.v: $(VIEWS)/mec.%: $(VIEWS)/final.done
 	cp $(BUILD)/final/mec.$* $@
+
+# chain definitions: each chain's ports, then its elements from scan_in to scan_out with clock, edge and parity
+$(VIEWS)/scan_chains.txt: $(VIEWS)/final.done
+	cp $(BUILD)/final/scan_chains.txt $@
 
 $(VIEWS)/mec.lef: $(VIEWS)/final.done
 	$(VIEW) RUN_LOG_NAME_STEM=views_lef VIEW_CORNER= VIEW_MODE= > $(VIEWS)/mec.lef.log 2>&1
