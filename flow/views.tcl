@@ -8,7 +8,7 @@ set mode $::env(VIEW_MODE)
 set ::clock_tree_built 1
 
 if {$corner ne ""} {
-  # the session loads this corner alone; with both loaded the fast model took the slow clock-to-output
+  # the session loads this corner alone, since with both loaded a model can take the slow clock-to-output
   read_sdc -mode func $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
