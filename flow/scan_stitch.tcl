@@ -106,7 +106,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
       set source [dict get $previous inst]
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
-      set latched [odb::dbNet_create $block "scan_lockup_${chain}_$position"]
+      set latched [odb::dbNet_create $block "scan_latched_${chain}_$position"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
       [$latch findITerm Q] connect $latched
