@@ -76,6 +76,9 @@ scan-shift: place
 doc/figures/mec_placed.png: $(BUILD)/place/mec.png
 	convert $< -resize 400x -strip -colors 128 $@
 
+doc/figures/mec_final.png: $(BUILD)/final/done
+	convert $(BUILD)/final/mec.png -resize 400x -strip -colors 128 $@
+
 early: place
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/mec.def --out $(SIGNOFF_OUT)/early
 

@@ -69,3 +69,23 @@ the cause and fix of each.
      - 0
      - not recorded
      - :doc:`r1_first_route`
+   * - r2
+     - c4994f1
+     - GDS, with the shift-mode ECO round
+     - +21.1
+     - 0
+     - +5.3 (FF, shift)
+     - 13 edges, none short
+     - 0 (router)
+     - 33,479 placed cells, taps and macros (52.7% of the core)
+     - :doc:`r2_shift_eco`
+   * - f1
+     - c4994f1
+     - whole sign-off, stopped in DRC
+     - +28.8
+     - 0
+     - -12.3 (FF, shift)
+     - n/a
+     - not counted
+     - as r2 before the ECO
+     - :doc:`f1_first_full_signoff`
