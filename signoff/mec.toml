@@ -170,150 +170,222 @@ needs = ["build/final/mec.odb"]
 # bumps on a 48 um array alternate VDD and VSS in a checkerboard from VDD at (24, 24) um,
 # and each feeds the M9 straps of its net under its 16 um pad, here at the pad's centre and edges
 sources.VDD = [
-  ["M9", 31.280, 16.000],
-  ["M9", 31.280, 24.000],
-  ["M9", 31.280, 32.000],
-  ["M9", 19.280, 16.000],
-  ["M9", 19.280, 24.000],
-  ["M9", 19.280, 32.000],
-  ["M9", 127.280, 16.000],
-  ["M9", 127.280, 24.000],
-  ["M9", 127.280, 32.000],
-  ["M9", 115.280, 16.000],
-  ["M9", 115.280, 24.000],
-  ["M9", 115.280, 32.000],
-  ["M9", 79.280, 64.000],
-  ["M9", 79.280, 72.000],
-  ["M9", 79.280, 80.000],
-  ["M9", 67.280, 64.000],
-  ["M9", 67.280, 72.000],
-  ["M9", 67.280, 80.000],
-  ["M9", 175.280, 64.000],
-  ["M9", 175.280, 72.000],
-  ["M9", 175.280, 80.000],
-  ["M9", 163.280, 64.000],
-  ["M9", 163.280, 72.000],
-  ["M9", 163.280, 80.000],
-  ["M9", 31.280, 112.000],
-  ["M9", 31.280, 120.000],
-  ["M9", 31.280, 128.000],
-  ["M9", 19.280, 112.000],
-  ["M9", 19.280, 120.000],
-  ["M9", 19.280, 128.000],
-  ["M9", 127.280, 112.000],
-  ["M9", 127.280, 120.000],
-  ["M9", 127.280, 128.000],
-  ["M9", 115.280, 112.000],
-  ["M9", 115.280, 120.000],
-  ["M9", 115.280, 128.000],
-  ["M9", 79.280, 160.000],
-  ["M9", 79.280, 168.000],
-  ["M9", 79.280, 176.000],
-  ["M9", 67.280, 160.000],
-  ["M9", 67.280, 168.000],
-  ["M9", 67.280, 176.000],
-  ["M9", 175.280, 160.000],
-  ["M9", 175.280, 168.000],
-  ["M9", 175.280, 176.000],
-  ["M9", 163.280, 160.000],
-  ["M9", 163.280, 168.000],
-  ["M9", 163.280, 176.000],
-  ["M9", 31.280, 208.000],
-  ["M9", 31.280, 216.000],
-  ["M9", 31.280, 224.000],
-  ["M9", 19.280, 208.000],
-  ["M9", 19.280, 216.000],
-  ["M9", 19.280, 224.000],
-  ["M9", 127.280, 208.000],
-  ["M9", 127.280, 216.000],
-  ["M9", 127.280, 224.000],
-  ["M9", 115.280, 208.000],
-  ["M9", 115.280, 216.000],
-  ["M9", 115.280, 224.000],
-  ["M9", 79.280, 256.000],
-  ["M9", 79.280, 264.000],
-  ["M9", 79.280, 272.000],
-  ["M9", 67.280, 256.000],
-  ["M9", 67.280, 264.000],
-  ["M9", 67.280, 272.000],
-  ["M9", 175.280, 256.000],
-  ["M9", 175.280, 264.000],
-  ["M9", 175.280, 272.000],
-  ["M9", 163.280, 256.000],
-  ["M9", 163.280, 264.000],
-  ["M9", 163.280, 272.000],
+  ["M9", 29.580, 16.000],
+  ["M9", 29.580, 24.000],
+  ["M9", 29.580, 32.000],
+  ["M9", 23.580, 16.000],
+  ["M9", 23.580, 24.000],
+  ["M9", 23.580, 32.000],
+  ["M9", 17.580, 16.000],
+  ["M9", 17.580, 24.000],
+  ["M9", 17.580, 32.000],
+  ["M9", 125.580, 16.000],
+  ["M9", 125.580, 24.000],
+  ["M9", 125.580, 32.000],
+  ["M9", 119.580, 16.000],
+  ["M9", 119.580, 24.000],
+  ["M9", 119.580, 32.000],
+  ["M9", 113.580, 16.000],
+  ["M9", 113.580, 24.000],
+  ["M9", 113.580, 32.000],
+  ["M9", 77.580, 64.000],
+  ["M9", 77.580, 72.000],
+  ["M9", 77.580, 80.000],
+  ["M9", 71.580, 64.000],
+  ["M9", 71.580, 72.000],
+  ["M9", 71.580, 80.000],
+  ["M9", 65.580, 64.000],
+  ["M9", 65.580, 72.000],
+  ["M9", 65.580, 80.000],
+  ["M9", 173.580, 64.000],
+  ["M9", 173.580, 72.000],
+  ["M9", 173.580, 80.000],
+  ["M9", 167.580, 64.000],
+  ["M9", 167.580, 72.000],
+  ["M9", 167.580, 80.000],
+  ["M9", 161.580, 64.000],
+  ["M9", 161.580, 72.000],
+  ["M9", 161.580, 80.000],
+  ["M9", 29.580, 112.000],
+  ["M9", 29.580, 120.000],
+  ["M9", 29.580, 128.000],
+  ["M9", 23.580, 112.000],
+  ["M9", 23.580, 120.000],
+  ["M9", 23.580, 128.000],
+  ["M9", 17.580, 112.000],
+  ["M9", 17.580, 120.000],
+  ["M9", 17.580, 128.000],
+  ["M9", 125.580, 112.000],
+  ["M9", 125.580, 120.000],
+  ["M9", 125.580, 128.000],
+  ["M9", 119.580, 112.000],
+  ["M9", 119.580, 120.000],
+  ["M9", 119.580, 128.000],
+  ["M9", 113.580, 112.000],
+  ["M9", 113.580, 120.000],
+  ["M9", 113.580, 128.000],
+  ["M9", 77.580, 160.000],
+  ["M9", 77.580, 168.000],
+  ["M9", 77.580, 176.000],
+  ["M9", 71.580, 160.000],
+  ["M9", 71.580, 168.000],
+  ["M9", 71.580, 176.000],
+  ["M9", 65.580, 160.000],
+  ["M9", 65.580, 168.000],
+  ["M9", 65.580, 176.000],
+  ["M9", 173.580, 160.000],
+  ["M9", 173.580, 168.000],
+  ["M9", 173.580, 176.000],
+  ["M9", 167.580, 160.000],
+  ["M9", 167.580, 168.000],
+  ["M9", 167.580, 176.000],
+  ["M9", 161.580, 160.000],
+  ["M9", 161.580, 168.000],
+  ["M9", 161.580, 176.000],
+  ["M9", 29.580, 208.000],
+  ["M9", 29.580, 216.000],
+  ["M9", 29.580, 224.000],
+  ["M9", 23.580, 208.000],
+  ["M9", 23.580, 216.000],
+  ["M9", 23.580, 224.000],
+  ["M9", 17.580, 208.000],
+  ["M9", 17.580, 216.000],
+  ["M9", 17.580, 224.000],
+  ["M9", 125.580, 208.000],
+  ["M9", 125.580, 216.000],
+  ["M9", 125.580, 224.000],
+  ["M9", 119.580, 208.000],
+  ["M9", 119.580, 216.000],
+  ["M9", 119.580, 224.000],
+  ["M9", 113.580, 208.000],
+  ["M9", 113.580, 216.000],
+  ["M9", 113.580, 224.000],
+  ["M9", 77.580, 256.000],
+  ["M9", 77.580, 264.000],
+  ["M9", 77.580, 272.000],
+  ["M9", 71.580, 256.000],
+  ["M9", 71.580, 264.000],
+  ["M9", 71.580, 272.000],
+  ["M9", 65.580, 256.000],
+  ["M9", 65.580, 264.000],
+  ["M9", 65.580, 272.000],
+  ["M9", 173.580, 256.000],
+  ["M9", 173.580, 264.000],
+  ["M9", 173.580, 272.000],
+  ["M9", 167.580, 256.000],
+  ["M9", 167.580, 264.000],
+  ["M9", 167.580, 272.000],
+  ["M9", 161.580, 256.000],
+  ["M9", 161.580, 264.000],
+  ["M9", 161.580, 272.000],
 ]
 sources.VSS = [
-  ["M9", 76.080, 16.000],
-  ["M9", 76.080, 24.000],
-  ["M9", 76.080, 32.000],
-  ["M9", 64.080, 16.000],
-  ["M9", 64.080, 24.000],
-  ["M9", 64.080, 32.000],
-  ["M9", 172.080, 16.000],
-  ["M9", 172.080, 24.000],
-  ["M9", 172.080, 32.000],
-  ["M9", 160.080, 16.000],
-  ["M9", 160.080, 24.000],
-  ["M9", 160.080, 32.000],
-  ["M9", 28.080, 64.000],
-  ["M9", 28.080, 72.000],
-  ["M9", 28.080, 80.000],
-  ["M9", 16.080, 64.000],
-  ["M9", 16.080, 72.000],
-  ["M9", 16.080, 80.000],
-  ["M9", 124.080, 64.000],
-  ["M9", 124.080, 72.000],
-  ["M9", 124.080, 80.000],
-  ["M9", 112.080, 64.000],
-  ["M9", 112.080, 72.000],
-  ["M9", 112.080, 80.000],
-  ["M9", 76.080, 112.000],
-  ["M9", 76.080, 120.000],
-  ["M9", 76.080, 128.000],
-  ["M9", 64.080, 112.000],
-  ["M9", 64.080, 120.000],
-  ["M9", 64.080, 128.000],
-  ["M9", 172.080, 112.000],
-  ["M9", 172.080, 120.000],
-  ["M9", 172.080, 128.000],
-  ["M9", 160.080, 112.000],
-  ["M9", 160.080, 120.000],
-  ["M9", 160.080, 128.000],
-  ["M9", 28.080, 160.000],
-  ["M9", 28.080, 168.000],
-  ["M9", 28.080, 176.000],
-  ["M9", 16.080, 160.000],
-  ["M9", 16.080, 168.000],
-  ["M9", 16.080, 176.000],
-  ["M9", 124.080, 160.000],
-  ["M9", 124.080, 168.000],
-  ["M9", 124.080, 176.000],
-  ["M9", 112.080, 160.000],
-  ["M9", 112.080, 168.000],
-  ["M9", 112.080, 176.000],
-  ["M9", 76.080, 208.000],
-  ["M9", 76.080, 216.000],
-  ["M9", 76.080, 224.000],
-  ["M9", 64.080, 208.000],
-  ["M9", 64.080, 216.000],
-  ["M9", 64.080, 224.000],
-  ["M9", 172.080, 208.000],
-  ["M9", 172.080, 216.000],
-  ["M9", 172.080, 224.000],
-  ["M9", 160.080, 208.000],
-  ["M9", 160.080, 216.000],
-  ["M9", 160.080, 224.000],
-  ["M9", 28.080, 256.000],
-  ["M9", 28.080, 264.000],
-  ["M9", 28.080, 272.000],
-  ["M9", 16.080, 256.000],
-  ["M9", 16.080, 264.000],
-  ["M9", 16.080, 272.000],
-  ["M9", 124.080, 256.000],
-  ["M9", 124.080, 264.000],
-  ["M9", 124.080, 272.000],
-  ["M9", 112.080, 256.000],
-  ["M9", 112.080, 264.000],
-  ["M9", 112.080, 272.000],
+  ["M9", 80.580, 16.000],
+  ["M9", 80.580, 24.000],
+  ["M9", 80.580, 32.000],
+  ["M9", 74.580, 16.000],
+  ["M9", 74.580, 24.000],
+  ["M9", 74.580, 32.000],
+  ["M9", 68.580, 16.000],
+  ["M9", 68.580, 24.000],
+  ["M9", 68.580, 32.000],
+  ["M9", 176.580, 16.000],
+  ["M9", 176.580, 24.000],
+  ["M9", 176.580, 32.000],
+  ["M9", 170.580, 16.000],
+  ["M9", 170.580, 24.000],
+  ["M9", 170.580, 32.000],
+  ["M9", 164.580, 16.000],
+  ["M9", 164.580, 24.000],
+  ["M9", 164.580, 32.000],
+  ["M9", 32.580, 64.000],
+  ["M9", 32.580, 72.000],
+  ["M9", 32.580, 80.000],
+  ["M9", 26.580, 64.000],
+  ["M9", 26.580, 72.000],
+  ["M9", 26.580, 80.000],
+  ["M9", 20.580, 64.000],
+  ["M9", 20.580, 72.000],
+  ["M9", 20.580, 80.000],
+  ["M9", 128.580, 64.000],
+  ["M9", 128.580, 72.000],
+  ["M9", 128.580, 80.000],
+  ["M9", 122.580, 64.000],
+  ["M9", 122.580, 72.000],
+  ["M9", 122.580, 80.000],
+  ["M9", 116.580, 64.000],
+  ["M9", 116.580, 72.000],
+  ["M9", 116.580, 80.000],
+  ["M9", 80.580, 112.000],
+  ["M9", 80.580, 120.000],
+  ["M9", 80.580, 128.000],
+  ["M9", 74.580, 112.000],
+  ["M9", 74.580, 120.000],
+  ["M9", 74.580, 128.000],
+  ["M9", 68.580, 112.000],
+  ["M9", 68.580, 120.000],
+  ["M9", 68.580, 128.000],
+  ["M9", 176.580, 112.000],
+  ["M9", 176.580, 120.000],
+  ["M9", 176.580, 128.000],
+  ["M9", 170.580, 112.000],
+  ["M9", 170.580, 120.000],
+  ["M9", 170.580, 128.000],
+  ["M9", 164.580, 112.000],
+  ["M9", 164.580, 120.000],
+  ["M9", 164.580, 128.000],
+  ["M9", 32.580, 160.000],
+  ["M9", 32.580, 168.000],
+  ["M9", 32.580, 176.000],
+  ["M9", 26.580, 160.000],
+  ["M9", 26.580, 168.000],
+  ["M9", 26.580, 176.000],
+  ["M9", 20.580, 160.000],
+  ["M9", 20.580, 168.000],
+  ["M9", 20.580, 176.000],
+  ["M9", 128.580, 160.000],
+  ["M9", 128.580, 168.000],
+  ["M9", 128.580, 176.000],
+  ["M9", 122.580, 160.000],
+  ["M9", 122.580, 168.000],
+  ["M9", 122.580, 176.000],
+  ["M9", 116.580, 160.000],
+  ["M9", 116.580, 168.000],
+  ["M9", 116.580, 176.000],
+  ["M9", 80.580, 208.000],
+  ["M9", 80.580, 216.000],
+  ["M9", 80.580, 224.000],
+  ["M9", 74.580, 208.000],
+  ["M9", 74.580, 216.000],
+  ["M9", 74.580, 224.000],
+  ["M9", 68.580, 208.000],
+  ["M9", 68.580, 216.000],
+  ["M9", 68.580, 224.000],
+  ["M9", 176.580, 208.000],
+  ["M9", 176.580, 216.000],
+  ["M9", 176.580, 224.000],
+  ["M9", 170.580, 208.000],
+  ["M9", 170.580, 216.000],
+  ["M9", 170.580, 224.000],
+  ["M9", 164.580, 208.000],
+  ["M9", 164.580, 216.000],
+  ["M9", 164.580, 224.000],
+  ["M9", 32.580, 256.000],
+  ["M9", 32.580, 264.000],
+  ["M9", 32.580, 272.000],
+  ["M9", 26.580, 256.000],
+  ["M9", 26.580, 264.000],
+  ["M9", 26.580, 272.000],
+  ["M9", 20.580, 256.000],
+  ["M9", 20.580, 264.000],
+  ["M9", 20.580, 272.000],
+  ["M9", 128.580, 256.000],
+  ["M9", 128.580, 264.000],
+  ["M9", 128.580, 272.000],
+  ["M9", 122.580, 256.000],
+  ["M9", 122.580, 264.000],
+  ["M9", 122.580, 272.000],
+  ["M9", 116.580, 256.000],
+  ["M9", 116.580, 264.000],
+  ["M9", 116.580, 272.000],
 ]
