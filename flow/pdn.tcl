@@ -32,7 +32,7 @@ add_pdn_connect -grid {macros} -layers {M4 M5}
 add_pdn_connect -grid {macros} -layers {M5 M6}
 
 # labeler macros
-# the tables draw six times the power per area of the plane slots (the label slots three times), and at the
+# the tables draw six times the power per area of the plane slots (the label slots two and a half), and at the
 # core's pitch a table's whole current reached the mesh through one M7 strap, so these take dense straps up to M8
 define_pdn_grid -name {labeler} -voltage_domains {CORE} -macro -cells {fakeram7_256x34 fakeregfile_128x64} \
   -halo {2.0 2.0 2.0 2.0}
