@@ -21,26 +21,8 @@ pins alone::
    M4 (88.456, 126.288) to M4 (91.444, 126.288)    206 uA through 15.2 ohm   3.1 mV
    M4 (88.456, 126.288) to M5 (88.456, 126.177)    206 uA through  5.9 ohm   1.2 mV
 
-To split the drop by layer, the drop analysis of OpenROAD was run again on the r2 database with the
-powers and feed points of run C, each time with some layers given negligible resistance.
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers taken as ideal (r2 database)
-     - worst ``VDD`` drop (mV)
-   * - none (run C)
-     - 16.4
-   * - M4 and V4
-     - 13.2
-   * - M5 to M7 and the vias between them
-     - 8.2
-   * - V7 to M9
-     - 8.4
-
-About half of the drop therefore lies between the pins and M7 over the macro, and half in the mesh
-between the macro and the bumps. The table farther from a bump (``u_table_0``, 16.4 mV) was 3.7 mV worse
-than its twin next to the bump at (120, 120) um, and the worst standard cell was 13.6 mV.
+The segments from the pins to M7 over the macro and the run across the mesh to the bump each carry a
+large share of the drop, so both were changed.
 
 Fix
 ---
@@ -53,36 +35,6 @@ Both parts were changed in the supply grid, and nothing else in the flow.
 * The M8 and M9 straps are 1.8 um wide at a 6 um pitch for each pair, in place of 1.6 um at 12 um. M8 and
   M9 may be at most 2 um wide, and straps wider than 1 um need 1 um of space, so this is the densest mesh
   within both rules with 0.2 um of margin. Each bump pad now lies over three M9 straps of its own net.
-
-The same analysis on the r2 database with the new grid built in its place (signal wiring left as it was)
-gave these worst drops before the layout was redone:
-
-.. list-table::
-   :header-rows: 1
-
-   * - grid (r2 database)
-     - ``VDD`` worst (mV)
-     - ``u_table_0`` (mV)
-     - ``u_table_1`` (mV)
-   * - r2
-     - 16.4
-     - 16.4
-     - 12.7
-   * - labeler grid alone
-     - 12.8
-     - 11.8
-     - 5.3
-   * - dense mesh alone
-     - 11.6
-     - 11.6
-     - 9.4
-   * - both
-     - 10.1
-     - 5.8
-     - 3.1
-
-Each change alone passes the limit of 15.1 mV, and both together leave a third of it in hand. ``VSS``
-fell from 15.5 to 8.9 mV with both.
 
 Layout
 ------
