@@ -870,28 +870,32 @@ Signals route on M1 to M7, and M8 and M9 carry power alone.
      - cell supply pins
    * - M5
      - vertical
-     - 0.12 um, VDD and VSS pair every 5.4 um, also over the macros
+     - 0.12 um, VDD and VSS pair every 5.4 um, over the label slots and tables every 1.08 um
      - M2 rails and the macros' M4 supply pins
    * - M6
      - horizontal
-     - 0.288 um, pair every 5.4 um
+     - 0.288 um, pair every 5.4 um, over the label slots and tables every 2.7 um
      - M5
    * - M7
      - vertical
-     - 0.288 um, pair every 10.8 um
+     - 0.544 um, pair every 10.8 um, over the label slots and tables every 2.7 um
      - M6 and M8
    * - M8
      - horizontal
-     - 1.0 um, VDD and VSS alternating every 4 um
+     - 1.8 um, VDD and VSS pair every 6 um
      - M7 and M9
    * - M9
      - vertical
-     - 1.0 um, VDD and VSS alternating every 4 um
+     - 1.8 um, VDD and VSS pair every 6 um
      - bumps
 
-VDD and VSS bumps sit on a 48 um array over the block, at x = 24, 72 and 120 um and y = 24, 72, 120, 168
-and 216 um, alternating in a checkerboard from VDD at (24, 24). That gives 8 VDD and 7 VSS bumps. Each
-16 um pad lies over four M9 straps and connects to the two of its own net.
+The label slots and the tables draw two to six times the power per area of the plane slots, so they
+have denser straps from M5 to M7 than the core. M8 and M9 are as dense as the rules for wide metal allow
+(at most 2 um wide, 1 um of space beside a strap wider than 1 um).
+
+VDD and VSS bumps sit on a 48 um array over the block, at x = 24, 72, 120 and 168 um and y = 24, 72,
+120, 168, 216 and 264 um, alternating in a checkerboard from VDD at (24, 24). That gives 12 bumps of each
+net. Each 16 um pad lies over three M9 straps of its own net and feeds them.
 
 IR drop
 ~~~~~~~
