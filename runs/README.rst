@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the specification's uncertainties unless the row says otherwise. Clocks are ideal before the clock tree.
 WNS and TNS are for ``clk_core``; hold is the worst hold slack over all clocks. The records beside this file give
-the cause and fix of each.
+the cause and fix of each. ``runs/signoff.csv`` holds the main figures of run f2, written by the sign-off
+command's ``--record``, against which later whole runs are compared.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,23 @@ the cause and fix of each.
      - not counted
      - as r2 before the ECO
      - :doc:`f1_first_full_signoff`
+   * - f2
+     - c4994f1
+     - whole sign-off on the layout of r2
+     - +28.8
+     - 0
+     - +5.3 (FF, shift)
+     - n/a
+     - 0 beyond stock rules
+     - as r2
+     - :doc:`f2_whole_signoff`
+   * - r3
+     - c4994f1
+     - GDS, with the labeler grid and the 6 um mesh
+     - +25.1
+     - 0
+     - +8.7 (FF)
+     - 13 edges, none short
+     - 0 (router)
+     - 52.4% of the core
+     - :doc:`r3_labeler_grid`
