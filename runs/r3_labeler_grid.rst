@@ -138,7 +138,13 @@ signal nets.
 
 As in run D, each of the three checks fails only its pending item, for the same reason.
 
-Not checked in this run: drc (the denser straps and their via arrays have not been through the deck),
-lvs, clocks, the own checks of the final netlist, equivalence and the views. The drop analysis places
-each macro's current at the middle of its pins, so the share of the M4 pins is an upper bound. The
-specification's table of the grid still gives the planned straps, not these.
+Sign-off run F (DRC, LVS, grid, macros and placement, 45 minutes) read the same GDS and database. Each
+check passed, and drc failed only the pending row that still named it. The deck found no marker beyond
+the rules that stock blocks break, on 135 of the die's 672 windows, where 109,556 markers lie in 16
+stock rules (83,579 in run f2). The own checks of the final netlist passed on this layout too (``make
+netlist-checks``): SLVT 5.1% of cells, utilization 52.4%, scan wire 4.83% of routed wire, and the worst
+port register 8.9 ps from the mean arrival of ``clk_core`` at SS.
+
+Not checked on this layout: clocks, equivalence, the RTL comparison, gate simulation and the views. The
+drop analysis places each macro's current at the middle of its pins, so the share of the M4 pins is an
+upper bound.
