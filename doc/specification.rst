@@ -156,6 +156,10 @@ The following patterns stall beyond the allowance. Each is a stated limit and ha
      - no stall, but returns get label 511 (see `New labels and the free list`_)
      - ``+test=exhaustion``
 
+A lost label that hits the redirect list costs no stall. The ``chains`` run therefore also holds one column
+to the goal alone: three labels of column 1 lose at beam 127 to three older layers, and column 2 reads all
+three in each of its beams 0 to 127, which must take 256 cycles and the column's allowance.
+
 Front
 -----
 

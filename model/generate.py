@@ -382,8 +382,23 @@ def run_misses():
     return dict(stream=stream, configs=[default_config()])
 
 
+def lost_columns():
+    """Three layers of column 0 fill beams 128 to 255, and three new labels of column 1 meet them at
+    beam 127 and lose, so column 2 reads three lost labels a beam in beams 0 to 127. Each was inserted
+    into the redirect list by its union, so the finds hit and no beam stalls."""
+    def f(column):
+        def g(beam, plane):
+            if column == 0 and beam < 128:
+                return 0
+            return m.make_return(1000 + 1000 * plane, 700, 40)
+        return g
+    return [column_of(f(column)) for column in range(3)]
+
+
 def run_chains():
     stream = Stream()
+    # column 2 of this frame, sequence number 2, is held to the law alone: 256 cycles and its allowance
+    stream.frame(lost_columns())
     teeth = set(range(40))
     stream.frame([teeth_column(teeth), run_column(), teeth_column(teeth)])
     # staircase: later teeth start in earlier columns, so each tooth met takes over as winner
@@ -391,7 +406,7 @@ def run_chains():
     stream.frame([teeth_column(step) for step in steps] + [run_column(), teeth_column(teeth)])
     stream.frame([split_column(column) for column in range(3)])
     stream.frame(lone_columns())
-    return dict(stream=stream, configs=[structure_config()])
+    return dict(stream=stream, configs=[structure_config()], law=(1, 2))
 
 
 def mid_frame_commits(stream, generator, config, first, second):
@@ -594,9 +609,10 @@ def build(name, spec):
         lab_words = compress(lab_words, lab_frame_starts, LAB_COLUMN_MASK, LAB_REPEAT)
 
     measure = spec.get("measure", (0, 0))
+    law = spec.get("law", (0, 0))
     info = [len(echo_words), len(lab_words), len(close_words), len(column_words), len(configs),
             totals["framing"], totals["dropped"], totals["exhausted"], totals["frames"],
-            measure[0], measure[1], int(spec.get("counters", True)), 0, 0, 0, 0]
+            measure[0], measure[1], int(spec.get("counters", True)), law[0], law[1], int("law" in spec), 0]
     for event in ("fabric", "trst", "core", "segment", "disable", "held"):
         info.append(stream.events.get(event, NO_EVENT))
     config_words = []

@@ -1588,6 +1588,26 @@ module mec_tb;
                        - tlast_cycle[8'(first)], last - first, allowance));
       end
     end
+    if (info[14] != 0) begin
+      // columns that meet no stated limit are held to the law one by one: 256 cycles and the allowance
+      int first;
+      int last;
+      int allowance;
+      longint cycles;
+      first = int'(info[12]);
+      last = int'(info[13]);
+      allowance = 0;
+      for (int sequence_number = first + 1; sequence_number <= last; sequence_number++) begin
+        allowance += int'(column_mem[8'(sequence_number)][15:0]);
+      end
+      cycles = tlast_cycle[8'(last)] - tlast_cycle[8'(first)];
+      $display("NOTE %s: columns %0d to %0d took %0d cycles with a stall allowance of %0d", test, first + 1, last,
+               cycles, allowance);
+      if (cycles - longint'(allowance) > longint'(BEAMS * (last - first))) begin
+        fail($sformatf("stall rule: columns %0d to %0d took %0d cycles with a stall allowance of %0d", first + 1,
+                       last, cycles, allowance));
+      end
+    end
     if (test == "latency") begin
       $display("NOTE latency: largest at %s", latency_where);
       $display("FIGURE latency_cycles %0d", latency_max);
