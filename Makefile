@@ -226,8 +226,9 @@ $(FINAL_FAULTS)/port_skew/mec.odb: $(FINAL)/mec.odb tests/faults/port_skew_slow_
 	FAULT_SOURCE=$< FAULT_DB=$@ $(OPENROAD_EXE) -exit -no_init tests/faults/port_skew_slow_branch.tcl \
 	  > $(dir $@)make.log 2>&1
 
+# the slowed branch clocks several of the ingest's port registers, and the check names the worst of them
 fault-netlist-port-skew: $(FINAL_FAULTS)/port_skew/mec.odb
 	rm -f $(FINAL_FAULTS)/port_skew/SS.*
 	@echo "port skew at SS, log $(FINAL_FAULTS)/port_skew/SS.log"
 	@! $(call port_skew,$(FINAL_FAULTS)/port_skew/mec.odb,SS,$(FINAL_FAULTS)/port_skew)
-	grep '^FAIL clk_core at SS: u_front.u_ingest.echo_ready\$$_SDFF_PP0_/CLK ' $(FINAL_FAULTS)/port_skew/SS.txt
+	grep '^FAIL clk_core at SS: u_front\.u_ingest\.' $(FINAL_FAULTS)/port_skew/SS.txt
