@@ -155,6 +155,13 @@ The following patterns stall beyond the allowance. Each is a stated limit and ha
    * - more than 511 open clusters
      - no stall, but returns get label 511 (see `New labels and the free list`_)
      - ``+test=exhaustion``
+   * - more than one accumulator operation a cycle, sustained: an update for each plane whose label
+       changes, each union and each close, with a miss holding the operation while its bank works
+     - the accumulator performs one operation a cycle; its queues take bursts, and beyond them the
+       labeler is held and the cycles count in ``STALLS``. This misses the requirement's rule, which
+       allows these without a stall, and is listed as open (three new clusters a beam stall once, two
+       misses in a beam stall once)
+     - ``+test=random``, ``+test=exhaustion``, ``+test=backpressure`` (counted, not judged)
 
 A lost label that hits the redirect list costs no stall. The ``chains`` run therefore also holds one column
 to the goal alone: three labels of column 1 lose at beam 127 to three older layers, and column 2 reads all
