@@ -112,7 +112,8 @@ it stalls. A beam occupies the labeler for 1 + S cycles, where
 
 Output back-pressure (the labeled echo FIFO or the record FIFO full) also holds the labeler. It is not a
 stall of this rule. A column takes 256 cycles plus the sum of S over its beams when both streams are
-ready and the echo source never pauses.
+ready and the echo source never pauses, and plus the cycles that the accumulator's one operation a cycle
+adds in busy scenes (see `Known limits`_).
 
 The throughput goal, measured by the sustained workload run (``+test=workload``, dense vegetation, every
 echo valid, both streams always ready), is
