@@ -72,4 +72,4 @@ What followed
 
 The drop was mended in run r3 by a denser grid over the labeler macros and a denser top mesh, with the
 sign-off command's power, drop, slack, electrical, routing, grid, placement, macro, LVS and DRC checks
-run again on that layout (see r3). The whole run has not been repeated on the layout of r3.
+run again on that layout (see r3). The whole run was then repeated on the layout of r3 (see f3).

@@ -145,6 +145,7 @@ stock rules (83,579 in run f2). The own checks of the final netlist passed on th
 netlist-checks``): SLVT 5.1% of cells, utilization 52.4%, scan wire 4.83% of routed wire, and the worst
 port register 8.9 ps from the mean arrival of ``clk_core`` at SS.
 
-Not checked on this layout: clocks, equivalence, the RTL comparison, gate simulation and the views. The
+Not checked in these runs: clocks, equivalence, the RTL comparison, gate simulation and the views; the
+whole run f3 then checked them on this layout, and they passed. The
 drop analysis places each macro's current at the middle of its pins, so the share of the M4 pins is an
 upper bound.
