@@ -1177,6 +1177,16 @@ module mec_tb;
     end
   endtask
 
+  // the model's stall allowance of the centre columns after first up to last
+  function automatic int stall_allowance(input int first, input int last);
+    int allowance;
+    allowance = 0;
+    for (int sequence_number = first + 1; sequence_number <= last; sequence_number++) begin
+      allowance += int'(column_mem[8'(sequence_number)][15:0]);
+    end
+    return allowance;
+  endfunction
+
   task automatic check_counters();
     logic [31:0] value;
     repeat (200) @(negedge clk_core);
@@ -1577,10 +1587,7 @@ module mec_tb;
       int allowance;
       first = int'(info[9]);
       last = int'(info[10]);
-      allowance = 0;
-      for (int sequence_number = first + 1; sequence_number <= last; sequence_number++) begin
-        allowance += int'(column_mem[8'(sequence_number)][15:0]);
-      end
+      allowance = stall_allowance(first, last);
       $display("FIGURE column_cycles %0.2f", real'(tlast_cycle[8'(last)] - tlast_cycle[8'(first)]) / real'(last - first));
       $display("FIGURE column_stall_allowance %0.2f", real'(allowance) / real'(last - first));
       if (tlast_cycle[8'(last)] - tlast_cycle[8'(first)] - longint'(allowance) > longint'(BEAMS * (last - first))) begin
@@ -1596,10 +1603,7 @@ module mec_tb;
       longint cycles;
       first = int'(info[12]);
       last = int'(info[13]);
-      allowance = 0;
-      for (int sequence_number = first + 1; sequence_number <= last; sequence_number++) begin
-        allowance += int'(column_mem[8'(sequence_number)][15:0]);
-      end
+      allowance = stall_allowance(first, last);
       cycles = tlast_cycle[8'(last)] - tlast_cycle[8'(first)];
       $display("NOTE %s: columns %0d to %0d took %0d cycles with a stall allowance of %0d", test, first + 1, last,
                cycles, allowance);
