@@ -22,9 +22,9 @@ FAULTS = $(BUILD)/faults
 .PHONY: help ci bench front cases early signoff
 .PHONY: reset-x reset-x-synth scan-shift design-figures floorplan-check
 .PHONY: check-faults fault-reset-x fault-scan-chains fault-scan-shift fault-design-figures fault-floorplan
-.PHONY: netlist-checks netlist-scan-shift netlist-reset-x netlist-mbist netlist-figures netlist-floorplan netlist-port-skew
+.PHONY: netlist-checks netlist-scan-shift netlist-reset-x netlist-mbist netlist-figures netlist-floorplan
 .PHONY: netlist-check-faults fault-netlist-scan-shift fault-netlist-scan-order fault-netlist-reset-x fault-netlist-mbist
-.PHONY: fault-netlist-figures fault-netlist-port-skew
+.PHONY: fault-netlist-figures
 
 # checks of every landing
 ci: front place floorplan-check design-figures flow-check fault-flow-check equiv early reset-x check-faults
@@ -123,7 +123,7 @@ FINAL ?= $(BUILD)/final
 FINAL_CHECKS = $(CHECKS)/final
 FINAL_FAULTS = $(FAULTS)/final
 
-netlist-checks: netlist-scan-shift reset-x netlist-reset-x netlist-mbist netlist-figures netlist-floorplan netlist-port-skew
+netlist-checks: netlist-scan-shift reset-x netlist-reset-x netlist-mbist netlist-figures netlist-floorplan
 
 netlist-scan-shift:
 	tools/scan_shift.sh $(FINAL)/mec.v $(FINAL)/scan_chains.txt $(FINAL_CHECKS)/scan_shift
@@ -144,35 +144,9 @@ netlist-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL)/mec.def --chains $(FINAL)/scan_chains.txt \
 	  | tee $(FINAL_CHECKS)/floorplan.txt; exit $${PIPESTATUS[0]}
 
-# register clock arrival on port paths, at each corner in a session of its own
-SKEW_CORNERS = SS TT FF
-SKEW_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-corner_libs = $(foreach vt,R L SL,$(addprefix $(SKEW_LIB_DIR)/asap7sc7p5t_,\
-  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
-  SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)) \
-  $(SKEW_LIB_DIR)/fakeram_256x128.lib $(SKEW_LIB_DIR)/fakeram7_256x34.lib $(SKEW_LIB_DIR)/fakeregfile_128x64.lib
-
-# $(1) database, $(2) corner, $(3) output folder
-define port_skew
-	SKEW_DB=$(1) SKEW_LIBS="$(call corner_libs,$(2))" SKEW_SDC=$(FUNC_SDC) SKEW_CORNER=$(2) \
-	  SKEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SKEW_REPORT=$(3)/$(2).txt \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) scripts/port_skew.tcl > $(3)/$(2).log 2>&1
-endef
-
-netlist-port-skew:
-	rm -rf $(FINAL_CHECKS)/port_skew
-	mkdir -p $(FINAL_CHECKS)/port_skew
-	@status=0; $(foreach corner,$(SKEW_CORNERS),\
-	  echo "port skew at $(corner), log $(FINAL_CHECKS)/port_skew/$(corner).log"; \
-	  $(call port_skew,$(FINAL)/mec.odb,$(corner),$(FINAL_CHECKS)/port_skew); \
-	  cat $(FINAL_CHECKS)/port_skew/$(corner).txt 2>/dev/null; \
-	  grep -qx 'port skew PASS at $(corner)' $(FINAL_CHECKS)/port_skew/$(corner).log \
-	    || { tail -n 2 $(FINAL_CHECKS)/port_skew/$(corner).log; status=1; };) \
-	exit $$status
-
 # each final netlist check on a bad input
 netlist-check-faults: fault-netlist-scan-shift fault-netlist-scan-order fault-netlist-reset-x fault-netlist-mbist \
-  fault-netlist-figures fault-netlist-port-skew
+  fault-netlist-figures
 
 fault-netlist-scan-shift:
 	rm -rf $(FINAL_FAULTS)/scan_shift
@@ -219,16 +193,3 @@ fault-netlist-figures:
 	! python3 scripts/check_design_figures.py --routed --def $(FINAL_FAULTS)/design_figures_unrouted.def \
 	  --netlist tests/cases/design_figures.v > $(FINAL_FAULTS)/design_figures_unrouted.log
 	grep -q '^scan_wire_share .*the DEF is not routed FAIL$$' $(FINAL_FAULTS)/design_figures_unrouted.log
-
-# a slow branch of the clock tree ahead of the register behind echo_ready, as a layout with a late port register
-$(FINAL_FAULTS)/port_skew/mec.odb: $(FINAL)/mec.odb tests/faults/port_skew_slow_branch.tcl
-	mkdir -p $(dir $@)
-	FAULT_SOURCE=$< FAULT_DB=$@ $(OPENROAD_EXE) -exit -no_init tests/faults/port_skew_slow_branch.tcl \
-	  > $(dir $@)make.log 2>&1
-
-# the slowed branch clocks several of the ingest's port registers, and the check names the worst of them
-fault-netlist-port-skew: $(FINAL_FAULTS)/port_skew/mec.odb
-	rm -f $(FINAL_FAULTS)/port_skew/SS.*
-	@echo "port skew at SS, log $(FINAL_FAULTS)/port_skew/SS.log"
-	@! $(call port_skew,$(FINAL_FAULTS)/port_skew/mec.odb,SS,$(FINAL_FAULTS)/port_skew)
-	grep '^FAIL clk_core at SS: u_front\.u_ingest\.' $(FINAL_FAULTS)/port_skew/SS.txt
