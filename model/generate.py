@@ -395,9 +395,84 @@ def lost_columns():
     return [column_of(f(column)) for column in range(3)]
 
 
+def ramp_to_root(column, beam, plane, first):
+    """Returns at 40 a beam further from first up to 2460, within the gate of the root layer at 2500, so
+    that the layer that ends in the ramp loses to label 0 there. Gives the beam after the ramp."""
+    range_ = first
+    while range_ < 2460:
+        range_ = min(2460, range_ + 40)
+        column[(beam, plane)] = range_
+        beam += 1
+    return beam
+
+
+def evicted_columns(blocks=(0, 32, 64), x_first=100, vees=17, x2_end=200):
+    """Column 2 reads lost labels of column 1 that have left the redirect list, with one that is still in
+    it, three times over before that one is read.
+
+    Column 0 holds the root layer at range 2500 (plane 1, every beam), which takes label 0, the smallest,
+    so every layer of column 1 that ramps into it loses to it. Each block of column 1 reads, in column 2's
+    words: a lost label R with a lost label Z of column 0 (two table reads), then words without Z, then two
+    fresh lost labels P0 and P1 with Z again (two table reads, Z having been read once). After the blocks
+    come X0 and X1, two more lost labels, with X2, which loses last and so is still in the list: two table
+    reads. The V unions between them (two a beam from beam 121, 34 in all) push every earlier loser out of
+    the 32 entries, and after a core reset they put X2 in entry 16. Column 2 holds no return and is held
+    to the law alone: 256 cycles."""
+    c0 = {}
+    c1 = {}
+    for beam in range(m.BEAMS):
+        c0[(beam, 1)] = 2500
+    for o in blocks:
+        for beam in range(o, o + 12):
+            c0[(beam, 2)] = 2100                  # Z, a layer of column 0
+        for beam in range(o, o + 3):
+            c1[(beam, 0)] = 2300                  # R
+            c1[(beam, 2)] = 2100                  # Z
+        ramp_to_root(c1, o + 3, 0, 2300)
+        for beam in range(o + 8, o + 12):
+            c1[(beam, 0)] = 2300                  # P0
+            c1[(beam, 1)] = 2200                  # P1
+            c1[(beam, 2)] = 2100                  # Z
+        end0 = ramp_to_root(c1, o + 12, 0, 2300)
+        for beam in range(o + 12, end0):
+            c1[(beam, 1)] = 2200
+        end1 = ramp_to_root(c1, end0, 1, 2200)
+        for beam in range(o + 12, end1):
+            c1[(beam, 2)] = 2100
+        ramp_to_root(c1, end1, 2, 2100)
+    for beam in range(x_first, x_first + 4):
+        c1[(beam, 0)] = 2300                      # X0
+        c1[(beam, 1)] = 2200                      # X1
+    end0 = ramp_to_root(c1, x_first + 4, 0, 2300)
+    for beam in range(x_first + 4, end0):
+        c1[(beam, 1)] = 2200
+    ramp_to_root(c1, end0, 1, 2200)
+    for beam in range(x_first, x2_end):
+        c1[(beam, 2)] = 2100                      # X2
+    ramp_to_root(c1, x2_end, 2, 2100)
+    # V unions: a return of column 1 between two separate returns of column 0 merges them
+    for j in range(vees + 1):
+        c0[(120 + 2 * j, 0)] = 1000
+        c0[(120 + 2 * j, 2)] = 1500
+    for j in range(vees):
+        c1[(121 + 2 * j, 0)] = 1000
+        c1[(121 + 2 * j, 1)] = 1500
+
+    def f(column):
+        table = {0: c0, 1: c1}.get(column, {})
+
+        def g(beam, plane):
+            range_ = table.get((beam, plane))
+            return m.make_return(range_, 700, 40) if range_ else 0
+        return g
+    return [column_of(f(column)) for column in range(3)]
+
+
 def run_chains():
     stream = Stream()
-    # column 2 of this frame, sequence number 2, is held to the law alone: 256 cycles and its allowance
+    # column 2 of each of the first two frames, sequence numbers 2 and 5, is held to the law alone: 256
+    # cycles and its allowance. The first frame starts right after the core reset, which the case needs.
+    stream.frame(evicted_columns())
     stream.frame(lost_columns())
     teeth = set(range(40))
     stream.frame([teeth_column(teeth), run_column(), teeth_column(teeth)])
@@ -406,7 +481,7 @@ def run_chains():
     stream.frame([teeth_column(step) for step in steps] + [run_column(), teeth_column(teeth)])
     stream.frame([split_column(column) for column in range(3)])
     stream.frame(lone_columns())
-    return dict(stream=stream, configs=[structure_config()], law=(1, 2))
+    return dict(stream=stream, configs=[structure_config()], law=[(1, 2), (4, 5)])
 
 
 def mid_frame_commits(stream, generator, config, first, second):
@@ -609,12 +684,15 @@ def build(name, spec):
         lab_words = compress(lab_words, lab_frame_starts, LAB_COLUMN_MASK, LAB_REPEAT)
 
     measure = spec.get("measure", (0, 0))
-    law = spec.get("law", (0, 0))
+    laws = spec.get("law", [])
+    assert len(laws) <= 2, name
+    held = list(laws) + [(0, 0)] * (2 - len(laws))
     info = [len(echo_words), len(lab_words), len(close_words), len(column_words), len(configs),
             totals["framing"], totals["dropped"], totals["exhausted"], totals["frames"],
-            measure[0], measure[1], int(spec.get("counters", True)), law[0], law[1], int("law" in spec), 0]
+            measure[0], measure[1], int(spec.get("counters", True)), held[0][0], held[0][1], int(len(laws) > 0), 0]
     for event in ("fabric", "trst", "core", "segment", "disable", "held"):
         info.append(stream.events.get(event, NO_EVENT))
+    info += [held[1][0], held[1][1], int(len(laws) > 1)]
     config_words = []
     for config in configs:
         for address, value in config.registers():

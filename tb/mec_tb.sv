@@ -1187,6 +1187,20 @@ module mec_tb;
     return allowance;
   endfunction
 
+  // the centre columns after first up to last against the law: 256 cycles each and their allowance
+  task automatic check_stall_law(input int first, input int last);
+    int allowance;
+    longint cycles;
+    allowance = stall_allowance(first, last);
+    cycles = tlast_cycle[8'(last)] - tlast_cycle[8'(first)];
+    $display("NOTE %s: columns %0d to %0d took %0d cycles with a stall allowance of %0d", test, first + 1, last,
+             cycles, allowance);
+    if (cycles - longint'(allowance) > longint'(BEAMS * (last - first))) begin
+      fail($sformatf("stall rule: columns %0d to %0d took %0d cycles with a stall allowance of %0d", first + 1,
+                     last, cycles, allowance));
+    end
+  endtask
+
   task automatic check_counters();
     logic [31:0] value;
     repeat (200) @(negedge clk_core);
@@ -1595,22 +1609,12 @@ module mec_tb;
                        - tlast_cycle[8'(first)], last - first, allowance));
       end
     end
+    // columns that meet no stated limit are held to the law one by one: 256 cycles and the allowance
     if (info[14] != 0) begin
-      // columns that meet no stated limit are held to the law one by one: 256 cycles and the allowance
-      int first;
-      int last;
-      int allowance;
-      longint cycles;
-      first = int'(info[12]);
-      last = int'(info[13]);
-      allowance = stall_allowance(first, last);
-      cycles = tlast_cycle[8'(last)] - tlast_cycle[8'(first)];
-      $display("NOTE %s: columns %0d to %0d took %0d cycles with a stall allowance of %0d", test, first + 1, last,
-               cycles, allowance);
-      if (cycles - longint'(allowance) > longint'(BEAMS * (last - first))) begin
-        fail($sformatf("stall rule: columns %0d to %0d took %0d cycles with a stall allowance of %0d", first + 1,
-                       last, cycles, allowance));
-      end
+      check_stall_law(int'(info[12]), int'(info[13]));
+    end
+    if (info[24] != 0) begin
+      check_stall_law(int'(info[22]), int'(info[23]));
     end
     if (test == "latency") begin
       $display("NOTE latency: largest at %s", latency_where);
