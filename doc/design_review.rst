@@ -102,7 +102,7 @@ second reading of the fixed plan and were settled before the RTL. The fixes are 
      - high
      - stall term F for table reads beyond the second, and a label resolved by a table read inserted into
        the redirect list
-     - ``+test=chains``, whose first frame is this case and holds the column that reads the three lost
+     - ``+test=chains``, whose second frame is this case and holds the column that reads the three lost
        labels to 256 cycles and its allowance; ``make model``
    * - 2
      - With the labeler held by back-pressure at a frame end, ingest writes the next frame's column 0,

@@ -164,9 +164,13 @@ The following patterns stall beyond the allowance. Each is a stated limit and ha
        misses in a beam stall once)
      - ``+test=random``, ``+test=exhaustion``, ``+test=backpressure`` (counted, not judged)
 
-A lost label that hits the redirect list costs no stall. The ``chains`` run therefore also holds one column
-to the goal alone: three labels of column 1 lose at beam 127 to three older layers, and column 2 reads all
-three in each of its beams 0 to 127, which must take 256 cycles and the column's allowance.
+A lost label that hits the redirect list costs no stall. The ``chains`` run therefore also holds two
+columns to the goal alone, each of which must take 256 cycles and the column's allowance. In its second
+frame, three labels of column 1 lose at beam 127 to three older layers, and column 2 reads all three in
+each of its beams 0 to 127. In its first frame, which follows a core reset, column 2 reads lost labels
+that have left the list, three times with a label that the resolve reads again, and then two with a
+label that the list still holds; the resolve's words ahead of the compare absorb the extra reads, so the
+column meets the goal only while that entry of the list is used.
 
 Front
 -----
@@ -294,7 +298,11 @@ current root in this order:
    every parent is in the table.
 
 A table read searches the write queue first, and the youngest queued write to the entry wins. A label
-resolved by a table read is inserted into the redirect list, so that a lost label read again hits.
+resolved by a table read is inserted into the redirect list, so that a lost label read again hits. The
+list takes one insert a cycle: of the labels whose table read is checked in the cycle, the first in plane
+order. A label that the word ahead has just resolved takes that result without a check and is not
+inserted, so in a run of words that hold the same two lost labels the second is read from the table in
+every word, one read and no stall.
 Replacement in the list is round robin over the entries. Inserting a key that is already present
 overwrites that entry. An entry is removed when its label is freed. No entry is needed for correctness,
 because the table holds every parent. Finds of one label in one beam are made once.
