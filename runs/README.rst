@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the specification's uncertainties unless the row says otherwise. Clocks are ideal before the clock tree.
 WNS and TNS are for ``clk_core``; hold is the worst hold slack over all clocks. The records beside this file give
-the cause and fix of each. ``runs/signoff.csv`` holds the main figures of run f3, written by the sign-off
+the cause and fix of each. ``runs/signoff.csv`` holds the main figures of run f4, written by the sign-off
 command's ``--record``, against which later whole runs are compared.
 
 .. list-table::
@@ -120,3 +120,13 @@ command's ``--record``, against which later whole runs are compared.
      - 0 beyond stock rules
      - as r3
      - :doc:`f3_whole_signoff_r3`
+   * - f4
+     - c4994f1
+     - whole sign-off on the layout of r3, ``SIGNOFF PASS``
+     - +25.1
+     - 0
+     - +8.7 (FF)
+     - n/a
+     - 0 beyond stock rules
+     - as r3
+     - :doc:`f4_whole_signoff_pass`
