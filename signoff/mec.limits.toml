@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# planned size: about 150,000 synthesized cells, after 142,000 at the first synthesis
+cells = 200000
 
 [limits]
 # 3% at 1.25 times the workload's power
@@ -107,3 +108,9 @@ max = 272
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 20000
+
+# outline: 3:2 at 54% utilization of the frozen RTL's routed area (33,300 um2 with macros and taps)
+# and 3,000 um2 for the accumulator's added read and write ports, with the 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 68400
