@@ -167,7 +167,7 @@ or output delay outside the block in ``func``, ``capture`` and ``mbist``. In ``s
      - 16
      - scan clock
      - south
-     - 3 ns in ``shift``, false path otherwise
+     - 3 ns in ``shift``, held at 0 otherwise
    * - ``scan_out``
      - out
      - 16
@@ -481,7 +481,7 @@ Configuration registers write the shadow set, which reaches the core only on a c
    * - 0x008
      - STATUS
      - RO
-     - 0x00000004
+     - 0x00000014
      - [0] ``enabled`` (core acknowledged), [1] ``idle`` (pipeline empty), [2] ``commit_pending``,
        [3] ``configured`` (core holds a configuration), [4] ``core_in_reset``
    * - 0x010
@@ -523,22 +523,22 @@ Configuration registers write the shadow set, which reaches the core only on a c
      - STALLS
      - RO
      - 0x00000000
-     - [31:0] cycles in which the labeler held a beam for the stall rule, saturating
+     - [31:0] cycles in which the labeler or the accumulator stalled, saturating
    * - 0x060
      - MBIST_CTRL
      - WO
      - 0x00000000
-     - [0] write 1 to start the memory test, reads 0
+     - [0] write 1 to start the memory test, reads 0 (see `Memory test`_)
    * - 0x064
      - MBIST_STATUS
      - RO
      - 0x00000000
-     - [0] ``busy``, [1] ``done``, [2] ``fail``, [3] ``refused``, [13:4] ``macro_fail``, macro i in bit 4+i
+     - [0] ``busy``, [1] ``done``, [2] ``fail``, [3] ``refused``, [13:4] ``macro_fail``
    * - 0x068
      - MBIST_CYCLES
      - RO
      - 0x00000000
-     - [15:0] cycles of the last run, saturating
+     - [15:0] ``clk_core`` cycles of the last run, saturating
 
 .. list-table::
    :header-rows: 1
@@ -577,14 +577,21 @@ Configuration registers write the shadow set, which reaches the core only on a c
      - multiplicity >= 3
      - leaf 6 vegetation, leaf 7 vegetation
 
-Macro index i is 0 to 3 for the plane slots, 4 and 5 for the label slots, 6 and 7 for the union-find
-copies and 8 and 9 for the cluster banks. STATUS.enabled, STATUS.idle and STATUS.configured, the counters and the memory test
-status come from the core through a continuous status transfer, so a read is a few fabric cycles old.
-The counters and MBIST_CYCLES are cleared by a core reset. From a write of MBIST_CTRL until the core
-reports the start, MBIST_STATUS reads ``busy`` with the other bits 0. STATUS.commit_pending is high from a commit
-until the core has loaded the set, and also after a fabric reset until the reset configuration has been
-sent. While the core is in reset, STATUS.core_in_reset is 1 and the other status values hold what was last
-received.
+STATUS bits 0, 1 and 3, the counters, MBIST_STATUS and MBIST_CYCLES are copies of core values that a
+continuous status transfer brings to the fabric, so a read is a few fabric cycles old. The reset column
+gives what a read returns after a fabric reset until the first transfer arrives a few cycles later. From
+then on these registers show the core's values, which a fabric reset does not clear. The counters and
+MBIST_CYCLES are cleared by a core reset. While the core is in reset, STATUS.core_in_reset is 1 and the
+copies hold what was last received (MBIST_STATUS is an exception, see `Memory test`_).
+STATUS.core_in_reset also reads 1 for the first two fabric cycles after a fabric reset, before the fabric
+has sampled the core's reset state. STATUS.commit_pending is 1 from a commit until the core has loaded the
+set, and after a fabric reset until the reset configuration has been loaded.
+
+A read whose address phase falls in the data phase of a write (a back-to-back transfer) returns the
+written value of the register written. It does not yet see the effect of that write on other registers,
+so a STATUS read right behind a commit returns ``commit_pending`` as it was before the commit, and an
+MBIST_STATUS read right behind a start returns the previous run's status. Software must leave one idle
+cycle or another transfer between a commit or start and the first poll.
 
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
@@ -609,44 +616,291 @@ A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 
    * - IDLE or BUSY, or ``ahb_hsel`` low
      - OKAY with no wait state, no effect
    * - any transfer during fabric reset
-     - none. ``ahb_hreadyout`` is held low from the first fabric edge of the reset, so the address phase
-       is extended and no transfer completes. ``ahb_hreadyout`` rises in the first cycle after the
-       synchronized reset ends, and an address phase presented in that cycle is taken normally.
+     - ``ahb_hreadyout`` is 0 from the first fabric edge of the reset until the first cycle after the
+       synchronized reset ends, and no address phase is taken in between. A transfer whose address phase
+       the interconnect completed during the reset (with ``ahb_hready`` high from another slave) waits
+       in its data phase and completes after the reset with OKAY: a write has no effect and a read
+       returns 0. An address phase presented in the first cycle after the reset is taken normally.
+   * - data phase that ends at the first fabric edge of the reset
+     - OKAY. A read returns its data, and a write is lost, because the registers reset at that edge.
 
 TAP
 ---
 
-The TAP follows IEEE 1149.1. The instruction register has 4 bits, Capture-IR loads 0001, and
-Test-Logic-Reset (by ``trst_n`` or five TCK cycles with ``tms`` high) selects IDCODE. Data shifts in from
-``tdi`` and out on ``tdo`` least significant bit first. ``tdo_en`` is high in Shift-IR and Shift-DR.
+The TAP follows IEEE 1149.1 for its controller, instruction register, BYPASS and IDCODE. The block has no
+boundary register, so EXTEST, SAMPLE and PRELOAD are not implemented. The instruction register has 4 bits,
+Capture-IR loads 0001, and Test-Logic-Reset (``trst_n`` low, or five ``tck`` cycles with ``tms`` high)
+selects IDCODE. Data shifts in from ``tdi`` and out on ``tdo`` least significant bit first. ``tdo`` and
+``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is 1 from the falling edge after entering
+Shift-IR or Shift-DR until the falling edge after leaving it. ``tdo`` is not tri-stated, so the chip's TAP
+chain selects it with ``tdo_en``. A new instruction takes effect at the rising edge that leaves Update-IR,
+and the MBIST_CTRL start at the rising edge that leaves Update-DR.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 10 62
+   :widths: 12 16 8 32 32
 
    * - Code
      - Instruction
      - Length
-     - Data register
+     - Capture-DR
+     - Update-DR
    * - 0001
      - IDCODE
      - 32
-     - captures 0x0A1EC001 (version 0, part 0xA1EC, manufacturer 0x000, bit 0 set)
+     - loads 0x0A1EC001
+     - no effect
    * - 1000
      - MBIST_CTRL
      - 1
-     - captures 0. Update-DR with 1 starts the memory test.
+     - loads 0
+     - with the bit at 1, starts the memory test; with 0, no effect
    * - 1001
      - MBIST_STATUS
      - 32
-     - captures MBIST_STATUS[13:0] in bits 13:0, 0 in bits 15:14, MBIST_CYCLES[15:0] in bits 31:16
-   * - 1111 and every other code
+     - loads the memory test status below
+     - no effect
+   * - 1111 and every other code, 0000 included
      - BYPASS
      - 1
-     - captures 0
+     - loads 0
+     - no effect
 
-The status captured by MBIST_STATUS reaches the TCK domain through a transfer of its own, so it is a few
-TCK cycles old.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - IDCODE field
+     - Bits
+     - Value
+   * - version
+     - 31:28
+     - 0x0
+   * - part number
+     - 27:12
+     - 0xA1EC
+   * - manufacturer
+     - 11:1
+     - 0x000, which names no JEP106 manufacturer. The chip's own code needs an RTL change.
+   * - fixed
+     - 0
+     - 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - MBIST_STATUS field
+     - Bits
+     - Content
+   * - ``busy``, ``done``, ``fail``, ``refused``, ``macro_fail``
+     - 13:0
+     - as bits 13:0 of the MBIST_STATUS register
+   * - reserved
+     - 15:14
+     - 0
+   * - cycles
+     - 31:16
+     - as MBIST_CYCLES[15:0]
+
+Memory test
+-----------
+
+One controller in the core domain tests all ten macros at once (March C- on a solid and a checkerboard
+background, and a masked-write element on the two 1R1W macros, as the specification describes). It can be
+started and read over AHB-Lite and over the TAP. Both ports see the same controller and the same status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 30 26
+
+   * - Index i
+     - Instance
+     - Macro
+     - Words x bits
+   * - 0 to 3
+     - ``u_front.u_slot_0`` to ``u_slot_3`` (plane slots)
+     - fakeram_256x128
+     - 256 x 128
+   * - 4, 5
+     - ``u_labeler.u_label_slot_0``, ``u_label_slot_1``
+     - fakeram7_256x34
+     - 256 x 34
+   * - 6, 7
+     - ``u_labeler.u_table_0``, ``u_table_1`` (union-find copies)
+     - fakeregfile_128x64
+     - 128 x 64
+   * - 8, 9
+     - ``u_back_end.u_bank_0``, ``u_bank_1`` (cluster banks)
+     - fakeram_256x128
+     - 256 x 128
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - MBIST_STATUS field
+     - Bits
+     - Meaning
+   * - ``busy``
+     - 0
+     - 1 from the start until the run ends, and while a start is in flight to the core
+   * - ``done``
+     - 1
+     - 1 once a run has ended. Held until the next accepted start.
+   * - ``fail``
+     - 2
+     - 1 if any macro failed in the last run
+   * - ``refused``
+     - 3
+     - 1 if the last start was refused. Cleared by an accepted start. ``done``, ``fail`` and
+       ``macro_fail`` then still show the run before.
+   * - ``macro_fail``
+     - 13:4
+     - bit 4+i is 1 if macro i failed in the last run
+
+A start is accepted only while the pipeline is disabled and idle and no enable is requested (STATUS reads
+``enabled`` 0 and ``idle`` 1 with CTRL.enable 0). Otherwise it sets ``refused`` and nothing runs. A start
+while a run is in progress is ignored. A run takes 5,382 ``clk_core`` cycles: the start cycle, one cycle
+that clears the fail bits, 5,376 operation cycles and four cycles that drain the last compares (run
+``mbist`` of the testbench, in MBIST_CYCLES). The macros' contents are undefined afterwards, and the
+configuration in the core is kept. A start from either port is counted at both ends of its crossing, so
+until the core reports it, MBIST_STATUS reads 0x00000001 (``busy`` alone) at that port. MBIST_CYCLES and
+bits 31:16 of the TAP's register still show the previous run during that time.
+
+Over AHB-Lite:
+
+#. Write CTRL = 0x0 and poll STATUS until ``enabled`` is 0 and ``idle`` is 1.
+#. Write MBIST_CTRL = 0x1.
+#. After at least one other transfer or idle cycle, poll MBIST_STATUS until ``busy`` is 0.
+#. If ``refused`` is 1, the start was refused. Otherwise ``done`` is 1, and ``fail`` and ``macro_fail``
+   give the result and MBIST_CYCLES the run's length.
+#. Write CTRL = 0x1 to enable the pipeline again.
+
+Over the TAP, with the pipeline disabled and idle:
+
+#. Load MBIST_CTRL (1000), shift a 1 through Shift-DR and pass Update-DR.
+#. Load MBIST_STATUS (1001) and repeat Capture-DR and Shift-DR until bit 0 (``busy``) is 0. At 50 MHz a
+   run lasts about 270 ``tck`` cycles.
+#. Bit 3 set means that the start was refused. Otherwise bit 1 is 1, bits 2 and 13:4 give the result and
+   bits 31:16 the cycle count.
+
+Two starts from the TAP must pass Update-DR at least 6 ``tck`` cycles apart. A second start while the
+first is still in its crossing is dropped and not counted, so the status keeps showing the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - AHB-Lite and TAP starts that reach the controller in the same core cycle
+     - one run, which both ports report
+   * - a start from one port while a run started from the other is in progress
+     - ignored. The later port also reports the run in progress, then its end.
+   * - a start from one port after a run from the other has ended
+     - a new run
+   * - AHB-Lite read and TAP Capture-DR of the status in the same cycle
+     - independent. Each port holds its own copy of the status, and the two may differ by the few
+       cycles of age of each copy.
+   * - a second MBIST_CTRL write
+     - merged with the first while the first waits in the fabric, otherwise a start of its own
+   * - an enable request during a run
+     - held until the run ends. STATUS.enabled stays 0 until then, and the pipeline then enables and
+       hunts for ``echo_sof``.
+   * - a core reset during a run
+     - The run is aborted. ``done``, ``fail`` and MBIST_CYCLES read 0 after the reset.
+   * - MBIST_CTRL written while STATUS.core_in_reset is 1, or TAP start while the TAP's view of the core
+       reset is active
+     - dropped, nothing runs
+   * - status read during a core reset
+     - MBIST_STATUS holds the last copy, but reads ``busy`` alone if the number of starts that the core
+       took from that port since the last reset of either domain is not a multiple of 4. Read it only with
+       STATUS.core_in_reset 0.
+   * - a fabric reset during a run
+     - The run continues. MBIST_STATUS reads 0 until the first status transfer after the reset, then the
+       run's status.
+   * - ``trst_n`` during a run
+     - The run continues, and AHB-Lite reads its status. The TAP's register captures 0 until the first
+       status transfer after ``trst_n`` rises.
+
+The TCK end of the crossing clears its start count only when it samples the core reset, which it does
+only while ``tck`` runs. If ``rst_core_n`` is pulsed for less than two ``tck`` cycles, or while ``tck`` is
+stopped, after the TAP has started a test, the two ends disagree on the count, and MBIST_STATUS over the
+TAP reads ``busy`` alone from then on. ``trst_n`` clears this, so the TAP must be reset after every core
+reset before it starts or reads a test. AHB-Lite has the same rule against ``clk_fabric``, which runs in
+every mode, and the reset lengths in :doc:`integration` meet it.
+
+Scan test
+---------
+
+The block has full scan in 16 chains with lockup latches where a chain crosses clock domains. The tester
+applies it through the chip's test clock controller and the scan ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk_core``, ``clk_fabric``, ``tck``
+     - the same 100 MHz scan clock from the test clock controller on all three pins, one source and
+       phase
+     - functional clocks from the test clock controller (1.0 GHz, 500 MHz, up to 50 MHz)
+   * - ``scan_in[15:0]``
+     - chain data, 3 ns input budget
+     - held (any value)
+   * - ``scan_out[15:0]``
+     - chain data, 3 ns output budget, sampled by the tester
+     - not sampled
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - 1
+     - pattern values, set in the last shift cycle and held through the capture
+   * - ``trst_n``
+     - 1
+     - 1
+   * - ``tms``
+     - 1
+     - 1
+   * - every other input
+     - any value, timed at 3 ns against the scan clock
+     - pattern values, held through the capture
+
+With ``test_mode`` 1 the reset synchronizers are bypassed and the reset pins reach the logic directly.
+``scan_en`` is also the test enable of every clock gate. ``trst_n`` must stay high because the TCK-domain
+flops in the chains have an asynchronous reset from it. ``tms`` held at 1 keeps the TAP controller, which
+is not in the chains, in Test-Logic-Reset with IDCODE selected, so its state is known in every pattern.
+The scan shift check of the final netlist applies exactly the shift column of this table.
+
+Each chain runs from ``scan_in[n]`` to ``scan_out[n]``, and data moves one position a scan clock. Every
+scan flop drives its successor from its QN output, so a flop holds the bit shifted in or its complement.
+The chain definition file (``scan_chains.txt``, handed over with the scan netlist) lists each chain from
+``scan_in`` to ``scan_out`` with the instance, clock, edge and that parity for every position, and the
+lockup latches between them. The two falling-edge flops of ``tdo`` and ``tdo_en`` head chain 0, so they
+need no latch. Chain 0 runs from the TCK domain through the fabric domain into the core domain, with a
+lockup latch (DLLx1_ASAP7_75t_R, transparent while its clock is low) after the last flop of each domain,
+clocked by that domain's clock. It holds the old bit through the high phase of that clock, so the next
+domain may capture up to half a scan period after it without a hold failure. A load or unload takes as
+many scan clocks as the longest chain, 18.1 us at 100 MHz for the chains below.
+
+A capture pulses the functional clocks, which are asynchronous to each other and timed in ``capture``
+only within their own domain. Paths between domains are bounded but have no hold check, so a pattern
+captures one clock domain at a time or masks the flops that receive a crossing.
+
+.. include:: layout_tables.rst
+   :start-after: .. chains start
+   :end-before: .. chains end
+
+The layout is redone after each change of the netlist, and the chain lengths and latch positions change
+with it. This table is generated from the chain definition file of the run that it names
+(``scripts/layout_tables.py``).
 
 Requests that meet
 ------------------
@@ -668,15 +922,6 @@ Requests that meet
    * - a close and a new allocation of one label
      - The label is free only after its close record has been read out, so the new cluster starts with a
        fresh record.
-   * - an AHB-Lite and a TAP start of the memory test
-     - The first to reach the controller runs. A start arriving while the test runs is ignored, not
-       refused. Starts arriving in the same core cycle give one run. Both status views show that run.
-   * - a memory test start and an enable request
-     - A start is refused while an enable is requested or the pipeline is enabled or busy. An enable
-       request during a test is held until the test ends.
-   * - enable during the memory test
-     - ``STATUS.enabled`` stays 0 until the test ends, then the pipeline enables and hunts for
-       ``echo_sof``.
    * - a configuration commit during a frame
      - The running frame keeps its set to its last beam. The new set is used from the next ``echo_sof``
        that ingest accepts after the set has been loaded. The loading waits while the other set is still
@@ -684,18 +929,23 @@ Requests that meet
    * - two commits before a frame starts
      - The second loads the other set once it is free, and the next frame uses the second.
    * - a configuration write while a commit is pending
-     - The write changes the shadow set only. The set in transfer was copied at the commit.
+     - A commit copies the shadow set when its transfer starts. That is the cycle after the commit's
+       data phase when no transfer is in flight, and otherwise the cycle after the previous transfer
+       ends, which waits while the core has no free set. A write taken before the copy joins the commit,
+       and a later write changes the shadow set only.
    * - records of one column against its labeled echoes
      - The two streams are independent and their relative order is free. A merge record may precede or
        follow the labeled beats that carry its winner, so a receiver that joins the streams buffers
        both.
    * - a core reset during an AHB-Lite access
-     - The access completes normally, since the register file is in the fabric domain. A configuration
-       write stays in the shadow set and is sent after the core reset. A memory test start written while
-       the core is in reset is dropped.
+     - The access completes normally, since the register file is in the fabric domain. After the core
+       reset the fabric sends the last committed set again, or the shadow set if a commit was pending. A
+       configuration write without a commit stays in the shadow set and reaches the core only with the
+       next commit.
    * - a fabric reset during a configuration transfer
      - The transfer is abandoned at both ends, and after the reset the reset configuration is sent.
    * - an echo beat at the first edge of a core reset
      - The beat is lost with all data in flight.
    * - an AHB-Lite read after a write to the same register
-     - The read returns the written value.
+     - The read returns the written value, also back to back. Effects on other registers show one
+       cycle later (see `Registers`_).
