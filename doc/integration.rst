@@ -2,52 +2,87 @@ Integration notes
 =================
 
 The consolidator is one hard block with three asynchronous clocks, three resets, an echo port from the
-extractor, two output streams, an AHB-Lite slave, a TAP and 16 scan chains. The ports and registers are
-specified in :doc:`interface`, and the design in :doc:`specification`.
+extractor, two output streams, an AHB-Lite slave, a TAP and 16 scan chains. It contains no clock
+generation, no power switch and no level shifter, and runs from one supply (``VDD``, ``VSS``). The ports,
+registers and test procedures are specified in :doc:`interface`, and the design in :doc:`specification`.
+Figures of the layout are those of run r3 and its sign-off run f4 (see runs/).
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 13 29 29 29
 
    * - Pin
-     - Frequency
-     - Source
+     - ``func`` and ``mbist``
+     - ``capture``
+     - ``shift``
    * - ``clk_core``
-     - 1.0 GHz
-     - the receiver's ADC clock (4 GS/s) divided by four. The echo port is synchronous to it with
-       650 ps budgets each way, so the extractor and this block must take the same divided clock, or
-       its phase, at the partition boundary, balanced to the block's port registers.
+     - 1.0 GHz, the receiver's ADC clock (4 GS/s) divided by four
+     - 1.0 GHz from the test clock controller
+     - 100 MHz scan clock from the test clock controller
    * - ``clk_fabric``
-     - 500 MHz
-     - the SoC fabric clock of the AHB-Lite segment, asynchronous to ``clk_core``
+     - 500 MHz, the fabric clock of the AHB-Lite segment
+     - 500 MHz from the test clock controller
+     - the same 100 MHz scan clock
    * - ``tck``
+     - up to 50 MHz from the chip's TAP chain, may be stopped
      - up to 50 MHz
-     - the chip's TAP chain, asynchronous, may be stopped
+     - the same 100 MHz scan clock
 
-In ``shift`` the chip's test clock controller drives all three pins with the same 100 MHz scan clock.
-In ``capture`` and ``mbist`` they carry their functional clocks. The block contains no clock generation.
+In ``func``, ``capture`` and ``mbist`` the three clocks are asynchronous to each other. In ``shift`` they
+come from one source with one phase and are timed as related clocks, because chain 0 passes through all
+three domains. The echo port has 650 ps budgets each way, so the extractor and this block must take the
+same divided clock, or its phase, at the partition boundary, balanced to the block's port registers. The
+clock tree of run r3 places every port register within 9.1 ps of its clock's mean arrival for
+``clk_core`` (FF), 1.9 ps for ``clk_fabric`` and 21.5 ps for ``tck`` (run f4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Period in ``func``, ``capture``, ``mbist``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 1.0 ns
+     - 30 ps
+     - 8 ps
+   * - ``clk_fabric``
+     - 2.0 ns
+     - 60 ps
+     - 8 ps
+   * - ``tck``
+     - 20 ns
+     - 600 ps
+     - 8 ps
+
+In ``shift`` every clock has a period of 10 ns with the same uncertainties.
 
 Resets
 ------
 
-Each reset is active low with asynchronous assertion. ``rst_core_n`` and ``rst_fabric_n`` are
-synchronized inside the block, so their clock must run while they are low. ``trst_n`` acts
-asynchronously. The resets may be applied in any order and each may be applied alone.
+Each reset is active low with asynchronous assertion. ``rst_core_n`` and ``rst_fabric_n`` pass a two-flop
+synchronizer, so their clock must run while they are low. The synchronized reset rises at the second
+clock edge after the pin, and the logic runs from the third. ``trst_n`` acts asynchronously and must be released while ``tck`` is stopped or
+``tms`` is high. With ``test_mode`` 1 the synchronizers are bypassed. The resets may be applied in any
+order and each may be applied alone. While a reset is low the ports behind it accept nothing
+(``echo_ready`` low, ``ahb_hreadyout`` low).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 16 28 56
 
    * - Reset
-     - Minimum pulse
+     - Minimum low time
      - Alone
    * - ``rst_core_n``
-     - 4 ``clk_core`` cycles
-     - Clears the pipeline, counters and memory test. The block restores its configuration and enable
-       state from the registers by itself and resumes at the next ``echo_sof``. Data in flight and open
+     - 4 ``clk_core`` and 2 ``clk_fabric`` cycles, and 2 ``tck`` cycles with ``tck`` running where the
+       TAP is used without ``trst_n``
+     - Clears the pipeline, counters and memory test. The block sends its configuration to the core
+       again, follows the enable level and resumes at the next ``echo_sof``. Data in flight and open
        clusters are lost, and no close records are sent for them.
    * - ``rst_fabric_n``
      - 4 ``clk_fabric`` cycles
@@ -56,12 +91,35 @@ asynchronously. The resets may be applied in any order and each may be applied a
        must program the block again.
    * - ``trst_n``
      - one ``tck`` period
-     - Resets the TAP. A memory test that is running continues.
+     - Resets the TAP and the TCK ends of its crossings. A memory test that is running continues.
 
-At power-up all three resets should be asserted together and released after the clocks run. ``trst_n``
-must be asserted at least once after power-up, or the TAP must see five ``tck`` cycles with ``tms``
-high. While a reset is low the ports behind it accept nothing (``echo_ready`` low, ``ahb_hreadyout``
-low).
+The other domains see a core reset through synchronizers, and each must sample it to clear its end of
+the crossings. A core reset that the TCK domain misses (shorter than two ``tck`` cycles, or while ``tck``
+is stopped) leaves the TAP's memory test status reading busy after the TAP has started a test, until
+``trst_n`` (see :doc:`interface`). The chip should therefore assert ``trst_n`` with every core reset, or
+at least once after it before the TAP is used. At power-up all three resets are asserted together and
+released after the clocks run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Pin
+     - Release bound inside the block
+     - Reason
+   * - ``rst_core_n``
+     - 1 ns (``func``, ``mbist``), 10 ns (``capture``)
+     - asynchronous assertion, release through the synchronizer in ``func``; in ``capture`` the tester
+       sets it during the last shift and holds it
+   * - ``rst_fabric_n``
+     - 2 ns (``func``, ``mbist``), 10 ns (``capture``)
+     - as ``rst_core_n``
+   * - ``trst_n``
+     - 10 ns
+     - released while ``tck`` is stopped or ``tms`` is high
+
+These bounds replace a budget and have no hold or removal check. In ``shift`` the three pins are timed as
+inputs at 3 ns.
 
 Configuration sequence
 ----------------------
@@ -71,7 +129,8 @@ After a fabric reset, with or without a core reset:
 #. Poll STATUS until ``core_in_reset`` and ``commit_pending`` are 0. The core then holds the
    reset configuration.
 #. Write GATE, NODE0 to NODE6 and LEAVES as needed.
-#. Write CTRL = 0x2 (``commit``) and poll STATUS until ``commit_pending`` is 0.
+#. Write CTRL = 0x2 (``commit``) and, after one other transfer or idle cycle, poll STATUS until
+   ``commit_pending`` is 0.
 #. Write CTRL = 0x1 (``enable``) and poll STATUS until ``enabled`` is 1.
 #. Start the extractor. The block takes its first frame at the next ``echo_sof``.
 
@@ -80,96 +139,292 @@ configuration while running, write the registers and then CTRL = 0x3, because a 
 bit 0 clear disables the pipeline. The new set applies from the next frame. After a core reset alone no
 software action is needed.
 
-Scan and test pins
-------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - Pin
-     - Functional use
-     - Test use
-   * - ``test_mode``
-     - tie 0
-     - 1 in ``shift`` and ``capture``. Bypasses the reset synchronizers so that the reset pins control
-       the flops directly.
-   * - ``scan_en``
-     - tie 0
-     - 1 to shift, 0 to capture. Also the test enable of every clock gate.
-   * - ``scan_in[15:0]``
-     - tie 0
-     - chain inputs, 3 ns input budget against the 100 MHz scan clock
-   * - ``scan_out[15:0]``
-     - leave open
-     - chain outputs, 3 ns output budget
-   * - ``trst_n``
-     - from the chip TAP controller
-     - hold high during ``shift`` and ``capture``, because the TCK-domain flops are scanned with their
-       asynchronous reset
-
-The 16 chains are balanced within 10 flops, about 1,160 flops each (an estimate). Each chain's order and
-lockup latches are given in the chain definition file handed over with the scan-inserted netlist.
-
-Memory test
------------
-
-The memory test covers all ten macros in about 5,380 ``clk_core`` cycles (5.4 us). It runs only while the
-pipeline is disabled and idle, and ``clk_core`` must run. After a fabric reset the enable request is 0,
-so a test started from the TAP once the pipeline is idle runs without any AHB-Lite access. Macro contents are lost,
-and the configuration in the core is kept.
-
-Over AHB-Lite:
-
-#. Write CTRL = 0x0 and poll STATUS until ``enabled`` is 0 and ``idle`` is 1.
-#. Write MBIST_CTRL = 0x1.
-#. Poll MBIST_STATUS until ``busy`` is 0. ``refused`` set means that the start was refused.
-#. Read ``fail`` and ``macro_fail``, and MBIST_CYCLES.
-#. Write CTRL = 0x1 to resume.
-
-Over the TAP:
-
-#. Load instruction MBIST_CTRL (1000), shift a 1 through Shift-DR and pass Update-DR.
-#. Load instruction MBIST_STATUS (1001) and capture and shift the 32-bit register until bit 0 (busy) is
-   0 and bit 1 (done) or bit 3 (refused) is 1. At 50 MHz a run takes about 270 ``tck`` cycles.
-#. Bits 2 and 13:4 give the fail status and bits 31:16 the cycle count.
-
-IR drop
--------
-
-Supply reaches the block through the 48 um array of 8 VDD and 7 VSS bumps over it. The block's share of
-the static drop is 3% per rail at 1.25 times the workload power, measured from the bump pads to the cell
-rails with the bumps taken as ideal sources, which is 2.4% at the workload power. The drop in the
-package, the bumps and any redistribution layer above them belongs to the chip and adds to the block's,
-so the chip's budget for those levels is its supply tolerance less 3% at 1.25 times the block's power.
-The macro powers used in the analysis (3 mW for each 256x128 macro and 1.2 mW for each other macro,
-22.8 mW in all) are estimates from typical-only views.
-
-Hand-off views
---------------
-
-The Makefile builds every view from a clean checkout.
+Test pins in functional use
+---------------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
+   * - Pin
+     - Functional use
+   * - ``test_mode``
+     - tie 0
+   * - ``scan_en``
+     - tie 0
+   * - ``scan_in[15:0]``
+     - tie 0
+   * - ``scan_out[15:0]``
+     - leave open, or to the chip's scan compression or multiplexing
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``tck``, ``trst_n``
+     - to the chip's TAP chain; ``tdo_en`` selects ``tdo``, which is not tri-stated
+
+The scan test as the tester applies it, and the chains, are given in :doc:`interface`.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block against the port's clock, the same for input and output
+(``set_input_delay`` and ``set_output_delay`` at the clock's mean arrival, minimum 0). Every input is
+driven by BUFx2_ASAP7_75t_R in timing and every output loads 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Interface
+     - Clock
+     - ``func``, ``mbist``
+     - ``capture``
+     - ``shift``
+   * - echo input (``echo_*``)
+     - ``clk_core``
+     - 650 ps
+     - 650 ps
+     - 3 ns
+   * - labeled echo stream (``lab_*``)
+     - ``clk_core``
+     - 450 ps
+     - 450 ps
+     - 3 ns
+   * - record stream (``rec_*``)
+     - ``clk_core``
+     - 450 ps
+     - 450 ps
+     - 3 ns
+   * - AHB-Lite (``ahb_*``)
+     - ``clk_fabric``
+     - 800 ps
+     - 800 ps
+     - 3 ns
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 6 ns
+     - 6 ns
+     - 3 ns
+   * - ``scan_in``
+     - ``clk_core``
+     - held 0
+     - held 0
+     - 3 ns
+   * - ``scan_out``
+     - ``clk_core``
+     - not timed
+     - not timed
+     - 3 ns
+   * - ``scan_en``
+     - ``clk_core``
+     - held 0
+     - held 0
+     - 3 ns
+   * - ``test_mode``
+     - static
+     - held 0
+     - held 1
+     - held 1
+   * - resets
+     - own clock
+     - see `Resets`_
+     - see `Resets`_
+     - 3 ns
+
+``tdo`` and ``tdo_en`` leave on the falling edge of ``tck`` and are captured outside on the next rising
+edge, so their 6 ns are taken from that rising edge.
+
+Pin placement
+-------------
+
+The floorplan script (``flow/floorplan.py``) gives each interface a region of its edge and the allowed
+layers, M4 and M6 on the west and east edges and M5 and M7 on the north and south edges, and the placer
+packs each group in port order at the minimum pitch inside its region. The table below is generated from
+the placed DEF (``scripts/layout_tables.py``), so it follows the floorplan when the layout is redone.
+
+.. include:: layout_tables.rst
+   :start-after: .. pins start
+   :end-before: .. pins end
+
+The supply pins are not on the edges but cover the M9 straps over the whole block (see `Supply`_).
+
+Supply
+------
+
+Signals route on M1 to M7, and M8 and M9 carry power alone. The abstract obstructs M1 to M9 over the
+block, so the chip routes nothing across it. The grid is built by ``flow/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Layer
+     - Width, pitch
+     - Use
+   * - M1, M2
+     - 0.018 um, 0.54 um
+     - cell rails along every row
+   * - M5
+     - 0.12 um, 5.4 um
+     - straps, also picking up the macros' M4 supply pins
+   * - M6
+     - 0.288 um, 5.4 um
+     - straps
+   * - M7
+     - 0.544 um, 10.8 um
+     - straps
+   * - M8, M9
+     - 1.8 um, 6.0 um
+     - mesh under the bumps, power alone; the M9 straps are the block's ``VDD`` and ``VSS`` pins
+
+Over the label slots and union-find copies the M5 to M7 straps are denser (1.08, 2.7 and 2.7 um pitch)
+and connect to M8, because those macros draw several times the power per area of the plane slots.
+
+VDD and VSS bumps sit on a 48 um array over the block, alternating in a checkerboard from ``VDD`` at
+(24, 24) um. Each bump lands on the M9 straps of its net under a 16 um pad. ``flow/bumps.py`` writes the
+same array as the feed points of the sign-off drop analysis (``make bumps``).
+
+.. include:: layout_tables.rst
+   :start-after: .. bumps start
+   :end-before: .. bumps end
+
+The block's share of the static drop is 3% per rail at 1.25 times the workload power, measured from the
+bump pads to the cell rails with the bumps taken as ideal sources, which is 2.4% at the workload power.
+Run f4 measured 1.22% on ``VDD`` and 1.36% on ``VSS`` at 93.04 mW (workload run, SS). The drop in the
+package, the bumps and any redistribution layer above them belongs to the chip and adds to the block's,
+so the chip's budget for those levels is its supply tolerance less 3% at 1.25 times the block's power.
+The macro powers used (3 mW for each 256x128 macro and 1.2 mW for each other macro, 22.8 mW in all) are
+estimates, so the power and drop figures are estimates.
+
+Timing exceptions
+-----------------
+
+Every exception is in ``constraints/`` with its reason. ``shift`` has none beyond ``test_mode`` held at 1.
+The Liberty views are timing models of ``func`` alone, and a model carries only arcs between the
+block's pins, so some exceptions reach the chip changed or not at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 30 28
+
+   * - Exception
+     - Modes
+     - Reason
+     - In the Liberty view
+   * - ``test_mode`` and ``scan_en`` held at 0 by case analysis
+     - ``func``, ``mbist``
+     - the tester drives them only in the test modes
+     - no arcs on these pins; the chip holds them the same way
+   * - ``test_mode`` held at 1, ``scan_en`` at 0
+     - ``capture``
+     - reset synchronizers bypassed, scan flops load functional data
+     - not modeled
+   * - ``scan_in`` held at 0 by case analysis
+     - ``func``, ``capture``, ``mbist``
+     - driven only while shifting
+     - no arcs
+   * - false path to ``scan_out`` (``-to``)
+     - ``func``, ``capture``, ``mbist``
+     - sampled only while shifting, where it is timed
+     - dropped: ``scan_out`` appears as an output of ``clk_core``, and the chip must cut it again
+   * - maximum delay from ``rst_core_n``, ``rst_fabric_n``, ``trst_n`` (``-from``), no hold
+     - ``func``, ``capture``, ``mbist``
+     - asynchronous assertion, release bounded in place of a budget (see `Resets`_)
+     - setup arcs to every clock that the reset reaches through the synchronizers' asynchronous clear,
+       no hold arcs; the chip bounds the pins as asynchronous, not against these clocks
+   * - maximum delay of one ``clk_core`` period between ``clk_core`` and ``clk_fabric`` and between
+       ``clk_core`` and ``tck`` (``-from`` and ``-to`` clocks), no hold
+     - ``func``, ``capture``, ``mbist``
+     - asynchronous clocks; every crossing passes a synchronizer or a held handshake bundle, and the
+       bound keeps a bundle's skew inside the handshake
+     - inside the block only, met in its own closure
+   * - 10% derate on the macros against 5% on cells
+     - every mode
+     - the macros have a typical view only
+     - included in the arcs through the macros, which are estimates
+
+The timing reports of ``shift``, ``capture`` and ``mbist`` come from the block's own sign-off on the routed
+netlist and SPEF. The chip times those modes at the block's boundary with the SDC of the mode, or uses
+the ``func`` model in ``mbist``, whose constraints equal those of ``func``.
+
+Known limits
+------------
+
+The block is signed off (run f4, ``SIGNOFF PASS``). The following misses of targets that the sign-off
+command does not judge stand in ``signoff/pending`` with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Limit
+     - Figure
+     - Run
+   * - placed size
+     - 164,232 instances against about 50,000 planned
+     - r2
+   * - stall rule outside the workload
+     - STALLS 267, 326 and 31 cycles against allowances of 0, 0 and 1, all in the accumulator, which
+       takes one operation a cycle
+     - bench runs random, exhaustion and backpressure
+   * - union winners that miss the cache
+     - 26 stall cycles and a latency of 296 cycles against 272 in a trial frame
+     - trial frame, not in the bench
+   * - reach of the equivalence proof in CI
+     - an inverted port driver is found, a changed gate deep in the logic ends without an answer after
+       1,800 s
+     - ``make equiv-fault``
+
+The workload meets the throughput goal (256.12 cycles a column against 256 plus 0.12 of allowed stalls)
+and the latency goal (270 cycles). The specification's known limits give the stall patterns. The macros'
+views are typical only, so every timing figure through a macro, the power and the drop are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the layout to GDS from a clean checkout, the views from it, and the reports of
+the sign-off command, and collects them in ``build/handoff``. Views marked as estimates rest on the
+macros' typical-only models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
    * - View
-     - Content
+     - Built by
+     - Note
+   * - routed database
+     - ``make final``: the router's database after the ECO round and fill, and its DEF
+     -
    * - GDS
-     - merged layout of the block with the macros
+     - ``make final``: the flow's stream merged with the cells and macros, pin shapes copied to the drawn
+       datatype (``flow/gds_pins.py``)
+     -
+   * - scan netlist and chains
+     - the final netlist written from the routed database, with the chain definition file
+       (``scan_chains.txt``, a text table of every chain from ``scan_in`` to ``scan_out`` with clock,
+       edge, parity and lockup latches) and the same chains as a DEF SCANCHAINS section
+     - chains as in :doc:`interface`
    * - LEF
-     - abstract with pins, obstructions on M1 to M7, and the M8 and M9 power straps and bump pads
-   * - Liberty
-     - block timing at SS, 0.63 V, 100 C and at FF. Paths through the macros rest on their typical-only
-       views with a 10% derate, so those arcs are estimates.
-   * - netlist
-     - scan-inserted gate-level netlist with the chain definitions
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - one file for each mode (``func``, ``shift``, ``capture``, ``mbist``), with the port budgets and the
-       written reason of every exception
-   * - reports
-     - timing in every mode at both corners, static IR drop, and the register and TAP maps of
-       :doc:`interface`
+     - ``flow/views.tcl``: abstract of the routed block with the signal pins, the M9 supply straps as
+       ``VDD`` and ``VSS`` pins, and obstructions on M1 to M9
+     -
+   * - Liberty, SS and FF
+     - ``flow/views.tcl``: timing model of ``func`` at each corner, with parasitics extracted at that
+       corner and constraints without ``set_driving_cell``
+     - estimate for arcs through the macros; see `Timing exceptions`_
+   * - SPEF, SS and FF
+     - ``flow/views.tcl``: extracted parasitics of each corner
+     -
+   * - SDC, ``func``, ``shift``, ``capture``, ``mbist``
+     - ``flow/views.tcl``: each mode's constraints read onto the routed database and written with the
+       clock tree's pins resolved
+     -
+   * - timing reports
+     - the sign-off command's slack check: setup and hold in every mode at SS and FF on the routed
+       netlist and SPEF (run f4: setup +25.1 ps in ``func``, ``capture`` and ``mbist`` and +38.2 ps in
+       ``shift`` at SS, hold +8.7 ps at FF)
+     - estimate where a path passes a macro
+   * - drop report
+     - the sign-off command's drop check, fed at the bump points of ``make bumps``
+     - estimate
+   * - register and TAP maps
+     - :doc:`interface`
+     -
