@@ -619,7 +619,7 @@ A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 
      - ``ahb_hreadyout`` is 0 from the first fabric edge of the reset until the first cycle after the
        synchronized reset ends, and no address phase is taken in between. A transfer whose address phase
        the interconnect completed during the reset (with ``ahb_hready`` high from another slave) waits
-       in its data phase and completes after the reset with OKAY: a write has no effect and a read
+       in its data phase and completes after the reset with OKAY. Its write has no effect and its read
        returns 0. An address phase presented in the first cycle after the reset is taken normally.
    * - data phase that ends at the first fabric edge of the reset
      - OKAY. A read returns its data, and a write is lost, because the registers reset at that edge.
@@ -862,7 +862,7 @@ applies it through the chip's test clock controller and the scan ports.
      - not sampled
    * - ``rst_core_n``, ``rst_fabric_n``
      - 1
-     - pattern values, set in the last shift cycle and held through the capture
+     - 1, or a pattern value set in the last shift cycle and held through the capture
    * - ``trst_n``
      - 1
      - 1
@@ -874,6 +874,8 @@ applies it through the chip's test clock controller and the scan ports.
      - pattern values, held through the capture
 
 With ``test_mode`` 1 the reset synchronizers are bypassed and the reset pins reach the logic directly.
+The ``capture`` constraints time a reset value set during the last shift, but the crossing check of the
+sign-off judged the resets held at 1, so patterns that pulse a reset in capture are not covered by it.
 ``scan_en`` is also the test enable of every clock gate. ``trst_n`` must stay high because the TCK-domain
 flops in the chains have an asynchronous reset from it. ``tms`` held at 1 keeps the TAP controller, which
 is not in the chains, in Test-Logic-Reset with IDCODE selected, so its state is known in every pattern.
