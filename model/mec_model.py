@@ -6,6 +6,9 @@ BEAMS = 256
 PLANES = 3
 LABEL_NONE = 511
 CACHE_ENTRIES = 32
+BANKS = 2
+REDIRECT_ENTRIES = 32
+WRITE_QUEUE_ENTRIES = 16
 
 SURFACE = 0
 VEGETATION = 1
@@ -200,6 +203,11 @@ class ColumnStats:
     misses: int = 0
     lost_finds: int = 0
     three_lost_beams: int = 0
+    bank_accesses: list = field(default_factory=lambda: [0] * BANKS)
+    bank_credit: int = 0
+    queue_full: int = 0
+    third_reads: int = 0
+    walk_hops: int = 0
 
 
 class Labeler:
@@ -222,6 +230,74 @@ class Labeler:
         self.column_stats = []
         self.beam_stats = []            # (sequence, beam, unions, misses, lost labels read)
         self.exhausted = 0
+        self.bank_waiting = [0] * BANKS
+        self.close_reads = [0] * BANKS
+        self.redirect = {}              # lost label -> winner label
+        self.redirect_order = []        # keys in replacement order
+        self.table_parent = {}          # lost label -> label it lost to
+        self.write_queue = []           # table words waiting, oldest first
+        self.resolved_ahead = set()
+
+    def _redirect_insert(self, label, winner):
+        if label not in self.redirect:
+            self.redirect_order.append(label)
+            if len(self.redirect_order) > REDIRECT_ENTRIES:
+                del self.redirect[self.redirect_order.pop(0)]
+        self.redirect[label] = winner
+
+    def _redirect_remove(self, label):
+        if label in self.redirect:
+            del self.redirect[label]
+            self.redirect_order.remove(label)
+
+    def _queue_unions(self, losers):
+        """Write queue of the union-find table: words of the beam's losers go in, one leaves a cycle.
+        Gives the cycles that the beam waits for a free entry."""
+        stalls = 0
+        words = []
+        for loser in losers:
+            word = loser >> 2
+            if word in words or word in self.write_queue[1:]:
+                continue
+            words.append(word)
+        while len(self.write_queue) + len(words) > WRITE_QUEUE_ENTRIES:
+            self.write_queue.pop(0)
+            stalls += 1
+        self.write_queue += words
+        self.write_queue = self.write_queue[1:]
+        return stalls
+
+    def _resolve_reads(self, lost, live_labels):
+        """Lost labels of the left column in plane order: table reads beyond the second and walk hops."""
+        reads = []
+        hops = 0
+        for label in lost:
+            if label in self.redirect:
+                continue
+            reads.append(label)
+            parent = self.table_parent.get(label)
+            while parent is not None and parent not in live_labels and parent not in self.redirect:
+                hops += 1
+                parent = self.table_parent.get(parent)
+        inserted = [label for label in reads if label not in self.resolved_ahead]
+        if inserted:
+            root = inserted[0]
+            while root in self.table_parent and root not in live_labels:
+                root = self.table_parent[root]
+            self._redirect_insert(inserted[0], root)
+        self.resolved_ahead = set(reads)
+        return max(0, len(reads) - 2), hops
+
+    def _bank_credit(self, stats):
+        """Cycles that an ideal accumulator with two single-port banks must add to the column: each bank
+        serves one access a cycle, and at most one access for each cache entry may wait past the column."""
+        cycles = BEAMS + stats.allowance
+        excess = [self.bank_waiting[bank] + stats.bank_accesses[bank] - cycles for bank in range(BANKS)]
+        credit = 0
+        while sum(max(0, value - credit) for value in excess) > CACHE_ENTRIES:
+            credit += 1
+        self.bank_waiting = [max(0, value - credit) for value in excess]
+        return credit
 
     def _allocate(self):
         if not self.free:
@@ -230,28 +306,40 @@ class Labeler:
         self.free.remove(label)
         return label
 
-    def _touch(self, label, new):
+    def _touch(self, label, new, accesses):
         miss = 0
         if label in self.cache:
             self.cache.remove(label)
         elif not new:
             miss = 1
+            accesses[label & 1] += 1
         self.cache.append(label)
         if len(self.cache) > CACHE_ENTRIES:
-            self.cache.pop(0)
+            # every cached record has been updated, so each victim is written back
+            victim = self.cache.pop(0)
+            accesses[victim & 1] += 1
         return miss
 
     def idle(self):
         """The bench waited for the pipeline to drain, so every closed or lost label is free."""
         for _, label in self.pending_free:
-            self.free.add(label)
+            self._free(label)
         self.pending_free = []
+        self.bank_waiting = [0] * BANKS
+        self.close_reads = [0] * BANKS
+        self.write_queue = []
+        self.resolved_ahead = set()
+
+    def _free(self, label):
+        self.free.add(label)
+        self._redirect_remove(label)
+        self.table_parent.pop(label, None)
 
     def _release(self):
         keep = []
         for when, label in self.pending_free:
             if when <= self.sequence:
-                self.free.add(label)
+                self._free(label)
             else:
                 keep.append((when, label))
         self.pending_free = keep
@@ -284,6 +372,9 @@ class Labeler:
         for column in range(count):
             self._release()
             stats = ColumnStats()
+            # the closes found after the column before are made in this column's time
+            stats.bank_accesses = list(self.close_reads)
+            close_reads = [0] * BANKS
             for beam in range(BEAMS):
                 centre = at(column, beam)
                 support = []
@@ -300,6 +391,7 @@ class Labeler:
                 # groups of the beam through the roots they meet
                 met = []
                 lost_reads = set()
+                lost_order = []
                 for plane in range(PLANES):
                     roots = []
                     if classes[plane] in (SURFACE, VEGETATION):
@@ -315,6 +407,7 @@ class Labeler:
                                     roots.append(root)
                                 if dc == -1 and written[key] != label_of[root]:
                                     lost_reads.add(written[key])
+                                    lost_order.append((q, written[key]))
                     met.append(roots)
                 groups = []
                 group_of = [3, 3, 3]
@@ -359,6 +452,11 @@ class Labeler:
 
                 unions = 0
                 touched = []
+                losers = []
+                accesses = stats.bank_accesses
+                live_labels = set(label_of.values())
+                third, hops = self._resolve_reads(
+                    [label for _, label in sorted(set(lost_order))], live_labels)
                 exhausted_beam = False
                 for group in groups:
                     if not group.priors:
@@ -389,7 +487,15 @@ class Labeler:
                                 loser = label_of[root]
                                 if loser in self.cache:
                                     self.cache.remove(loser)
+                                else:
+                                    accesses[loser & 1] += 1
                                 self.pending_free.append((self.sequence + 2, loser))
+                                self.table_parent[loser] = winner_label
+                                for key, value in self.redirect.items():
+                                    if value == loser:
+                                        self.redirect[key] = winner_label
+                                self._redirect_insert(loser, winner_label)
+                                losers.append(loser)
                             del label_of[root]
                         unions += len(group.priors) - 1
                         label_of[group.new_id] = winner_label
@@ -410,7 +516,10 @@ class Labeler:
                     self.exhausted += 1
                 misses = 0
                 for label, new in touched:
-                    misses += self._touch(label, new)
+                    misses += self._touch(label, new, accesses)
+                stats.queue_full += self._queue_unions(losers)
+                stats.third_reads += third
+                stats.walk_hops += hops
                 self.beam_stats.append((self.sequence, beam, unions, misses, len(lost_reads)))
                 stats.unions += unions
                 stats.misses += misses
@@ -435,7 +544,11 @@ class Labeler:
                 last_member.pop(identifier, None)
                 if label in self.cache:
                     self.cache.remove(label)
+                else:
+                    close_reads[label & 1] += 1
                 self.pending_free.append((self.sequence + 2, label))
+            stats.bank_credit = self._bank_credit(stats)
+            self.close_reads = close_reads
             self.column_stats.append(stats)
             self.sequence += 1
         return output
