@@ -1,7 +1,7 @@
 package mec_pkg;
 
   // sizing
-  localparam int CONNECTIVITY = 8;
+  localparam int CONNECTIVITY = 4;
   localparam int BEAMS = 256;
   localparam int PLANES = 3;
   localparam int RETURN_WIDTH = 40;
