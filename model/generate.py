@@ -396,7 +396,7 @@ def run_unions():
     stream = Stream()
     stream.frame(unions_columns((0, 1)))
     stream.frame(unions_columns((1, 2)) + [empty_column()], wait_idle=True)
-    return dict(stream=stream, configs=[structure_config()])
+    return dict(stream=stream, configs=[structure_config()], terms=("Q",))
 
 
 def run_misses():
@@ -509,7 +509,7 @@ def run_chains():
     stream.frame([teeth_column(step) for step in steps] + [run_column(), teeth_column(teeth)])
     stream.frame([split_column(column) for column in range(3)])
     stream.frame(lone_columns())
-    return dict(stream=stream, configs=[structure_config()], law=[(1, 2), (4, 5)])
+    return dict(stream=stream, configs=[structure_config()], law=[(1, 2), (4, 5)], terms=("F", "R"))
 
 
 def mid_frame_commits(stream, generator, config, first, second):
@@ -658,6 +658,46 @@ def write(path, words, digits, comments=()):
             handle.write(format(word, "0%dx" % digits) + "\n")
 
 
+def judged_columns(stream, frames):
+    """Centre columns that the bench holds to the stall rule. A column is left out when it is the first
+    of its frame, when it or the column after it was padded at a misplaced marker, or when the echo beats
+    that it waits for (from its own first beat to the first beat of the column after next, or the beat
+    after its frame) include a pause, a wait, a configuration change, a dropped beat or a reset or
+    disable event."""
+    events = set(stream.events.get(name) for name in ("fabric", "core", "segment", "disable", "held"))
+    paused = set()
+    config = None
+    commit = False
+    for index, beat in enumerate(stream.beats):
+        if beat["sof"]:
+            if (config is not None and beat["config"] != config) or commit:
+                paused.add(index)
+            config = beat["config"]
+            commit = False
+        if beat.get("commit"):
+            commit = True
+            config = None
+        if beat["pause"] or beat["wait_idle"] or beat["junk"] or index in events:
+            paused.add(index)
+    judged = []
+    for frame in frames:
+        count = len(frame.columns)
+        real = [[source for source in column if source >= 0] for column in frame.sources]
+        last_real = max(source for column in real for source in column)
+        for column in range(count):
+            padded = any(len(real[index]) < m.BEAMS for index in range(column, min(count, column + 2)))
+            if column == 0 or padded:
+                judged.append(False)
+                continue
+            first = real[column][0]
+            if column + 2 < count and real[column + 2]:
+                end = real[column + 2][0]
+            else:
+                end = last_real + 1
+            judged.append(not any(index in paused for index in range(first, end + 1)))
+    return judged
+
+
 def build(name, spec):
     stream = spec["stream"]
     configs = spec["configs"]
@@ -694,9 +734,16 @@ def build(name, spec):
         for sequence, identifier, record in labeler.closes:
             close_words.append(pack([(0, 128, record), (128, 20, identifier),
                                      (148, 16, sequence + sequence_base), (164, 4, segment)]))
+        judged = judged_columns(stream, ingest.frames)
         for column, stats in enumerate(labeler.column_stats):
+            terms = spec.get("terms", ())
             column_words.append(pack([(0, 16, stats.allowance), (16, 16, stats.unions),
-                                      (32, 16, stats.misses), (48, 4, segment)]))
+                                      (32, 16, stats.misses), (48, 4, segment),
+                                      (52, 1, int(judged[column])),
+                                      (64, 16, stats.bank_credit),
+                                      (80, 16, stats.queue_full if "Q" in terms else 0),
+                                      (96, 16, stats.third_reads if "F" in terms else 0),
+                                      (112, 16, stats.walk_hops if "R" in terms else 0)]))
             stats_all.append(stats)
         sequence_base += len(labeler.column_stats)
         # counters are checked since the last core reset
@@ -731,11 +778,17 @@ def build(name, spec):
     write(os.path.join(folder, "echo.hex"), echo_words, 40)
     write(os.path.join(folder, "lab.hex"), lab_words, 124)
     write(os.path.join(folder, "close.hex"), close_words, 42)
-    write(os.path.join(folder, "column.hex"), column_words, 16)
+    write(os.path.join(folder, "column.hex"), column_words, 32)
     write(os.path.join(folder, "config.hex"), config_words, 12)
     write(os.path.join(folder, "info.hex"), info, 8)
     allowance = [stats.allowance for stats in stats_all]
-    return dict(columns=len(stats_all), unions=sum(s.unions for s in stats_all),
+    return dict(columns=len(stats_all), judged=sum((w >> 52) & 1 for w in column_words),
+                bank_credit=sum(s.bank_credit for s in stats_all),
+                max_bank=max((max(s.bank_accesses) for s in stats_all), default=0),
+                queue_full=sum(s.queue_full for s in stats_all),
+                third_reads=sum(s.third_reads for s in stats_all),
+                walk_hops=sum(s.walk_hops for s in stats_all),
+                unions=sum(s.unions for s in stats_all),
                 misses=sum(s.misses for s in stats_all), allowance=sum(allowance),
                 max_unions=max((s.unions for s in stats_all), default=0),
                 three_lost=sum(s.three_lost_beams for s in stats_all),

@@ -102,7 +102,7 @@ module mec_tb;
   logic [159:0] echo_mem [ECHO_MAX];
   logic [495:0] lab_mem [LAB_MAX];
   logic [167:0] close_mem [CLOSE_MAX];
-  logic [63:0] column_mem [COLUMN_MAX];
+  logic [127:0] column_mem [COLUMN_MAX];
   logic [47:0] config_mem [CONFIG_MAX];
   logic [31:0] info [32];
 
@@ -134,6 +134,8 @@ module mec_tb;
   int accepted_beats = 0;
   longint accept_cycle [ECHO_MAX];
   longint tlast_cycle [COLUMN_MAX];
+  longint held_at_tlast [COLUMN_MAX];
+  longint held_cycles = 0;
   longint latency_max = 0;
   string latency_where = "";
   int frame_commits [$];
@@ -304,6 +306,9 @@ module mec_tb;
       lab_held_data = lab_tdata;
       lab_held_last = lab_tlast;
       rec_holding = rec_tvalid === 1'b1 && !rec_tready;
+      if (lab_holding || rec_holding) begin
+        held_cycles++;
+      end
       rec_held_data = rec_tdata;
       rec_held_user = rec_tuser;
       if (lab_tvalid === 1'b1 && lab_tready) begin
@@ -1142,6 +1147,7 @@ module mec_tb;
       end
       if (expected[127:120] == 8'd255) begin
         tlast_cycle[checker_sequence] = got_cycle;
+        held_at_tlast[checker_sequence] = held_cycles;
         close_column(checker_sequence);
         checker_sequence++;
       end
@@ -1198,6 +1204,89 @@ module mec_tb;
     if (cycles - longint'(allowance) > longint'(BEAMS * (last - first))) begin
       fail($sformatf("stall rule: columns %0d to %0d took %0d cycles with a stall allowance of %0d", first + 1,
                      last, cycles, allowance));
+    end
+  endtask
+
+  // every judged centre column against 256 cycles, its allowance, its bank credit K and the run's own terms
+  task automatic check_stall_rule();
+    int judged;
+    int over;
+    int unreached;
+    longint worst_excess;
+    string worst;
+    longint total_cycles;
+    longint total_budget;
+    longint total_held;
+    longint sum_allowance;
+    longint sum_k;
+    longint sum_q;
+    longint sum_f;
+    longint sum_r;
+    judged = 0;
+    over = 0;
+    unreached = 0;
+    worst_excess = -longint'(BEAMS);
+    worst = "none";
+    total_cycles = 0;
+    total_budget = 0;
+    total_held = 0;
+    sum_allowance = 0;
+    sum_k = 0;
+    sum_q = 0;
+    sum_f = 0;
+    sum_r = 0;
+    for (int sequence_number = 1; sequence_number < column_lines; sequence_number++) begin
+      logic [127:0] word;
+      longint cycles;
+      longint held;
+      longint budget;
+      string text;
+      word = column_mem[sequence_number];
+      if (!word[52]) begin
+        continue;
+      end
+      if (tlast_cycle[sequence_number] == 0 || tlast_cycle[sequence_number - 1] == 0) begin
+        unreached++;
+        continue;
+      end
+      judged++;
+      held = held_at_tlast[sequence_number] - held_at_tlast[sequence_number - 1];
+      cycles = tlast_cycle[sequence_number] - tlast_cycle[sequence_number - 1] - held;
+      budget = longint'(BEAMS) + longint'(word[15:0]) + longint'(word[79:64]) + longint'(word[95:80])
+               + longint'(word[111:96]) + longint'(word[127:112]);
+      total_cycles += cycles;
+      total_budget += budget;
+      total_held += held;
+      sum_allowance += longint'(word[15:0]);
+      sum_k += longint'(word[79:64]);
+      sum_q += longint'(word[95:80]);
+      sum_f += longint'(word[111:96]);
+      sum_r += longint'(word[127:112]);
+      text = $sformatf("column %0d took %0d cycles (%0d held by the outputs) against %0d: 256, allowance %0d, K %0d",
+                       sequence_number, cycles, held, budget, word[15:0], word[79:64]);
+      if (word[127:80] != 0) begin
+        text = {text, $sformatf(", Q %0d, F %0d, R %0d", word[95:80], word[111:96], word[127:112])};
+      end
+      if (cycles - budget > worst_excess) begin
+        worst_excess = cycles - budget;
+        worst = text;
+      end
+      if (cycles > budget) begin
+        over++;
+        $display("NOTE %s: stall rule: %s, %0d over", test, text, cycles - budget);
+      end
+    end
+    $display("NOTE %s: stall rule: %0d centre columns judged, %0d over, %0d left out, %0d not reached", test, judged,
+             over, column_lines - 1 - judged - unreached, unreached);
+    $display("NOTE %s: stall rule: worst %s", test, worst);
+    $display("NOTE %s: stall rule: %0d cycles in all against %0d (allowance %0d, K %0d), %0d held by the outputs",
+             test, total_cycles, total_budget, sum_allowance, sum_k, total_held);
+    if (sum_q != 0 || sum_f != 0 || sum_r != 0 || test == "unions" || test == "chains") begin
+      $display("NOTE %s: stall rule: terms added Q %0d, F %0d, R %0d cycles", test, sum_q, sum_f, sum_r);
+    end
+    if (over != 0) begin
+      fail($sformatf("stall rule: %0d of %0d judged centre columns over 256 cycles, allowance and K, worst by %0d",
+                     over, judged, worst_excess));
     end
   endtask
 
@@ -1506,6 +1595,7 @@ module mec_tb;
     for (int index = 0; index < COLUMN_MAX; index++) begin
       column_mem[index] = '0;
       tlast_cycle[index] = 0;
+      held_at_tlast[index] = 0;
     end
     for (int index = 0; index < CONFIG_MAX; index++) begin
       config_mem[index] = '0;
@@ -1616,6 +1706,7 @@ module mec_tb;
     if (info[24] != 0) begin
       check_stall_law(int'(info[22]), int'(info[23]));
     end
+    check_stall_rule();
     if (test == "latency") begin
       $display("NOTE latency: largest at %s", latency_where);
       $display("FIGURE latency_cycles %0d", latency_max);
