@@ -389,6 +389,11 @@ def run_backpressure():
     for _ in range(3):
         stream.frame(scene(generator, 1, objects=8))
     stream.frame(foliage(generator, 2, density=0.9))
+    # 200 clusters open at a frame end, whose close records meet a held record stream while the next
+    # frame starts at once
+    stream.frame(rows_columns(3, planes=1), wait_idle=True)
+    stream.mark("hold")
+    stream.frame(rows_columns(2, planes=1))
     return dict(stream=stream, configs=[default_config()])
 
 
@@ -399,9 +404,65 @@ def run_unions():
     return dict(stream=stream, configs=[structure_config()], terms=("Q",))
 
 
+def rows_columns(columns, bridges=(), planes=2):
+    """Clusters one beam tall in planes 0 and 1 of beams 0 to 199, each as long as the frame, so every beam
+    brings two labels (one with planes 1) and no union. The planes lie 40 apart, and a return of plane 0 halfway between them
+    in the last column (at the beams in bridges) merges the two clusters of its beam."""
+    def f(column):
+        def g(beam, plane):
+            if beam >= 200 or plane >= planes:
+                return 0
+            base = 1000 if beam % 2 == 0 else 2000
+            step = 40 if beam % 2 == 0 else 60
+            if column == columns - 1 and beam in bridges:
+                if plane == 1:
+                    return 0
+                return m.make_return(base + step // 2, 800, 40)
+            return m.make_return(base + step * plane, 800, 40)
+        return g
+    return [column_of(f(column)) for column in range(columns)]
+
+
+def winner_columns(runs=64, columns=4):
+    """Union winners that have left the cache: 64 runs of plane 0, each two beams tall, stay open, and
+    in every column a fresh return of plane 1 beside a run is joined to it in the next column by a return
+    of plane 2 between the two, every second to fourth beam. The runs outnumber the cache entries, so the
+    winner of each union misses."""
+    generator = random.Random(909)
+    joins = []
+    for column in range(columns):
+        beams = set()
+        beam = generator.randrange(0, 3)
+        while beam < 2 * runs:
+            beams.add(beam)
+            beam += generator.randrange(2, 5)
+        joins.append(beams)
+    result = []
+    for column in range(columns):
+        beams = []
+        for beam in range(m.BEAMS):
+            data = [0, 0, 0]
+            if beam < 2 * runs:
+                base = 1000 if (beam // 2) % 2 == 0 else 2000
+                offset = (40 if base == 1000 else 60) * (1 if column % 2 == 0 else -1)
+                data[0] = m.make_return(base, 800, 40)
+                if beam in joins[column] and column < columns - 1:
+                    data[1] = m.make_return(base + offset, 800, 40)
+                if column > 0 and beam in joins[column - 1]:
+                    data[2] = m.make_return(base - offset // 2, 800, 40)
+            beams.append(tuple(data))
+        result.append(beams)
+    return result
+
+
 def run_misses():
     stream = Stream()
     stream.frame([stripes_column(column) for column in range(4)])
+    # two evicting misses a beam and no union, then unions of two labels that both miss
+    stream.frame(rows_columns(4, bridges=range(0, 200, 8)), wait_idle=True)
+    # its own latency is judged, after an idle pipeline
+    stream.frame(winner_columns(), wait_idle=True)
+    stream.events["latency"] = len(stream.beats) - 4 * m.BEAMS
     return dict(stream=stream, configs=[default_config()])
 
 
@@ -725,7 +786,8 @@ def build(name, spec):
                 stream.beats[frame.sources[0][0]]["columns_before"] = sequence_base + labeler.sequence
             lab_frame_starts.append(len(lab_words))
             for beam in labeler.label_frame(frame, configs):
-                lab_words.append(lab_word(beam, segment))
+                timed = spec.get("uncontended", False) or beam.source >= stream.events.get("latency", 1 << 30)
+                lab_words.append(lab_word(beam, segment) | int(timed) << 493)
             if not spec.get("exhaustion"):
                 live = m.LABEL_NONE - len(labeler.free)
                 assert live < LABEL_GUARD, (name, live)
@@ -764,7 +826,8 @@ def build(name, spec):
     held = list(laws) + [(0, 0)] * (2 - len(laws))
     info = [len(echo_words), len(lab_words), len(close_words), len(column_words), len(configs),
             totals["framing"], totals["dropped"], totals["exhausted"], totals["frames"],
-            measure[0], measure[1], int(spec.get("counters", True)), held[0][0], held[0][1], int(len(laws) > 0), 0]
+            measure[0], measure[1], int(spec.get("counters", True)), held[0][0], held[0][1], int(len(laws) > 0),
+            stream.events.get("hold", NO_EVENT)]
     for event in ("fabric", "trst", "core", "segment", "disable", "held"):
         info.append(stream.events.get(event, NO_EVENT))
     info += [held[1][0], held[1][1], int(len(laws) > 1)]

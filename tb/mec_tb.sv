@@ -138,6 +138,8 @@ module mec_tb;
   longint held_cycles = 0;
   longint latency_max = 0;
   string latency_where = "";
+  longint timed_latency_max = 0;
+  string timed_latency_where = "";
   int frame_commits [$];
 
   logic [255:0] lab_queue [$];
@@ -257,6 +259,10 @@ module mec_tb;
     endcase
   endfunction
 
+  // record stream held around a frame end
+  localparam int HOLD_CYCLES = 1500;
+  longint hold_start = 0;
+
   // output monitors: transfers are decided at the falling edge, where ready and valid are stable
   logic [255:0] lab_held_data = '0;
   logic lab_held_last = 1'b0;
@@ -282,6 +288,18 @@ module mec_tb;
     end else begin
       lab_tready = 1'b1;
       rec_tready = 1'b1;
+    end
+    if (hold_start == 0 && info[15] != 32'hFFFF_FFFF && echo_line >= int'(info[15])) begin
+      hold_start = cycle;
+      $display("NOTE %s: record stream held for %0d cycles from echo beat %0d (cycle %0d)", test, HOLD_CYCLES,
+               echo_line, cycle);
+    end
+    if (hold_start != 0 && cycle - hold_start < HOLD_CYCLES) begin
+      rec_tready = 1'b0;
+    end
+    if (hold_start != 0 && cycle - hold_start == HOLD_CYCLES) begin
+      $display("NOTE %s: record stream released with %0d close records expected and not yet seen, rec_tvalid %b",
+               test, open_expected, rec_tvalid);
     end
 
     if (!rst_core_n) begin
@@ -956,6 +974,10 @@ module mec_tb;
       if (latency > latency_max) begin
         latency_max = latency;
         latency_where = where;
+      end
+      if (expected[493] && latency > timed_latency_max) begin
+        timed_latency_max = latency;
+        timed_latency_where = where;
       end
       if ((expected[127:120] == 8'd255 || latency > 280) && test == "latency") begin
         $display("NOTE latency: %s taken at cycle %0d, out at %0d, %0d cycles", where,
@@ -1707,6 +1729,12 @@ module mec_tb;
       check_stall_law(int'(info[22]), int'(info[23]));
     end
     check_stall_rule();
+    if (timed_latency_max != 0 && test != "latency") begin
+      $display("NOTE %s: largest latency %0d cycles at %s", test, timed_latency_max, timed_latency_where);
+      if (timed_latency_max > 272) begin
+        fail($sformatf("latency %0d cycles at %s, above the limit of 272", timed_latency_max, timed_latency_where));
+      end
+    end
     if (test == "latency") begin
       $display("NOTE latency: largest at %s", latency_where);
       $display("FIGURE latency_cycles %0d", latency_max);
