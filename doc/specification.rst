@@ -108,29 +108,82 @@ it stalls. A beam occupies the labeler for 1 + S cycles, where
    * - Q
      - one cycle for each cycle in which the union write queue is full
    * - K
-     - one cycle for each cycle without bank credit in the accumulator
+     - bank credit, the cycles that an ideal accumulator with the two single-port banks must add (see
+       `Bank credit`_)
 
-Output back-pressure (the labeled echo FIFO or the record FIFO full) also holds the labeler. It is not a
-stall of this rule. A column takes 256 cycles plus the sum of S over its beams when both streams are
-ready and the echo source never pauses, and plus the cycles that the accumulator's one operation a cycle
-adds in busy scenes (see `Known limits`_).
+The first two terms are the requirement's allowance. Output back-pressure (the labeled echo FIFO or the
+record FIFO full) also holds the labeler. It is not a stall of this rule.
+
+Column time
+~~~~~~~~~~~
+
+A centre column c takes
+
+   T(c) = t(c) - t(c-1) - H(c)
+
+cycles, where t(c) is the clock edge at which the column's ``lab_tlast`` beat is transferred and H(c) is
+the number of cycles after t(c-1), up to t(c), in which ``lab_tvalid`` or ``rec_tvalid`` is high while its
+ready is low. The rule requires, for every judged column,
+
+   T(c) <= 256 + A(c) + K(c)
+
+where A(c) is the sum over the column's beams of max(0, U - 2) + max(0, M - 2), and K(c) is the column's
+bank credit. The runs written for the other terms add them to the right-hand side: Q in ``+test=unions``,
+F and R in ``+test=chains``. The reference model gives A, K, Q, F and R for each column.
+
+A column is judged unless one of the following holds, because its time then also counts a gap in the
+echo stream:
+
+* it is the first centre column of its frame, whose interval holds the arrival of the frame's column 0
+* it or the column after it was padded at a misplaced ``echo_sof`` or ``echo_eof``
+* the echo beats from its own first beat to the first beat of the column after next (or to the beat after
+  the frame's last) include an idle cycle of the source, a wait for an idle pipeline, a frame start with a
+  changed or committed configuration set, a beat dropped by ingest, a core or fabric reset, or a disable
+
+A column after a core reset starts a new count, and no column is judged across it.
+
+Bank credit
+~~~~~~~~~~~
+
+The reference model keeps the cache as 32 least recently used records and removes a record when its
+label closes or loses. Every cached record has been updated, so every victim is written back. Bank b
+(label bit 0) serves one access a cycle, and a column needs N_b(c) accesses of it:
+
+* a fill for each miss (M)
+* a read for each loser that is not in the cache
+* a write-back for each record evicted
+* a read for each close of a label that is not in the cache, counted in the column after the one that
+  closes it, because the closes are made after that column's last union
+
+An ideal accumulator may leave accesses waiting at the end of a column, at most one for each cache entry.
+With W_b(c-1) the accesses of bank b still waiting from the column before, the excess of the column is
+E_b = W_b(c-1) + N_b(c) - 256 - A(c). K(c) is the smallest integer K >= 0 for which the sum over both
+banks of max(0, E_b - K) is at most 32, and W_b(c) = max(0, E_b - K(c)). W starts at 0 after a core reset
+and when the pipeline has drained before a frame.
+
+The model's other terms follow the same ideal. Q counts the cycles that a beam waits for the 16-entry
+write queue, which takes the words (label[8:2]) of the beam's losers that are not already waiting behind
+its head and writes one word a cycle. F and R come from a 32-entry redirect list that takes each union's
+loser and the first label of a beam that a table read resolves. The model does not see the resolve's
+words ahead of the compare, which absorb a third read, so its F is an upper bound.
+
+Throughput goal
+~~~~~~~~~~~~~~~
 
 The throughput goal, measured by the sustained workload run (``+test=workload``, dense vegetation, every
 echo valid, both streams always ready), is
 
    ``column_cycles`` - ``column_stall_allowance`` <= 256
 
-``column_cycles`` is the steady-state mean number of cycles between successive ``lab_tlast`` beats.
-``column_stall_allowance`` is the reference model's steady-state mean per column of
-max(0, U - 2) + max(0, M - 2) summed over the beams. The model keeps the cache as 32 least recently used
-records and removes a record when its label closes or loses. The goal therefore admits only the stalls
-that the requirements allow, and every cycle of F, R, Q or K counts against it. The goal is the same at
-``CONNECTIVITY`` 4 and 8.
+``column_cycles`` is the steady-state mean number of cycles between successive ``lab_tlast`` beats, over
+centre columns 3 to 10. ``column_stall_allowance`` is the reference model's mean of A over the same
+columns. The goal admits only the stalls that the requirements allow, so every cycle of F, R, Q or K
+counts against it. The goal is the same at ``CONNECTIVITY`` 4 and 8.
 
 Known limits
 ~~~~~~~~~~~~
 
-The following patterns stall beyond the allowance. Each is a stated limit and has its own run.
+The following patterns stall beyond the allowance. Each is a stated limit with its own run.
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +196,11 @@ The following patterns stall beyond the allowance. Each is a stated limit and ha
      - the table takes one write a cycle, so the write queue grows by one entry a beam and each beam
        after the sixteenth stalls one cycle (Q)
      - ``+test=unions``
-   * - more than one evicting miss a cycle, sustained
-     - each evicting miss needs a fill and a write-back on single-port banks, and beyond one a cycle the
-       misses wait for bank credit (K)
-     - ``+test=misses``
+   * - more than one evicting miss a cycle, sustained, or a burst of closes of records that left the
+       cache
+     - each evicting miss needs a fill and a write-back on single-port banks, and each such close a read,
+       so beyond one access a bank a cycle the labeler waits for bank credit (K)
+     - ``+test=misses``, ``+test=unions``
    * - three labels in one beam that lost unions and miss the redirect list
      - one stall for the third table read (F)
      - ``+test=chains``
@@ -156,21 +210,20 @@ The following patterns stall beyond the allowance. Each is a stated limit and ha
    * - more than 511 open clusters
      - no stall, but returns get label 511 (see `New labels and the free list`_)
      - ``+test=exhaustion``
-   * - more than one accumulator operation a cycle, sustained: an update for each plane whose label
-       changes, each union and each close, with a miss holding the operation while its bank works
-     - the accumulator performs one operation a cycle; its queues take bursts, and beyond them the
-       labeler is held and the cycles count in ``STALLS``. This misses the requirement's rule, which
-       allows these without a stall, and is listed as open (three new clusters a beam stall once, two
-       misses in a beam stall once)
-     - ``+test=random``, ``+test=exhaustion``, ``+test=backpressure`` (counted, not judged)
 
 A lost label that hits the redirect list costs no stall. The ``chains`` run therefore also holds two
-columns to the goal alone, each of which must take 256 cycles and the column's allowance. In its second
-frame, three labels of column 1 lose at beam 127 to three older layers, and column 2 reads all three in
-each of its beams 0 to 127. In its first frame, which follows a core reset, column 2 reads lost labels
-that have left the list, three times with a label that the resolve reads again, and then two with a
-label that the list still holds; the resolve's words ahead of the compare absorb the extra reads, so the
-column meets the goal only while that entry of the list is used.
+columns to 256 cycles and the allowance alone, without F and R. In its second frame, three labels of
+column 1 lose at beam 128 to three older layers, and column 2 reads them in each of its beams 0 to 127.
+In its first frame, which follows a core reset, column 2 reads lost labels that have left the list,
+three times with a label that the resolve reads again, and then two with a label that the list still
+holds. The resolve's words ahead of the compare absorb the extra reads, so the column meets the rule only
+while that entry of the list is used.
+
+The accumulator of this revision performs one operation a cycle: an update for each plane whose label
+changes, each union and each close, with a miss holding the operation while its bank works. Its queues
+take bursts, and beyond them the labeler is held and the cycles count in ``STALLS``. This misses the
+rule above, which allows these without a stall beyond A and K, and the testbench fails the columns where
+it shows (three new clusters a beam stall once, two misses in a beam stall once).
 
 Front
 -----
