@@ -388,39 +388,146 @@ Records
 
 Every label in use owns a 128-bit cluster record (see :doc:`interface` for the fields). Counters
 saturate. A return of class surface or vegetation updates its label's record with its class, beam,
-column, range and intensity. A new label's record is initialised from its first returns and needs no
-fill. The cluster's total count is the sum of its surface and vegetation counts.
+column, range and intensity. The cluster's total count is the sum of its surface and vegetation counts.
+Counts and the intensity sum add with saturation, beam and range keep their minimum and maximum, the first
+column keeps the minimum and the last column the maximum. Partial records of one cluster therefore combine
+in any order, and the empty record (counts and sum zero, minima all ones, maxima zero) changes nothing.
+
+A cluster's record is held in up to three kinds of part: its cache entry, its bank word, and the bank
+words of losers still on their way to it. The accumulator never fetches a record in order to update it.
+A label that misses the cache gets an entry that starts from the empty record, and its bank word joins
+the rest when the entry is written back, when the label loses a union, or when it closes. A new label
+is treated like any other miss.
 
 Cache and banks
 ~~~~~~~~~~~~~~~
 
-The records live in two cluster banks, bank label[0] at address label[8:1], behind a 32-entry fully
-associative write-back cache in flops. A hit updates in place, and a cluster that lives and closes in the
-cache never touches a bank. A miss fetches the record from its bank while the update waits in a miss
-queue. The victim is the least recently used entry of the bank that the fill does not use, so that the
-fill and the write-back use both banks in one cycle, or else the least recently used entry. The two
-single-port banks give two accesses a cycle, so one evicting miss a cycle is sustained, and a miss
-stalls only on bank credit (K).
+The records live in two cluster banks, bank label[0] at address label[8:1], behind a 32-entry cache in
+flops that is searched fully associatively. A stored map of 512 bits marks the labels whose bank word
+holds a part. Its bit is set when a write to the word is queued and cleared when a fill or close read
+of the word is queued, so whether a job must read the word is decided in queue order.
+
+The entries form a ring in allocation order. Entries are allocated at the tail and evicted at the head,
+and the entries between them are in use or are holes left by losers and closes. The free count is 32 less
+the entries from head to tail. The reference model mirrors the following rules exactly.
+
+#. In each cycle the head steps over two entries when the free count at the start of the cycle is 10 or
+   less, over one when it is 11, and over none otherwise. A step waits while the write queue of the
+   entry's bank is short of room (below). A hole is freed by its step. An entry in use is evicted: its
+   part is queued as a write to its bank word, which is a read, combine and write (two bank cycles) when
+   the label's stored bit is set and a plain write (one cycle) when it is clear, and the bit is set.
+#. A step is not taken over an entry whose label loses or closes in the same cycle. The entry becomes a
+   hole and is freed by a later step.
+#. A slot (below) whose label is not in the cache, or is held in an entry that the head steps over in
+   the same cycle, takes a tail entry. The k-th such slot of the cycle, in slot order, takes the k-th
+   entry from the tail. A hit on an entry under the head therefore moves the part to the tail without a
+   bank access.
+
+Every other hit updates its entry in place, and a cluster that lives and closes in the cache never
+touches a bank.
+
+Beam operation
+~~~~~~~~~~~~~~
+
+The accumulator takes one transfer from the labeler a cycle, a beam with up to two unions or unions
+alone, and processes it in two stages beside stage O.
+
+The updates of a beam are first merged by label into at most three slots. Slot p holds the label of
+plane p and the combined update of every plane with that label, unless a lower plane has the same label.
+A transfer of unions alone fills slots 0 and 1 with the winners and empty updates. The winner of every
+union of a beam is the label of one of its returns, so each union belongs to exactly one slot.
+
+Stage 1 compares the labels of the three slots, the two losers and the close in hand (below) with the
+32 tags, applies the ring rules above, and registers one-hot read and write selects for each of them.
+Tags are written in stage 1, so the next cycle's lookups already see this cycle's allocations, losses,
+closes and evictions. Stage 2 reads each entry through its registered select, combines the slot's old
+part (or the empty record after an allocation), its merged update and the parts of its losers in one
+four-input combine, and writes the result. It also reads the parts of evicted entries and of closes.
+Because stage 2 reads, combines and writes in one cycle, an entry updated by two successive beams is
+read after its write and no bypass is needed. The lookup of a loser is made in stage 1 with the others,
+and its part is read in stage 2 through the registered select. The tags and ring rules also make every
+read of an evicted or moved entry precede its next allocation.
 
 Combine and rename
 ~~~~~~~~~~~~~~~~~~
 
-On every union the loser's record is combined into the winner's. Counts and the intensity sum add with
-saturation, beam and range take the minimum and maximum, the first column takes the minimum and the last
-column the maximum. The loser's entry is then dropped. Every update or combine still waiting for the
-loser is renamed to the winner with the same rename that the labeler forwards, so a fill that returns
-after its label has lost lands in the current winner. These operations are commutative, so a close
-record equals the aggregate of all returns of the cluster, whatever the order of updates and fills.
+On every union the loser's cache part is combined into the winner's slot in stage 2, and the loser's
+entry becomes a hole. When the loser's stored bit is set, its bank word is fetched by a fill. A fill is
+keyed by the bank word that it reads, which never changes, and carries a destination label, set to the
+winner. A later union whose loser is the destination renames it to that union's winner. When the fill's
+data returns it is queued as a write to the destination's bank word (read, combine and write when the
+destination's stored bit is set), and the fill is complete. The fills in flight are held in a 16-entry
+transfer table. A destination with a fill in flight cannot close. Because the fill never lands in the
+cache, its destination can still be evicted or renamed, and a union of two missing labels takes each
+bank word once.
+
+Jobs queued in one cycle take the stored map in this order: writes of evicted entries, writes of
+returned fills, fills, then the close read. A fill or close therefore reads a word that a write of the
+same cycle has just queued.
 
 Close and merge records
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A close reads the record from the cache or bank, after every earlier update or combine of its label,
-sends it as one close beat with the label in ``rec_tuser``, and returns the label to the labeler.
+The accumulator takes one close a cycle into stage 1, in the order the labeler sends them, while no fill
+in the transfer table names the label as its destination. Stage 1 finds the label's entry and makes it
+a hole, and stage 2 reads its part into the close queue (four entries). When the label's stored bit is
+set, a close read of its bank word is queued and its data is combined with the cached part when it
+returns. Records leave the close queue in order, so close records keep the labeler's ascending label
+order within a column, and the label is returned to the labeler's free list only after its close beat
+has been sent. A label is therefore never reused while its close is queued.
+
 Merge records carry the unions of one centre column in union order, up to six (loser, winner) pairs a
 beat. A merge beat is sent when it holds six pairs, and the partial beat of a column is sent once the
 column's last beam has been labeled, ahead of the column's closes. The record stream carries one beat a
 cycle.
+
+Bank ports and stalls
+~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a write queue (eight jobs, each with its 128-bit part) and a read queue (16 fill or close
+reads). Its single port performs one access a cycle: the write of a read, combine and write in progress
+first, then the head of the read queue unless a queued or unfinished write names the same word, then
+the head of the write queue. A read of the same word as an earlier write therefore sees it. A fill is
+read only while both write queues have room for its returning write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Queue
+     - Depth
+     - Room required
+   * - free cache entries
+     - 32
+     - at least 6 after the cycle's allocations for the labeler to send (two beams of three slots may
+       still arrive)
+   * - write queue, each bank
+     - 8
+     - at most 4 jobs queued or in flight for a head step, at most 6 for a fill read
+   * - read queue, each bank
+     - 16
+     - at most 7 jobs for the labeler to send (four beams of two fills and one close may still arrive)
+   * - transfer table
+     - 16
+     - at most 8 fills in flight for the labeler to send
+   * - close queue
+     - 4
+     - a free entry for a close to enter stage 1
+
+A cycle in which one of these holds the labeler counts as bank credit (K), the only stall that the
+accumulator causes. The labeled echo stream never waits for the accumulator. Beyond one evicting miss
+of a stored label a cycle, or two of unstored labels, sustained past the free entries and the write
+queues, no schedule of the two single-port banks avoids K. A fill costs three bank cycles (the fill read
+and the destination's read, combine and write), so two unions a beam with stored losers also cost K.
+
+The depths were set from the reference model's events run through a copy of these rules, with the
+labeler taking a beam whenever the rules allow and one queue of reads and writes for each bank. On
+``+test=random`` a bank had at most 7 jobs queued, the transfer table held at most 2 fills and the close
+queue 4 records, with 1,358 evictions and 78 fills in 3,072 beams and no stall. On ``+test=exhaustion``
+171 beams bring three new labels each, which needs two evictions a cycle and gives 80 stall cycles,
+against about 86 that the two banks alone impose on 513 writes in 171 cycles. On ``+test=backpressure``
+the copy gave 2 stall cycles, on ``+test=misses`` 360 and on ``+test=workload`` none. The copy uses the
+model's label numbers, which differ from the labeler's, so bank balance and these figures are estimates.
 
 Memories
 --------
