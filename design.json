@@ -5,10 +5,11 @@
     "rtl/mec.sv",
     "rtl/mec_accumulator.sv",
     "rtl/mec_accumulator_cache.sv",
-    "rtl/mec_accumulator_queue.sv",
+    "rtl/mec_accumulator_combine.sv",
+    "rtl/mec_accumulator_extreme.sv",
+    "rtl/mec_accumulator_merge.sv",
+    "rtl/mec_accumulator_push_queue.sv",
     "rtl/mec_accumulator_rename.sv",
-    "rtl/mec_accumulator_slot.sv",
-    "rtl/mec_accumulator_union_queue.sv",
     "rtl/mec_back_end.sv",
     "rtl/mec_bist_collar.sv",
     "rtl/mec_bypass_fifo.sv",

@@ -1,8 +1,8 @@
 module mec_accumulator
   import mec_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8,
-  parameter int UNION_DEPTH = 8
+  parameter int TRANSFERS = 16,
+  parameter int CLOSES = 4
 ) (
   input  logic clk,
   input  logic reset_n,
@@ -20,8 +20,7 @@ module mec_accumulator
   output label_t close_request_label,
   output record_t close_request_record,
   input  logic close_accept,
-  output logic [$clog2(QUEUE_DEPTH):0] slot_queue_count,
-  output logic [$clog2(UNION_DEPTH):0] union_queue_count,
+  output logic room,
   output logic [1:0] bank_ce,
   output logic [1:0] bank_we,
   output logic [1:0][7:0] bank_address,
@@ -30,464 +29,345 @@ module mec_accumulator
   output logic idle
 );
 
-  localparam logic [1:0] OP_UPDATE = 2'd0;
-  localparam logic [1:0] OP_UNION = 2'd1;
-  localparam logic [1:0] OP_CLOSE = 2'd2;
+  localparam int INDEX = $clog2(TRANSFERS);
+  localparam int CLOSE_INDEX = $clog2(CLOSES);
+  localparam int WRITE_DEPTH = 8;
+  localparam int READ_DEPTH = 16;
 
-  // returns of the beam
-  logic [PLANES-1:0] update_valid;
-  label_t [PLANES-1:0] update_renamed;
-  record_t [PLANES-1:0] update_record;
-
-  // slots and their queues
-  logic [PLANES-1:0] slot_push;
-  label_t [PLANES-1:0] slot_push_label;
-  record_t [PLANES-1:0] slot_push_record;
+  // slots of the beam
   logic [PLANES-1:0] slot_valid;
   label_t [PLANES-1:0] slot_label;
-  logic [PLANES-1:0] queue_pop;
-  logic [PLANES-1:0] queue_valid;
-  label_t [PLANES-1:0] queue_label;
-  record_t [PLANES-1:0] queue_record;
-  logic [PLANES-1:0][$clog2(QUEUE_DEPTH):0] queue_count;
-  logic [PLANES-1:0][QUEUE_DEPTH-1:0] queue_occupied;
-  label_t [PLANES-1:0][QUEUE_DEPTH-1:0] queue_labels;
-  logic [1:0] queue_turn;
+  record_t [PLANES-1:0] slot_update;
+  logic [1:0][PLANES-1:0] union_slot;
 
-  // unions waiting for the cache
-  logic union_pop;
-  logic union_head_valid;
-  union_t union_head;
-  logic [UNION_DEPTH-1:0] union_occupied;
-  union_t [UNION_DEPTH-1:0] union_entries;
+  // close in hand
+  logic hold_valid;
+  label_t hold_label;
+  logic hold_waits;
+  logic close_take;
 
-  // closes waiting
-  logic close_head_valid;
-  label_t close_head;
-  logic [1:0] close_count;
-  logic close_pop;
-  logic close_quiet;
+  // cache
+  logic [$clog2(32):0] free_next;
+  logic [1:0] step_room;
+  logic [1:0] evict_valid;
+  label_t [1:0] evict_label;
+  record_t [1:0] evict_data;
+  record_t close_data;
 
-  // transfers of loser records from the banks
-  logic [1:0] transfer_busy;
-  logic [1:0] transfer_done;
-  label_t [1:0] transfer_target;
-  label_t [1:0] transfer_renamed;
-  record_t [1:0] transfer_data;
-  logic [1:0] transfer_take;
+  // stage 2
+  logic stage2_valid;
+  logic [1:0] union2_valid;
+  union_t [1:0] union2_pair;
+  logic close2_valid;
+  label_t close2_label;
 
-  // operation register
-  logic op_valid;
-  logic [1:0] op_kind;
-  label_t op_label;
-  label_t op_winner;
-  record_t op_data;
-  logic op_accept;
-  logic op_load;
-  logic rename_valid;
-  union_t rename;
-  label_t transfer_start_target;
-  logic execute_valid;
-  logic [1:0] execute_kind;
-  label_t execute_label;
-  label_t execute_winner;
-  logic next_valid;
-  logic [1:0] next_kind;
-  label_t next_label;
-  label_t next_winner;
-  record_t next_data;
-  label_t next_label_renamed;
-  label_t next_winner_renamed;
-  label_t op_winner_renamed;
-  label_t op_label_renamed;
-  logic [1:0] engine_rename_valid;
-  union_t [1:0] engine_rename;
+  // bank word holds a part
+  logic [LABELS-1:0] stored;
+  logic [1:0] fill_need;
+  logic close_need;
 
-  // cache outputs
-  logic job_valid;
-  logic [1:0] job_kind;
-  label_t job_label;
-  logic job_need_read;
-  record_t job_data;
-  logic transfer_start;
-  logic close_push;
-  label_t close_push_label;
-  record_t close_push_record;
-  logic close_need_read;
-  logic [1:0] queue_space;
-  logic close_space;
-  logic close_tail;
+  // fills in flight
+  logic [TRANSFERS-1:0] transfer_valid;
+  label_t [TRANSFERS-1:0] transfer_destination;
+  label_t [TRANSFERS-1:0] transfer_renamed;
+  logic [INDEX:0] transfer_count;
+  logic [1:0][INDEX-1:0] transfer_free;
+  logic [1:0][INDEX-1:0] fill_index;
+  logic [1:0] fill_allocate;
 
   // bank ports
-  logic [1:0] port_transfer_done;
-  logic [1:0] port_close_done;
-  logic [1:0] port_close_slot;
-  record_t [1:0] port_data;
+  logic [1:0][3:0] write_push;
+  logic [1:0][3:0][7:0] write_address;
+  logic [1:0][3:0] write_need_read;
+  record_t [1:0][3:0] write_data;
+  logic [1:0][2:0] read_push;
+  logic [1:0][2:0] read_fill;
+  logic [1:0][2:0][7:0] read_address;
+  logic [1:0][2:0][INDEX-1:0] read_index;
+  logic [1:0][$clog2(WRITE_DEPTH):0] write_count;
+  logic [1:0][$clog2(READ_DEPTH):0] read_count;
+  logic [1:0] fill_done;
+  logic [1:0] close_done;
+  logic [1:0][INDEX-1:0] done_index;
+  record_t [1:0] done_data;
   logic [1:0] port_idle;
-  logic close_unit_empty;
+  label_t [1:0] returned_destination;
+  logic [1:0] returned_need_read;
+  logic [1:0][3:0] write_in_flight;
+  logic fill_room;
 
-  // beam returns
-  for (genvar p = 0; p < PLANES; p++) begin : g_plane
-    assign update_valid[p] = beam_valid && beam.label[p] != LABEL_NONE;
+  // close queue
+  logic [CLOSE_INDEX-1:0] close_tail;
+  logic [CLOSE_INDEX:0] close_count;
+  logic [1:0][CLOSE_INDEX-1:0] close_index;
+  logic close_empty;
 
-    mec_accumulator_rename u_rename (
-      .union_valid(union_valid),
-      .union_pair(union_pair),
-      .label(beam.label[p]),
-      .renamed(update_renamed[p])
-    );
-
-    mec_record_single u_single (
-      .range(beam.beam.data[p].range),
-      .intensity(beam.beam.data[p].intensity),
-      .class_code(beam.beam.class_code[p]),
-      .beam(beam.beam.beam),
-      .column(beam.beam.column),
-      .record(update_record[p])
-    );
-
-    mec_accumulator_slot u_slot (
-      .clk(clk),
-      .reset_n(reset_n),
-      .update_valid(update_valid[p]),
-      .update_label(beam.label[p]),
-      .update_renamed(update_renamed[p]),
-      .update_record(update_record[p]),
-      .union_valid(union_valid),
-      .union_pair(union_pair),
-      .close_check(close_head_valid),
-      .close_label(close_head),
-      .flush_ready(queue_count[p] != ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH)),
-      .push_valid(slot_push[p]),
-      .push_label(slot_push_label[p]),
-      .push_record(slot_push_record[p]),
-      .slot_valid(slot_valid[p]),
-      .slot_label(slot_label[p])
-    );
-
-    mec_accumulator_queue #(
-      .DEPTH(QUEUE_DEPTH)
-    ) u_queue (
-      .clk(clk),
-      .reset_n(reset_n),
-      .push(slot_push[p]),
-      .push_label(slot_push_label[p]),
-      .push_record(slot_push_record[p]),
-      .pop(queue_pop[p]),
-      .union_valid(union_valid),
-      .union_pair(union_pair),
-      .head_valid(queue_valid[p]),
-      .head_label(queue_label[p]),
-      .head_record(queue_record[p]),
-      .count(queue_count[p]),
-      .occupied(queue_occupied[p]),
-      .labels(queue_labels[p])
-    );
-  end
-
-  always_comb begin
-    slot_queue_count = queue_count[0];
-    for (int p = 1; p < PLANES; p++) begin
-      if (queue_count[p] > slot_queue_count) begin
-        slot_queue_count = queue_count[p];
-      end
-    end
-  end
-
-  mec_accumulator_union_queue #(
-    .DEPTH(UNION_DEPTH)
-  ) u_unions (
-    .clk(clk),
-    .reset_n(reset_n),
+  mec_accumulator_merge u_merge (
+    .beam_valid(beam_valid),
+    .beam(beam),
     .union_valid(union_valid),
     .union_pair(union_pair),
-    .pop(union_pop),
-    .head_valid(union_head_valid),
-    .head(union_head),
-    .count(union_queue_count),
-    .occupied(union_occupied),
-    .entries(union_entries)
+    .slot_valid(slot_valid),
+    .slot_label(slot_label),
+    .slot_update(slot_update),
+    .union_slot(union_slot)
   );
 
-  // close requests
-  mec_stream_fifo #(
-    .WIDTH(LABEL_WIDTH),
-    .DEPTH(2)
-  ) u_closes (
-    .clk(clk),
-    .reset_n(reset_n),
-    .push_first(close_valid && close_ready),
-    .data_first(close_label),
-    .push_second(1'b0),
-    .data_second('0),
-    .pop(close_pop),
-    .head(close_head),
-    .head_valid(close_head_valid),
-    .count(close_count)
-  );
-
-  assign close_ready = close_count != 2'd2;
-
-  // a close waits until nothing that may still name its label is in flight
+  // a close waits while a fill still brings a part of its cluster
   always_comb begin
-    close_quiet = 1'b1;
-    for (int p = 0; p < PLANES; p++) begin
-      if (beam_valid && beam.label[p] == close_head) begin
-        close_quiet = 1'b0;
-      end
-      if (slot_valid[p] && slot_label[p] == close_head) begin
-        close_quiet = 1'b0;
-      end
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (queue_occupied[p][i] && queue_labels[p][i] == close_head) begin
-          close_quiet = 1'b0;
-        end
-      end
-    end
-    for (int u = 0; u < 2; u++) begin
-      if (union_valid[u] && (union_pair[u].winner == close_head || union_pair[u].loser == close_head)) begin
-        close_quiet = 1'b0;
-      end
-    end
-    for (int i = 0; i < UNION_DEPTH; i++) begin
-      if (union_occupied[i] && (union_entries[i].winner == close_head || union_entries[i].loser == close_head)) begin
-        close_quiet = 1'b0;
-      end
-    end
-    for (int b = 0; b < 2; b++) begin
-      if (transfer_busy[b] && transfer_target[b] == close_head) begin
-        close_quiet = 1'b0;
-      end
-    end
-    if (op_valid && (op_label == close_head || (op_kind == OP_UNION && op_winner == close_head))) begin
-      close_quiet = 1'b0;
-    end
-    if (execute_valid && (execute_label == close_head || (execute_kind == OP_UNION && execute_winner == close_head))) begin
-      close_quiet = 1'b0;
-    end
-  end
-
-  // next operation: unions, closes, then the slot queues in turn
-  assign op_load = !op_valid || op_accept;
-
-  always_comb begin
-    next_valid = 1'b0;
-    next_kind = OP_UPDATE;
-    next_label = queue_label[0];
-    next_winner = union_head.winner;
-    next_data = queue_record[0];
-    union_pop = 1'b0;
-    close_pop = 1'b0;
-    queue_pop = '0;
-    if (union_head_valid) begin
-      next_valid = 1'b1;
-      next_kind = OP_UNION;
-      next_label = union_head.loser;
-      union_pop = op_load;
-    end else if (close_head_valid && close_quiet) begin
-      next_valid = 1'b1;
-      next_kind = OP_CLOSE;
-      next_label = close_head;
-      close_pop = op_load;
-    end else begin
-      for (int k = 0; k < PLANES; k++) begin
-        if (!next_valid && queue_valid[(32'(queue_turn) + k) % PLANES]) begin
-          next_valid = 1'b1;
-          next_label = queue_label[(32'(queue_turn) + k) % PLANES];
-          next_data = queue_record[(32'(queue_turn) + k) % PLANES];
-          queue_pop[(32'(queue_turn) + k) % PLANES] = op_load;
-        end
+    hold_waits = 1'b0;
+    for (int i = 0; i < TRANSFERS; i++) begin
+      if (transfer_valid[i] && transfer_destination[i] == hold_label) begin
+        hold_waits = 1'b1;
       end
     end
   end
 
-  // an executed union renames what waits behind it
-  assign engine_rename_valid = {1'b0, rename_valid};
-  assign engine_rename = {rename, rename};
-
-  mec_accumulator_rename u_rename_next_label (
-    .union_valid(engine_rename_valid),
-    .union_pair(engine_rename),
-    .label(next_label),
-    .renamed(next_label_renamed)
-  );
-
-  mec_accumulator_rename u_rename_next_winner (
-    .union_valid(engine_rename_valid),
-    .union_pair(engine_rename),
-    .label(next_winner),
-    .renamed(next_winner_renamed)
-  );
-
-  mec_accumulator_rename u_rename_op_label (
-    .union_valid(engine_rename_valid),
-    .union_pair(engine_rename),
-    .label(op_label),
-    .renamed(op_label_renamed)
-  );
-
-  mec_accumulator_rename u_rename_op_winner (
-    .union_valid(engine_rename_valid),
-    .union_pair(engine_rename),
-    .label(op_winner),
-    .renamed(op_winner_renamed)
-  );
+  assign close_take = hold_valid && !hold_waits && 32'(close_count) + 32'(close2_valid) < CLOSES
+                      && 32'(read_count[hold_label[0]]) <= 6;
+  assign close_ready = !hold_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      op_valid <= 1'b0;
-      op_kind <= OP_UPDATE;
-      op_label <= '0;
-      op_winner <= '0;
-      queue_turn <= '0;
-    end else if (op_load) begin
-      op_valid <= next_valid;
-      op_kind <= next_kind;
-      op_label <= (next_kind == OP_UPDATE) ? next_label_renamed : next_label;
-      op_winner <= next_winner_renamed;
-      if (queue_pop != '0) begin
-        queue_turn <= (queue_turn == 2'd2) ? 2'd0 : queue_turn + 2'd1;
-      end
-    end else begin
-      if (op_kind == OP_UPDATE) begin
-        op_label <= op_label_renamed;
-      end
-      op_winner <= op_winner_renamed;
+      hold_valid <= 1'b0;
+      hold_label <= '0;
+    end else if (!hold_valid) begin
+      hold_valid <= close_valid;
+      hold_label <= close_label;
+    end else if (close_take) begin
+      hold_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_load) begin
-      op_data <= next_data;
+  // writes queued or on their way, per bank; returning fills are counted against both banks
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      write_in_flight[b] = 4'(write_count[b]) + 4'(fill_done[0]) + 4'(fill_done[1]);
+      for (int k = 0; k < 2; k++) begin
+        write_in_flight[b] = write_in_flight[b] + 4'(evict_valid[k] && evict_label[k][0] == 1'(b));
+      end
+      step_room[b] = write_in_flight[b] <= 4'd4;
     end
   end
 
-  // cache
+  assign fill_room = write_in_flight[0] <= 4'd6 && write_in_flight[1] <= 4'd6;
+
   mec_accumulator_cache u_cache (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .op_valid(op_valid),
-    .op_kind(op_kind),
-    .op_label(op_label),
-    .op_winner(op_winner),
-    .op_data(op_data),
-    .op_accept(op_accept),
-    .transfer_ready(transfer_done),
-    .transfer_label(transfer_target),
-    .transfer_data(transfer_data),
-    .transfer_busy(transfer_busy),
-    .transfer_take(transfer_take),
-    .queue_space(queue_space),
-    .close_space(close_space),
-    .job_valid(job_valid),
-    .job_kind(job_kind),
-    .job_label(job_label),
-    .job_need_read(job_need_read),
-    .job_data(job_data),
-    .transfer_start(transfer_start),
-    .transfer_target(transfer_start_target),
-    .rename_valid(rename_valid),
-    .rename(rename),
-    .close_push(close_push),
-    .close_label(close_push_label),
-    .close_record(close_push_record),
-    .close_need_read(close_need_read),
-    .execute_valid(execute_valid),
-    .execute_kind(execute_kind),
-    .execute_label(execute_label),
-    .execute_winner(execute_winner)
+    .slot_valid(slot_valid),
+    .slot_label(slot_label),
+    .slot_update(slot_update),
+    .union_valid(union_valid),
+    .union_pair(union_pair),
+    .union_slot(union_slot),
+    .close_valid(close_take),
+    .close_label(hold_label),
+    .step_room(step_room),
+    .free_next(free_next),
+    .evict_valid(evict_valid),
+    .evict_label(evict_label),
+    .evict_data(evict_data),
+    .close_data(close_data)
   );
 
-  // transfer slots, one a bank
-  for (genvar b = 0; b < 2; b++) begin : g_transfer
-    label_t after_engine;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage2_valid <= 1'b0;
+      union2_valid <= '0;
+      close2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= beam_valid || union_valid != '0;
+      union2_valid <= union_valid;
+      close2_valid <= close_take;
+    end
+  end
 
-    mec_accumulator_rename u_rename_engine (
-      .union_valid(engine_rename_valid),
-      .union_pair(engine_rename),
-      .label(transfer_target[b]),
-      .renamed(after_engine)
-    );
+  always_ff @(posedge clk) begin
+    union2_pair <= union_pair;
+    close2_label <= hold_label;
+  end
 
-    mec_accumulator_rename u_rename (
-      .union_valid(union_valid),
-      .union_pair(union_pair),
-      .label(after_engine),
-      .renamed(transfer_renamed[b])
-    );
+  // jobs of a cycle take the stored map in order: evictions, returned fills, fills, the close
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      returned_destination[p] = transfer_destination[done_index[p]];
+    end
+    returned_need_read[0] = stored[returned_destination[0]]
+                            || (evict_valid[0] && evict_label[0] == returned_destination[0])
+                            || (evict_valid[1] && evict_label[1] == returned_destination[0]);
+    returned_need_read[1] = stored[returned_destination[1]]
+                            || (evict_valid[0] && evict_label[0] == returned_destination[1])
+                            || (evict_valid[1] && evict_label[1] == returned_destination[1])
+                            || (fill_done[0] && returned_destination[0] == returned_destination[1]);
+  end
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        transfer_busy[b] <= 1'b0;
-        transfer_done[b] <= 1'b0;
-        transfer_target[b] <= '0;
-      end else begin
-        transfer_target[b] <= transfer_renamed[b];
-        if (transfer_start && execute_label[0] == 1'(b)) begin
-          transfer_busy[b] <= 1'b1;
-          transfer_target[b] <= transfer_start_target;
-        end
-        if (port_transfer_done[b]) begin
-          transfer_done[b] <= 1'b1;
-        end
-        if (transfer_take[b]) begin
-          transfer_busy[b] <= 1'b0;
-          transfer_done[b] <= 1'b0;
-        end
+  // a loser or closing label leaves the cache in stage 1, which holds the head off its entry, so no
+  // eviction of the same cycle names it
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      fill_need[u] = union2_valid[u]
+                     && (stored[union2_pair[u].loser]
+                         || (fill_done[0] && returned_destination[0] == union2_pair[u].loser)
+                         || (fill_done[1] && returned_destination[1] == union2_pair[u].loser));
+    end
+    close_need = close2_valid && stored[close2_label];
+  end
+
+  // transfer table
+  always_comb begin
+    transfer_free = '0;
+    for (int i = TRANSFERS - 1; i >= 0; i--) begin
+      if (!transfer_valid[i]) begin
+        transfer_free[1] = transfer_free[0];
+        transfer_free[0] = INDEX'(i);
       end
     end
+    fill_allocate = fill_need;
+    fill_index[0] = transfer_free[0];
+    fill_index[1] = fill_need[0] ? transfer_free[1] : transfer_free[0];
+  end
 
-    always_ff @(posedge clk) begin
-      if (port_transfer_done[b]) begin
-        transfer_data[b] <= port_data[b];
+  for (genvar i = 0; i < TRANSFERS; i++) begin : g_transfer
+    mec_accumulator_rename u_rename (
+      .union_valid(union2_valid),
+      .union_pair(union2_pair),
+      .label(transfer_destination[i]),
+      .renamed(transfer_renamed[i])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      transfer_valid <= '0;
+      transfer_destination <= '0;
+      transfer_count <= '0;
+    end else begin
+      transfer_destination <= transfer_renamed;
+      for (int p = 0; p < 2; p++) begin
+        if (fill_done[p]) begin
+          transfer_valid[done_index[p]] <= 1'b0;
+        end
+      end
+      for (int u = 0; u < 2; u++) begin
+        if (fill_allocate[u]) begin
+          transfer_valid[fill_index[u]] <= 1'b1;
+          transfer_destination[fill_index[u]] <= union2_pair[u].winner;
+        end
+      end
+      transfer_count <= transfer_count + (INDEX+1)'(fill_allocate[0]) + (INDEX+1)'(fill_allocate[1])
+                        - (INDEX+1)'(fill_done[0]) - (INDEX+1)'(fill_done[1]);
+    end
+  end
+
+  // jobs into the bank queues
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 2; k++) begin
+        write_push[b][k] = evict_valid[k] && evict_label[k][0] == 1'(b);
+        write_address[b][k] = evict_label[k][8:1];
+        write_need_read[b][k] = stored[evict_label[k]];
+        write_data[b][k] = evict_data[k];
+      end
+      for (int p = 0; p < 2; p++) begin
+        write_push[b][2 + p] = fill_done[p] && returned_destination[p][0] == 1'(b);
+        write_address[b][2 + p] = returned_destination[p][8:1];
+        write_need_read[b][2 + p] = returned_need_read[p];
+        write_data[b][2 + p] = done_data[p];
+      end
+      for (int u = 0; u < 2; u++) begin
+        read_push[b][u] = fill_need[u] && union2_pair[u].loser[0] == 1'(b);
+        read_fill[b][u] = 1'b1;
+        read_address[b][u] = union2_pair[u].loser[8:1];
+        read_index[b][u] = fill_index[u];
+      end
+      read_push[b][2] = close_need && close2_label[0] == 1'(b);
+      read_fill[b][2] = 1'b0;
+      read_address[b][2] = close2_label[8:1];
+      read_index[b][2] = INDEX'(close_tail);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stored <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (evict_valid[k]) begin
+          stored[evict_label[k]] <= 1'b1;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (fill_done[p]) begin
+          stored[returned_destination[p]] <= 1'b1;
+        end
+      end
+      for (int u = 0; u < 2; u++) begin
+        if (fill_need[u]) begin
+          stored[union2_pair[u].loser] <= 1'b0;
+        end
+      end
+      if (close_need) begin
+        stored[close2_label] <= 1'b0;
       end
     end
   end
 
-  // bank ports
   for (genvar b = 0; b < 2; b++) begin : g_port
-    mec_cluster_bank_port u_port (
+    mec_cluster_bank_port #(
+      .WRITE_DEPTH(WRITE_DEPTH),
+      .READ_DEPTH(READ_DEPTH),
+      .INDEX(INDEX)
+    ) u_port (
       .clk(clk),
       .reset_n(reset_n),
-      .push(job_valid && job_label[0] == 1'(b)),
-      .push_kind(job_kind),
-      .push_address(job_label[8:1]),
-      .push_need_read(job_need_read),
-      .push_data(job_data),
-      .push_close_slot(close_tail),
-      .space(queue_space[b]),
+      .write_push(write_push[b]),
+      .write_address(write_address[b]),
+      .write_need_read(write_need_read[b]),
+      .write_data(write_data[b]),
+      .read_push(read_push[b]),
+      .read_fill(read_fill[b]),
+      .read_address(read_address[b]),
+      .read_index(read_index[b]),
+      .fill_room(fill_room),
+      .write_count(write_count[b]),
+      .read_count(read_count[b]),
       .ce(bank_ce[b]),
       .we(bank_we[b]),
       .address(bank_address[b]),
-      .write_data(bank_write_data[b]),
-      .read_data(bank_read_data[b]),
-      .transfer_done(port_transfer_done[b]),
-      .close_done(port_close_done[b]),
-      .close_slot(port_close_slot[b]),
-      .done_data(port_data[b]),
+      .bank_write_data(bank_write_data[b]),
+      .bank_read_data(bank_read_data[b]),
+      .fill_done(fill_done[b]),
+      .close_done(close_done[b]),
+      .done_index(done_index[b]),
+      .done_data(done_data[b]),
       .idle(port_idle[b])
     );
+
+    assign close_index[b] = done_index[b][CLOSE_INDEX-1:0];
   end
 
   // closes leave in order
-  mec_cluster_close u_close (
+  mec_cluster_close #(
+    .DEPTH(CLOSES)
+  ) u_close (
     .clk(clk),
     .reset_n(reset_n),
-    .push(close_push),
-    .push_label(close_push_label),
-    .push_record(close_push_record),
-    .push_need_read(close_need_read),
-    .space(close_space),
+    .push(close2_valid),
+    .push_label(close2_label),
+    .push_record(close_data),
+    .push_need_read(close_need),
     .tail(close_tail),
-    .bank_done(port_close_done),
-    .bank_slot(port_close_slot),
-    .bank_data(port_data),
+    .count(close_count),
+    .bank_done(close_done),
+    .bank_index(close_index),
+    .bank_data(done_data),
     .pop(close_request && close_accept),
     .head_ready(close_request),
     .head_label(close_request_label),
     .head_record(close_request_record),
-    .empty(close_unit_empty)
+    .empty(close_empty)
   );
 
   always_ff @(posedge clk) begin
@@ -500,7 +380,11 @@ module mec_accumulator
     end
   end
 
-  assign idle = !beam_valid && union_valid == '0 && queue_valid == '0 && !union_head_valid && !close_head_valid
-                && !op_valid && !execute_valid && transfer_busy == '0 && port_idle == '1 && close_unit_empty;
+  // room for the beams that may still arrive after the labeler is held
+  assign room = free_next >= 6'd6 && 32'(transfer_count) <= TRANSFERS / 2
+                && 32'(read_count[0]) <= 6 && 32'(read_count[1]) <= 6;
+
+  assign idle = !beam_valid && union_valid == '0 && !stage2_valid && !close2_valid && !hold_valid
+                && transfer_valid == '0 && port_idle == '1 && close_empty;
 
 endmodule

@@ -6,46 +6,23 @@ module mec_accumulator_cache
   input  logic clk,
   input  logic reset_n,
   input  logic scan_en,
-  input  logic op_valid,
-  input  logic [1:0] op_kind,
-  input  label_t op_label,
-  input  label_t op_winner,
-  input  record_t op_data,
-  output logic op_accept,
-  input  logic [1:0] transfer_ready,
-  input  label_t [1:0] transfer_label,
-  input  record_t [1:0] transfer_data,
-  input  logic [1:0] transfer_busy,
-  output logic [1:0] transfer_take,
-  input  logic [1:0] queue_space,
-  input  logic close_space,
-  output logic job_valid,
-  output logic [1:0] job_kind,
-  output label_t job_label,
-  output logic job_need_read,
-  output record_t job_data,
-  output logic transfer_start,
-  output label_t transfer_target,
-  output logic rename_valid,
-  output union_t rename,
-  output logic close_push,
-  output label_t close_label,
-  output record_t close_record,
-  output logic close_need_read,
-  output logic execute_valid,
-  output logic [1:0] execute_kind,
-  output label_t execute_label,
-  output label_t execute_winner
+  input  logic [PLANES-1:0] slot_valid,
+  input  label_t [PLANES-1:0] slot_label,
+  input  record_t [PLANES-1:0] slot_update,
+  input  logic [1:0] union_valid,
+  input  union_t [1:0] union_pair,
+  input  logic [1:0][PLANES-1:0] union_slot,
+  input  logic close_valid,
+  input  label_t close_label,
+  input  logic [1:0] step_room,
+  output logic [$clog2(ENTRIES):0] free_next,
+  output logic [1:0] evict_valid,
+  output label_t [1:0] evict_label,
+  output record_t [1:0] evict_data,
+  output record_t close_data
 );
 
-  localparam int INDEX = $clog2(ENTRIES);
-
-  localparam logic [1:0] OP_UPDATE = 2'd0;
-  localparam logic [1:0] OP_UNION = 2'd1;
-
-  localparam logic [1:0] JOB_WRITE_BACK = 2'd0;
-  localparam logic [1:0] JOB_TRANSFER = 2'd1;
-  localparam logic [1:0] JOB_CLOSE = 2'd2;
+  localparam int COUNT = $clog2(ENTRIES) + 1;
 
   localparam record_t EMPTY = '{
     intensity_sum: '0,
@@ -59,354 +36,263 @@ module mec_accumulator_cache
     surface_count: '0
   };
 
-  // entries
+  // entries and ring
   logic [ENTRIES-1:0] valid;
   label_t [ENTRIES-1:0] tag;
-  logic [ENTRIES-1:0] entry_stored;
   record_t [ENTRIES-1:0] data;
   logic [ENTRIES-1:0] entry_clk;
-  logic [LABELS-1:0] stored;
-
-  // lookup of the waiting operation, a returned transfer first
-  logic use_transfer;
-  logic key_valid;
-  logic [1:0] key_kind;
-  label_t key_label;
-  record_t key_data;
-  logic key_stored;
-  logic union_ok;
-  logic accept;
-  logic [ENTRIES-1:0] match_label;
-  logic [ENTRIES-1:0] match_winner;
-  logic [INDEX-1:0] match_label_index;
-  logic [INDEX-1:0] match_winner_index;
-  logic hazard;
-  logic forward_label;
-  logic forward_winner;
-  logic [INDEX-1:0] forward_index;
-  logic evicted_label;
-  logic evicted_winner;
-
-  // execute register
-  logic [1:0] kind;
-  label_t label;
-  label_t winner;
-  record_t update;
-  logic hit_label;
-  logic hit_winner;
-  logic [INDEX-1:0] label_index;
-  logic [INDEX-1:0] winner_index;
-  logic stored_label;
-  logic stored_winner;
-  logic done;
-
-  // replacement
-  logic [INDEX-1:0] free_index;
-  logic any_free;
-  logic [INDEX-1:0] victim_pointer;
-  logic [INDEX-1:0] victim_next;
-  logic [INDEX-1:0] victim;
-  logic victim_ok;
-
-  // data path
-  logic [INDEX-1:0] target_index;
-  logic target_hit;
-  record_t target_data;
-  logic loser_read;
-  logic loser_held;
-  record_t loser_data;
-  record_t combine_a;
-  record_t combine_b;
-  record_t write_data;
-  logic [ENTRIES-1:0] write_enable;
-  logic store_valid;
-  logic [INDEX-1:0] store_index;
-  record_t store_a;
-  record_t store_b;
-  logic write;
-  logic [INDEX-1:0] write_index;
-  logic allocate;
-  logic invalidate;
-  logic retag;
-  logic set_stored;
-  logic clear_stored;
+  logic [ENTRIES-1:0] head;
+  logic [ENTRIES-1:0] tail;
+  logic [COUNT-1:0] count;
 
   // lookup
-  assign use_transfer = transfer_ready != '0;
-  assign key_valid = use_transfer || op_valid;
-  assign key_kind = use_transfer ? OP_UPDATE : op_kind;
-  assign key_label = transfer_ready[0] ? transfer_label[0] : transfer_ready[1] ? transfer_label[1] : op_label;
-  assign key_data = transfer_ready[0] ? transfer_data[0] : transfer_ready[1] ? transfer_data[1] : op_data;
+  logic [PLANES-1:0][ENTRIES-1:0] slot_hit;
+  logic [1:0][ENTRIES-1:0] loser_hit;
+  logic [ENTRIES-1:0] close_hit;
+  logic [ENTRIES-1:0] leaving;
 
+  // head steps
+  logic [COUNT-1:0] free;
+  logic [1:0] budget;
+  logic [1:0][ENTRIES-1:0] step_select;
+  logic [1:0] step_valid;
+  label_t [1:0] step_label;
+  logic [1:0] step_take;
+  logic [ENTRIES-1:0] stepped;
+  logic [1:0] step_moved;
+  logic [1:0] steps;
+
+  // allocation at the tail
+  logic [PLANES-1:0] move;
+  logic [PLANES-1:0] allocate;
+  logic [PLANES-1:0][ENTRIES-1:0] allocate_select;
+  logic [1:0] allocations;
+  logic [2:0][ENTRIES-1:0] tail_ahead;
+
+  // stage 2
+  logic [PLANES-1:0] slot2_valid;
+  logic [PLANES-1:0] slot2_fresh;
+  logic [PLANES-1:0][ENTRIES-1:0] slot2_read;
+  logic [PLANES-1:0][ENTRIES-1:0] slot2_write;
+  record_t [PLANES-1:0] slot2_update;
+  logic [1:0][PLANES-1:0] union2_slot;
+  logic [1:0] loser2_hit;
+  logic [1:0][ENTRIES-1:0] loser2_read;
+  logic [1:0][ENTRIES-1:0] evict2_read;
+  logic close2_hit;
+  logic [ENTRIES-1:0] close2_read;
+  record_t [PLANES-1:0] slot2_old;
+  record_t [1:0] loser2_part;
+  record_t [PLANES-1:0][3:0] slot2_parts;
+  record_t [PLANES-1:0] slot2_result;
+  logic [ENTRIES-1:0] write_enable;
+  record_t [ENTRIES-1:0] write_data;
+
+  // tag compares
   always_comb begin
-    match_label_index = '0;
-    match_winner_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      match_label[e] = valid[e] && tag[e] == key_label;
-      match_winner[e] = valid[e] && tag[e] == op_winner;
-      if (match_label[e]) begin
-        match_label_index = match_label_index | INDEX'(e);
+      for (int s = 0; s < PLANES; s++) begin
+        slot_hit[s][e] = slot_valid[s] && valid[e] && tag[e] == slot_label[s];
       end
-      if (match_winner[e]) begin
-        match_winner_index = match_winner_index | INDEX'(e);
+      for (int u = 0; u < 2; u++) begin
+        loser_hit[u][e] = union_valid[u] && valid[e] && tag[e] == union_pair[u].loser;
       end
+      close_hit[e] = close_valid && valid[e] && tag[e] == close_label;
     end
   end
 
-  // a union or close in execution renames or removes its loser, so a lookup of that label waits
-  assign hazard = execute_valid && kind != OP_UPDATE
-                  && (key_label == label || (key_kind == OP_UNION && op_winner == label));
+  assign leaving = loser_hit[0] | loser_hit[1] | close_hit;
 
-  // an entry allocated or retagged in this cycle is passed on to the lookup
-  assign forward_label = (allocate && key_label == label) || (retag && key_label == winner);
-  assign forward_winner = (allocate && op_winner == label) || (retag && op_winner == winner);
-  assign forward_index = allocate ? write_index : label_index;
+  // the head steps over two entries at ten free or fewer, one at eleven
+  assign free = COUNT'(ENTRIES) - count;
+  assign budget = (free <= COUNT'(10)) ? 2'd2 : (free == COUNT'(11)) ? 2'd1 : 2'd0;
+  assign step_select[0] = head;
+  assign step_select[1] = {head[ENTRIES-2:0], head[ENTRIES-1]};
 
-  // a record evicted in this cycle has left the cache for its bank
-  assign evicted_label = set_stored && key_label == tag[victim];
-  assign evicted_winner = set_stored && op_winner == tag[victim];
-  assign key_stored = stored[key_label] || evicted_label;
-
-  // a union waits here while the transfer slot of its loser's bank is in use, so that it never blocks
-  // the slot's return from behind (the bank map is not read on this path, for timing)
-  assign union_ok = key_kind != OP_UNION
-                    || (!transfer_busy[key_label[0]] && !(transfer_start && label[0] == key_label[0]));
-
-  assign accept = key_valid && (!execute_valid || done) && !hazard && union_ok;
-  assign op_accept = accept && !use_transfer;
-  assign transfer_take[0] = accept && transfer_ready[0];
-  assign transfer_take[1] = accept && !transfer_ready[0] && transfer_ready[1];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      execute_valid <= 1'b0;
-      kind <= OP_UPDATE;
-      label <= '0;
-      winner <= '0;
-      hit_label <= 1'b0;
-      hit_winner <= 1'b0;
-      label_index <= '0;
-      winner_index <= '0;
-      stored_label <= 1'b0;
-      stored_winner <= 1'b0;
-    end else if (!execute_valid || done) begin
-      execute_valid <= accept;
-      kind <= key_kind;
-      label <= key_label;
-      winner <= op_winner;
-      hit_label <= (match_label != '0 && !evicted_label) || forward_label;
-      hit_winner <= (match_winner != '0 && !evicted_winner) || forward_winner;
-      label_index <= forward_label ? forward_index : match_label_index;
-      winner_index <= forward_winner ? forward_index : match_winner_index;
-      stored_label <= key_stored;
-      stored_winner <= stored[op_winner] || evicted_winner;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      update <= key_data;
-    end
-  end
-
-  assign execute_kind = kind;
-  assign execute_label = label;
-  assign execute_winner = winner;
-
-  // first free entry
   always_comb begin
-    free_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!valid[e]) begin
-        free_index = INDEX'(e);
+    for (int k = 0; k < 2; k++) begin
+      step_valid[k] = (valid & step_select[k]) != '0;
+      step_label[k] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        step_label[k] = step_label[k] | (tag[e] & {LABEL_WIDTH{step_select[k][e]}});
       end
     end
   end
 
-  assign any_free = valid != '1;
+  // a step over an entry that loses or closes now is left for a later cycle
+  assign step_take[0] = budget != 2'd0 && (leaving & step_select[0]) == '0
+                        && (!step_valid[0] || step_room[step_label[0][0]]);
+  assign step_take[1] = step_take[0] && budget == 2'd2 && (leaving & step_select[1]) == '0
+                        && (!step_valid[1] || step_room[step_label[1][0]]);
+  assign stepped = (step_take[0] ? step_select[0] : '0) | (step_take[1] ? step_select[1] : '0);
+  assign steps = {1'b0, step_take[0]} + {1'b0, step_take[1]};
 
-  // victim by round robin, chosen a cycle ahead and moving on when its bank queue is full, so that
-  // the read port index comes from a register
-  assign victim_next = victim_pointer + 1'b1;
-  assign victim_ok = queue_space[tag[victim][0]];
-
-  // one read port: a union of two cached records first reads the loser, then combines into the winner
   always_comb begin
-    target_index = label_index;
-    target_hit = hit_label;
-    if (kind == OP_UNION) begin
-      if (loser_held) begin
-        target_index = winner_index;
-        target_hit = hit_winner;
+    for (int k = 0; k < 2; k++) begin
+      step_moved[k] = 1'b0;
+      for (int s = 0; s < PLANES; s++) begin
+        if ((slot_hit[s] & step_select[k]) != '0) begin
+          step_moved[k] = 1'b1;
+        end
       end
-    end else if (kind == OP_UPDATE && !hit_label) begin
-      target_index = victim;
-      target_hit = 1'b0;
     end
   end
 
-  // the entry written in this cycle is read from the combine result
-  assign target_data = (store_valid && store_index == target_index) ? write_data : data[target_index];
-  assign combine_a = target_hit ? target_data : EMPTY;
-  assign combine_b = (kind == OP_UNION) ? loser_data : update;
+  // misses and hits under the head take tail entries in slot order
+  assign tail_ahead[0] = tail;
+  assign tail_ahead[1] = {tail[ENTRIES-2:0], tail[ENTRIES-1]};
+  assign tail_ahead[2] = {tail[ENTRIES-3:0], tail[ENTRIES-1:ENTRIES-2]};
 
-  // store stage: combine and write one cycle after the read
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      store_valid <= 1'b0;
-      store_index <= '0;
-    end else begin
-      store_valid <= write;
-      store_index <= write_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write) begin
-      store_a <= combine_a;
-      store_b <= combine_b;
-    end
-  end
-
-  mec_record_combine u_combine (
-    .a(store_a),
-    .b(store_b),
-    .y(write_data)
-  );
-
-  // operation
   always_comb begin
-    done = 1'b0;
-    write = 1'b0;
-    write_index = label_index;
-    allocate = 1'b0;
-    invalidate = 1'b0;
-    retag = 1'b0;
-    set_stored = 1'b0;
-    clear_stored = 1'b0;
-    job_valid = 1'b0;
-    job_kind = JOB_WRITE_BACK;
-    job_label = label;
-    job_need_read = stored_label;
-    transfer_start = 1'b0;
-    rename_valid = 1'b0;
-    close_push = 1'b0;
-    loser_read = 1'b0;
-    if (execute_valid) begin
-      case (kind)
-        OP_UPDATE: begin
-          if (hit_label) begin
-            done = 1'b1;
-            write = 1'b1;
-          end else if (any_free) begin
-            done = 1'b1;
-            write = 1'b1;
-            write_index = free_index;
-            allocate = 1'b1;
-          end else if (victim_ok) begin
-            done = 1'b1;
-            write = 1'b1;
-            write_index = victim;
-            allocate = 1'b1;
-            set_stored = 1'b1;
-            job_valid = 1'b1;
-            job_label = tag[victim];
-            job_need_read = entry_stored[victim];
-          end
-        end
-        OP_UNION: begin
-          if (hit_label && hit_winner && !loser_held) begin
-            loser_read = 1'b1;
-          end else if (!stored_label || queue_space[label[0]]) begin
-            done = 1'b1;
-            rename_valid = 1'b1;
-            if (hit_label && hit_winner) begin
-              write = 1'b1;
-              write_index = winner_index;
-              invalidate = 1'b1;
-            end else if (hit_label) begin
-              retag = 1'b1;
-            end
-            if (stored_label) begin
-              clear_stored = 1'b1;
-              job_valid = 1'b1;
-              job_kind = JOB_TRANSFER;
-              transfer_start = 1'b1;
-            end
-          end
-        end
-        default: begin
-          if (close_space && (!stored_label || queue_space[label[0]])) begin
-            done = 1'b1;
-            invalidate = hit_label;
-            close_push = 1'b1;
-            if (stored_label) begin
-              clear_stored = 1'b1;
-              job_valid = 1'b1;
-              job_kind = JOB_CLOSE;
-            end
-          end
-        end
-      endcase
+    allocations = '0;
+    for (int s = 0; s < PLANES; s++) begin
+      move[s] = (slot_hit[s] & stepped) != '0;
+      allocate[s] = slot_valid[s] && (slot_hit[s] == '0 || move[s]);
+      allocate_select[s] = tail_ahead[allocations];
+      allocations = allocations + 2'(allocate[s]);
     end
   end
 
-  assign job_data = target_data;
+  assign free_next = free - COUNT'(allocations) + COUNT'(steps);
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      loser_held <= 1'b0;
-    end else begin
-      loser_held <= loser_read || (loser_held && !done);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (loser_read) begin
-      loser_data <= target_data;
-    end
-  end
-  assign transfer_target = winner;
-  assign rename = '{winner: winner, loser: label};
-  assign close_label = label;
-  assign close_record = combine_a;
-  assign close_need_read = stored_label;
-
-  // entry state
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
       tag <= '0;
-      entry_stored <= '0;
-      victim_pointer <= '0;
-      victim <= '0;
+      head <= ENTRIES'(1);
+      tail <= ENTRIES'(1);
+      count <= '0;
     end else begin
-      if (invalidate) begin
-        valid[label_index] <= 1'b0;
+      valid <= valid & ~leaving & ~stepped;
+      for (int s = 0; s < PLANES; s++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (allocate[s] && allocate_select[s][e]) begin
+            valid[e] <= 1'b1;
+            tag[e] <= slot_label[s];
+          end
+        end
       end
-      if (allocate) begin
-        valid[write_index] <= 1'b1;
-        tag[write_index] <= label;
-        entry_stored[write_index] <= stored_label;
+      case (steps)
+        2'd1: head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
+        2'd2: head <= {head[ENTRIES-3:0], head[ENTRIES-1:ENTRIES-2]};
+        default: head <= head;
+      endcase
+      case (allocations)
+        2'd1: tail <= tail_ahead[1];
+        2'd2: tail <= tail_ahead[2];
+        2'd3: tail <= {tail[ENTRIES-4:0], tail[ENTRIES-1:ENTRIES-3]};
+        default: tail <= tail;
+      endcase
+      count <= count + COUNT'(allocations) - COUNT'(steps);
+    end
+  end
+
+  // selects for stage 2
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot2_valid <= '0;
+      slot2_read <= '0;
+      slot2_write <= '0;
+      loser2_hit <= '0;
+      loser2_read <= '0;
+      evict2_read <= '0;
+      evict_valid <= '0;
+      close2_hit <= 1'b0;
+      close2_read <= '0;
+    end else begin
+      slot2_valid <= slot_valid;
+      for (int s = 0; s < PLANES; s++) begin
+        slot2_read[s] <= slot_hit[s];
+        slot2_write[s] <= allocate[s] ? allocate_select[s] : slot_hit[s];
       end
-      if (retag) begin
-        tag[label_index] <= winner;
-        entry_stored[label_index] <= stored_winner;
+      for (int u = 0; u < 2; u++) begin
+        loser2_hit[u] <= loser_hit[u] != '0;
+        loser2_read[u] <= loser_hit[u];
       end
-      if (set_stored) begin
-        victim_pointer <= victim + 1'b1;
-        victim <= victim + 1'b1;
-      end else begin
-        victim <= queue_space[tag[victim_pointer][0]] ? victim_pointer : victim_next;
+      for (int k = 0; k < 2; k++) begin
+        evict_valid[k] <= step_take[k] && step_valid[k] && !step_moved[k];
+        evict2_read[k] <= step_select[k];
+      end
+      close2_hit <= close_hit != '0;
+      close2_read <= close_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < PLANES; s++) begin
+      slot2_fresh[s] <= slot_hit[s] == '0;
+    end
+    slot2_update <= slot_update;
+    union2_slot <= union_slot;
+    evict_label <= step_label;
+  end
+
+  // stage 2 reads through the registered selects
+  always_comb begin
+    for (int s = 0; s < PLANES; s++) begin
+      slot2_old[s] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        slot2_old[s] = slot2_old[s] | (data[e] & {$bits(record_t){slot2_read[s][e]}});
+      end
+      if (slot2_fresh[s]) begin
+        slot2_old[s] = EMPTY;
+      end
+    end
+    for (int u = 0; u < 2; u++) begin
+      loser2_part[u] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        loser2_part[u] = loser2_part[u] | (data[e] & {$bits(record_t){loser2_read[u][e]}});
+      end
+      if (!loser2_hit[u]) begin
+        loser2_part[u] = EMPTY;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      evict_data[k] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        evict_data[k] = evict_data[k] | (data[e] & {$bits(record_t){evict2_read[k][e]}});
+      end
+    end
+    close_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      close_data = close_data | (data[e] & {$bits(record_t){close2_read[e]}});
+    end
+    if (!close2_hit) begin
+      close_data = EMPTY;
+    end
+  end
+
+  // old part, merged update and the parts of its losers in one combine
+  for (genvar s = 0; s < PLANES; s++) begin : g_slot
+    always_comb begin
+      slot2_parts[s][0] = slot2_old[s];
+      slot2_parts[s][1] = slot2_update[s];
+      slot2_parts[s][2] = union2_slot[0][s] ? loser2_part[0] : EMPTY;
+      slot2_parts[s][3] = union2_slot[1][s] ? loser2_part[1] : EMPTY;
+    end
+
+    mec_accumulator_combine u_combine (
+      .part(slot2_parts[s]),
+      .y(slot2_result[s])
+    );
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_enable[e] = 1'b0;
+      write_data[e] = '0;
+      for (int s = 0; s < PLANES; s++) begin
+        if (slot2_valid[s] && slot2_write[s][e]) begin
+          write_enable[e] = 1'b1;
+        end
+        write_data[e] = write_data[e] | (slot2_result[s] & {$bits(record_t){slot2_valid[s] && slot2_write[s][e]}});
       end
     end
   end
 
-  // record data on gated clocks, written only from the store stage
+  // record data on gated clocks
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     record_t entry_data;
-
-    assign write_enable[e] = store_valid && store_index == INDEX'(e);
 
     mec_clock_gate u_gate (
       .clk(clk),
@@ -416,24 +302,10 @@ module mec_accumulator_cache
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      entry_data <= write_data;
+      entry_data <= write_data[e];
     end
 
     assign data[e] = entry_data;
-  end
-
-  // records held in the banks
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stored <= '0;
-    end else begin
-      if (clear_stored) begin
-        stored[label] <= 1'b0;
-      end
-      if (set_stored) begin
-        stored[tag[victim]] <= 1'b1;
-      end
-    end
   end
 
 endmodule

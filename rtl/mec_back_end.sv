@@ -1,9 +1,6 @@
 module mec_back_end
   import mec_pkg::*;
-#(
-  parameter int SLOT_QUEUE_DEPTH = 8,
-  parameter int UNION_QUEUE_DEPTH = 8
-) (
+(
   input  logic clk,
   input  logic reset_n,
   input  logic in_valid,
@@ -56,8 +53,6 @@ module mec_back_end
   logic close_accept;
 
   // accumulator side
-  logic [$clog2(SLOT_QUEUE_DEPTH):0] slot_queue_count;
-  logic [$clog2(UNION_QUEUE_DEPTH):0] union_queue_count;
   logic [1:0] bank_ce;
   logic [1:0] bank_we;
   logic [1:0][7:0] bank_address;
@@ -139,10 +134,7 @@ module mec_back_end
   );
 
   // cluster records
-  mec_accumulator #(
-    .QUEUE_DEPTH(SLOT_QUEUE_DEPTH),
-    .UNION_DEPTH(UNION_QUEUE_DEPTH)
-  ) u_accumulator (
+  mec_accumulator u_accumulator (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
@@ -159,8 +151,7 @@ module mec_back_end
     .close_request_label(close_request_label),
     .close_request_record(close_request_record),
     .close_accept(close_accept),
-    .slot_queue_count(slot_queue_count),
-    .union_queue_count(union_queue_count),
+    .room(accumulator_room),
     .bank_ce(bank_ce),
     .bank_we(bank_we),
     .bank_address(bank_address),
@@ -201,9 +192,6 @@ module mec_back_end
   // three transfers may still arrive after in_ready falls, two of them at the labeled echo stream
   assign lab_room = lab_count == 2'd0;
   assign rec_room = rec_count <= 4'd2;
-  assign accumulator_room = 32'(slot_queue_count) <= SLOT_QUEUE_DEPTH - 3
-                            && 32'(union_queue_count) <= UNION_QUEUE_DEPTH - 6;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_ready <= 1'b0;

@@ -1,78 +1,159 @@
 module mec_cluster_bank_port
   import mec_pkg::*;
-(
+#(
+  parameter int WRITE_DEPTH = 8,
+  parameter int READ_DEPTH = 16,
+  parameter int INDEX = 4
+) (
   input  logic clk,
   input  logic reset_n,
-  input  logic push,
-  input  logic [1:0] push_kind,
-  input  logic [7:0] push_address,
-  input  logic push_need_read,
-  input  record_t push_data,
-  input  logic push_close_slot,
-  output logic space,
+  input  logic [3:0] write_push,
+  input  logic [3:0][7:0] write_address,
+  input  logic [3:0] write_need_read,
+  input  record_t [3:0] write_data,
+  input  logic [2:0] read_push,
+  input  logic [2:0] read_fill,
+  input  logic [2:0][7:0] read_address,
+  input  logic [2:0][INDEX-1:0] read_index,
+  input  logic fill_room,
+  output logic [$clog2(WRITE_DEPTH):0] write_count,
+  output logic [$clog2(READ_DEPTH):0] read_count,
   output logic ce,
   output logic we,
   output logic [7:0] address,
-  output record_t write_data,
-  input  record_t read_data,
-  output logic transfer_done,
+  output record_t bank_write_data,
+  input  record_t bank_read_data,
+  output logic fill_done,
   output logic close_done,
-  output logic close_slot,
+  output logic [INDEX-1:0] done_index,
   output record_t done_data,
   output logic idle
 );
 
-  localparam logic [1:0] JOB_WRITE_BACK = 2'd0;
-  localparam logic [1:0] JOB_TRANSFER = 2'd1;
+  localparam int WRITE_WIDTH = 8 + 1 + $bits(record_t);
+  localparam int READ_WIDTH = 1 + 8 + INDEX;
 
-  localparam int WIDTH = 2 + 8 + 1 + 1 + $bits(record_t);
+  // queues
+  logic [3:0][WRITE_WIDTH-1:0] write_push_data;
+  logic [2:0][READ_WIDTH-1:0] read_push_data;
+  logic write_head_valid;
+  logic [WRITE_WIDTH-1:0] write_head;
+  logic [WRITE_DEPTH-1:0] write_occupied;
+  logic [WRITE_DEPTH-1:0][WRITE_WIDTH-1:0] write_entries;
+  logic read_head_valid;
+  logic [READ_WIDTH-1:0] read_head;
+  logic [7:0] write_head_address;
+  logic write_head_need_read;
+  record_t write_head_data;
+  logic read_head_fill;
+  logic [7:0] read_head_address;
+  logic [INDEX-1:0] read_head_index;
 
-  logic [WIDTH-1:0] head;
-  logic head_valid;
-  logic [1:0] count;
-  logic pop;
-  logic [1:0] head_kind;
-  logic [7:0] head_address;
-  logic head_need_read;
-  logic head_close_slot;
-  record_t head_data;
-
-  // read in flight
-  logic read_valid;
-  logic [1:0] read_kind;
-  logic [7:0] read_address;
-  logic read_close_slot;
-  record_t read_update;
-
-  // merge waiting for its write
+  // read, combine and write in progress
+  logic pending_valid;
+  logic pending_merge;
+  logic pending_fill;
+  logic [7:0] pending_address;
+  logic [INDEX-1:0] pending_index;
+  record_t pending_update;
   logic merge_valid;
   logic [7:0] merge_address;
   record_t merge_update;
   record_t captured;
   record_t merged;
 
-  logic conflict;
+  logic read_blocked;
+  logic write_blocked;
   logic issue_read;
   logic issue_write;
+  logic issue_merge_read;
 
-  mec_stream_fifo #(
-    .WIDTH(WIDTH),
-    .DEPTH(2)
-  ) u_jobs (
+  for (genvar k = 0; k < 4; k++) begin : g_write_push
+    assign write_push_data[k] = {write_address[k], write_need_read[k], write_data[k]};
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_read_push
+    assign read_push_data[k] = {read_fill[k], read_address[k], read_index[k]};
+  end
+
+  mec_accumulator_push_queue #(
+    .WIDTH(WRITE_WIDTH),
+    .DEPTH(WRITE_DEPTH),
+    .PUSHES(4)
+  ) u_writes (
     .clk(clk),
     .reset_n(reset_n),
-    .push_first(push),
-    .data_first({push_kind, push_address, push_need_read, push_close_slot, push_data}),
-    .push_second(1'b0),
-    .data_second('0),
-    .pop(pop),
-    .head(head),
-    .head_valid(head_valid),
-    .count(count)
+    .push(write_push),
+    .push_data(write_push_data),
+    .pop(issue_write || issue_merge_read),
+    .head_valid(write_head_valid),
+    .head(write_head),
+    .count(write_count),
+    .occupied(write_occupied),
+    .entries(write_entries)
   );
 
-  assign {head_kind, head_address, head_need_read, head_close_slot, head_data} = head;
-  assign space = count != 2'd2;
+  mec_accumulator_push_queue #(
+    .WIDTH(READ_WIDTH),
+    .DEPTH(READ_DEPTH),
+    .PUSHES(3)
+  ) u_reads (
+    .clk(clk),
+    .reset_n(reset_n),
+    .push(read_push),
+    .push_data(read_push_data),
+    .pop(issue_read),
+    .head_valid(read_head_valid),
+    .head(read_head),
+    .count(read_count),
+    .occupied(),
+    .entries()
+  );
+
+  assign {write_head_address, write_head_need_read, write_head_data} = write_head;
+  assign {read_head_fill, read_head_address, read_head_index} = read_head;
+
+  // a read waits for every queued or unfinished write of its word
+  always_comb begin
+    read_blocked = (pending_valid && pending_merge && pending_address == read_head_address)
+                   || (merge_valid && merge_address == read_head_address)
+                   || (read_head_fill && !fill_room);
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      if (write_occupied[i] && write_entries[i][WRITE_WIDTH-1 -: 8] == read_head_address) begin
+        read_blocked = 1'b1;
+      end
+    end
+  end
+
+  assign write_blocked = (pending_valid && pending_merge && pending_address == write_head_address)
+                         || (merge_valid && merge_address == write_head_address);
+
+  // the write of a merge first, then reads, then the write queue
+  assign issue_read = !merge_valid && read_head_valid && !read_blocked;
+  assign issue_write = !merge_valid && !issue_read && write_head_valid && !write_blocked && !write_head_need_read;
+  assign issue_merge_read = !merge_valid && !issue_read && write_head_valid && !write_blocked
+                            && write_head_need_read;
+
+  always_comb begin
+    ce = 1'b0;
+    we = 1'b0;
+    address = write_head_address;
+    bank_write_data = write_head_data;
+    if (merge_valid) begin
+      ce = 1'b1;
+      we = 1'b1;
+      address = merge_address;
+      bank_write_data = merged;
+    end else if (issue_read) begin
+      ce = 1'b1;
+      address = read_head_address;
+    end else if (issue_write) begin
+      ce = 1'b1;
+      we = 1'b1;
+    end else if (issue_merge_read) begin
+      ce = 1'b1;
+    end
+  end
 
   mec_record_combine u_combine (
     .a(captured),
@@ -80,68 +161,47 @@ module mec_cluster_bank_port
     .y(merged)
   );
 
-  // a job waits while an earlier one still works on its word
-  assign conflict = (read_valid && read_address == head_address) || (merge_valid && merge_address == head_address);
-
-  // merge writes first, then the next job reads or writes
-  assign issue_write = head_valid && !merge_valid && !conflict && head_kind == JOB_WRITE_BACK && !head_need_read;
-  assign issue_read = head_valid && !merge_valid && !conflict && !(head_kind == JOB_WRITE_BACK && !head_need_read);
-  assign pop = issue_write || issue_read;
-
-  always_comb begin
-    ce = 1'b0;
-    we = 1'b0;
-    address = head_address;
-    write_data = head_data;
-    if (merge_valid) begin
-      ce = 1'b1;
-      we = 1'b1;
-      address = merge_address;
-      write_data = merged;
-    end else if (issue_write) begin
-      ce = 1'b1;
-      we = 1'b1;
-    end else if (issue_read) begin
-      ce = 1'b1;
-    end
-  end
-
-  // read data arrives the cycle after the read
-  assign transfer_done = read_valid && read_kind == JOB_TRANSFER;
-  assign close_done = read_valid && read_kind != JOB_TRANSFER && read_kind != JOB_WRITE_BACK;
-  assign close_slot = read_close_slot;
-  assign done_data = read_data;
-
+  // read data arrives in the cycle after the read
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_valid <= 1'b0;
-      read_kind <= JOB_WRITE_BACK;
-      read_address <= '0;
-      read_close_slot <= 1'b0;
+      pending_valid <= 1'b0;
+      pending_merge <= 1'b0;
+      pending_fill <= 1'b0;
+      pending_address <= '0;
+      pending_index <= '0;
       merge_valid <= 1'b0;
       merge_address <= '0;
     end else begin
-      read_valid <= issue_read;
+      pending_valid <= issue_read || issue_merge_read;
+      pending_merge <= issue_merge_read;
+      pending_fill <= issue_read && read_head_fill;
       if (issue_read) begin
-        read_kind <= head_kind;
-        read_address <= head_address;
-        read_close_slot <= head_close_slot;
+        pending_address <= read_head_address;
+        pending_index <= read_head_index;
       end
-      merge_valid <= read_valid && read_kind == JOB_WRITE_BACK;
-      merge_address <= read_address;
+      if (issue_merge_read) begin
+        pending_address <= write_head_address;
+      end
+      merge_valid <= pending_valid && pending_merge;
+      merge_address <= pending_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_read) begin
-      read_update <= head_data;
+    if (issue_merge_read) begin
+      pending_update <= write_head_data;
     end
-    if (read_valid) begin
-      captured <= read_data;
-      merge_update <= read_update;
+    if (pending_valid && pending_merge) begin
+      captured <= bank_read_data;
+      merge_update <= pending_update;
     end
   end
 
-  assign idle = !head_valid && !read_valid && !merge_valid;
+  assign fill_done = pending_valid && !pending_merge && pending_fill;
+  assign close_done = pending_valid && !pending_merge && !pending_fill;
+  assign done_index = pending_index;
+  assign done_data = bank_read_data;
+
+  assign idle = !write_head_valid && !read_head_valid && !pending_valid && !merge_valid;
 
 endmodule

@@ -1,16 +1,18 @@
 module mec_cluster_close
   import mec_pkg::*;
-(
+#(
+  parameter int DEPTH = 4
+) (
   input  logic clk,
   input  logic reset_n,
   input  logic push,
   input  label_t push_label,
   input  record_t push_record,
   input  logic push_need_read,
-  output logic space,
-  output logic tail,
+  output logic [$clog2(DEPTH)-1:0] tail,
+  output logic [$clog2(DEPTH):0] count,
   input  logic [1:0] bank_done,
-  input  logic [1:0] bank_slot,
+  input  logic [1:0][$clog2(DEPTH)-1:0] bank_index,
   input  record_t [1:0] bank_data,
   input  logic pop,
   output logic head_ready,
@@ -19,24 +21,25 @@ module mec_cluster_close
   output logic empty
 );
 
-  logic [1:0] valid;
-  label_t [1:0] label;
-  record_t [1:0] cached;
-  record_t [1:0] banked;
-  logic [1:0] need_read;
-  logic [1:0] arrived;
-  logic head;
-  record_t merged;
+  localparam int POINTER = $clog2(DEPTH);
 
-  assign space = !valid[tail];
+  logic [DEPTH-1:0] valid;
+  label_t [DEPTH-1:0] label;
+  record_t [DEPTH-1:0] cached;
+  record_t [DEPTH-1:0] banked;
+  logic [DEPTH-1:0] need_read;
+  logic [DEPTH-1:0] arrived;
+  logic [POINTER-1:0] head;
+  record_t merged;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
       need_read <= '0;
       arrived <= '0;
-      head <= 1'b0;
-      tail <= 1'b0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
       label <= '0;
     end else begin
       if (push) begin
@@ -44,17 +47,18 @@ module mec_cluster_close
         label[tail] <= push_label;
         need_read[tail] <= push_need_read;
         arrived[tail] <= 1'b0;
-        tail <= !tail;
+        tail <= tail + 1'b1;
       end
       for (int b = 0; b < 2; b++) begin
         if (bank_done[b]) begin
-          arrived[bank_slot[b]] <= 1'b1;
+          arrived[bank_index[b]] <= 1'b1;
         end
       end
       if (pop) begin
         valid[head] <= 1'b0;
-        head <= !head;
+        head <= head + 1'b1;
       end
+      count <= count + (POINTER+1)'(push) - (POINTER+1)'(pop);
     end
   end
 
@@ -64,7 +68,7 @@ module mec_cluster_close
     end
     for (int b = 0; b < 2; b++) begin
       if (bank_done[b]) begin
-        banked[bank_slot[b]] <= bank_data[b];
+        banked[bank_index[b]] <= bank_data[b];
       end
     end
   end
