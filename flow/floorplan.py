@@ -6,17 +6,20 @@ import json
 import math
 import os
 import re
+import sys
+import tomllib
 from pathlib import Path
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 CORE_MARGIN = 1.08
 
-# outline: 3:2 with long west and east sides, sized for the utilization target from the placed cell area
-# (synthesized cells with scan flops, taps, clock tree and repair) and the macros
+# outline: 3:2 with long west and east sides, at the utilization target of the routed area of cells, taps
+# and macros (fill left out); the area is that of the last routed run of the frozen RTL
 UTILIZATION = 0.54
 ASPECT = 1.5
-PLACED_CELL_AREA = 24600.0
+ROUTED_AREA = 33300.0
+LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "mec.limits.toml"
 
 # keep-outs
 HALO = 2.0
@@ -34,13 +37,18 @@ def snap(value, step):
     return round(math.floor(value / step + 1e-6) * step, 4)
 
 
-def outline(macro_area):
-    area = (PLACED_CELL_AREA + macro_area) / UTILIZATION
+def outline(routed_area):
+    area = routed_area / UTILIZATION
     width = snap((area / ASPECT) ** 0.5, SITE_WIDTH)
     height = snap(width * ASPECT, ROW_HEIGHT)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width, CORE_MARGIN + height)
     die = (0.0, 0.0, core[2] + CORE_MARGIN, core[3] + CORE_MARGIN)
     return die, core
+
+
+def die_limit():
+    goals = tomllib.loads(LIMITS.read_text()).get("goal", [])
+    return next(goal["max"] for goal in goals if goal.get("figure") == "die_area_um2")
 
 
 def macro_sizes(platform):
@@ -215,10 +223,16 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     parser.add_argument("--out", default="build/floorplan")
+    # a trial outline for another routed area; the floorplan of record uses ROUTED_AREA
+    parser.add_argument("--routed-area", type=float,
+                        default=float(os.environ.get("FLOORPLAN_ROUTED_AREA", ROUTED_AREA)))
     args = parser.parse_args()
 
     sizes = macro_sizes(args.platform)
-    die, core = outline(sum(count * sizes[name][0] * sizes[name][1] for name, count in MACROS.items()))
+    die, core = outline(args.routed_area)
+    limit = die_limit()
+    if die[2] * die[3] > limit:
+        sys.exit(f"floorplan: die of {die[2] * die[3]:.1f} um2 is over the limit of {limit} um2")
     if args.what in ("die", "core"):
         print(" ".join(f"{v:.3f}" for v in (die if args.what == "die" else core)))
         return
