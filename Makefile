@@ -24,7 +24,7 @@ FAULTS = $(BUILD)/faults
 .PHONY: check-faults fault-reset-x fault-scan-chains fault-scan-shift fault-design-figures fault-floorplan
 .PHONY: netlist-checks netlist-scan-shift netlist-reset-x netlist-mbist netlist-figures netlist-floorplan
 .PHONY: netlist-check-faults fault-netlist-scan-shift fault-netlist-scan-order fault-netlist-reset-x fault-netlist-mbist
-.PHONY: fault-netlist-figures
+.PHONY: fault-netlist-figures fault-netlist-floorplan
 
 # checks of every landing
 ci: front place floorplan-check design-figures flow-check fault-flow-check equiv early reset-x check-faults
@@ -113,10 +113,17 @@ fault-design-figures:
 	  --netlist tests/cases/design_figures.v > $(FAULTS)/design_figures.log
 	test "$$(grep -c '^[a-z_].* FAIL$$' $(FAULTS)/design_figures.log)" -eq 6
 
-fault-floorplan:
+# the placed design with every tenth unnamed logic cell taken out places 1.7 points under the target, and
+# fails on utilization alone
+fault-floorplan: place
 	mkdir -p $(FAULTS)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_mirrored.def \
 	  --chains tests/cases/scan_chains_unbalanced.txt > $(FAULTS)/floorplan.log 2>&1
+	awk '/^COMPONENTS/ {cells = 1} /^END COMPONENTS/ {cells = 0} cells && $$2 ~ /^_[0-9]+_$$/ && ++count % 10 == 0 {next} {print}' \
+	  $(BUILD)/place/mec.def > $(FAULTS)/floorplan_thin.def
+	! python3 scripts/check_floorplan.py --def $(FAULTS)/floorplan_thin.def > $(FAULTS)/floorplan_thin.log
+	grep -q '^FAIL utilization' $(FAULTS)/floorplan_thin.log
+	test "$$(grep -c '^FAIL' $(FAULTS)/floorplan_thin.log)" -eq 1
 
 # final netlist and layout as make final writes them; the checks only read them, so FINAL may name another build
 FINAL ?= $(BUILD)/final
@@ -141,12 +148,12 @@ netlist-figures:
 
 netlist-floorplan:
 	mkdir -p $(FINAL_CHECKS)
-	python3 scripts/check_floorplan.py --def $(FINAL)/mec.def --chains $(FINAL)/scan_chains.txt \
+	python3 scripts/check_floorplan.py --routed --def $(FINAL)/mec.def --chains $(FINAL)/scan_chains.txt \
 	  | tee $(FINAL_CHECKS)/floorplan.txt; exit $${PIPESTATUS[0]}
 
 # each final netlist check on a bad input
 netlist-check-faults: fault-netlist-scan-shift fault-netlist-scan-order fault-netlist-reset-x fault-netlist-mbist \
-  fault-netlist-figures
+  fault-netlist-figures fault-netlist-floorplan
 
 fault-netlist-scan-shift:
 	rm -rf $(FINAL_FAULTS)/scan_shift
@@ -193,3 +200,15 @@ fault-netlist-figures:
 	! python3 scripts/check_design_figures.py --routed --def $(FINAL_FAULTS)/design_figures_unrouted.def \
 	  --netlist tests/cases/design_figures.v > $(FINAL_FAULTS)/design_figures_unrouted.log
 	grep -q '^scan_wire_share .*the DEF is not routed FAIL$$' $(FINAL_FAULTS)/design_figures_unrouted.log
+
+# the final design with every tenth unnamed logic cell taken out, and a placed DEF given as routed
+fault-netlist-floorplan:
+	mkdir -p $(FINAL_FAULTS)
+	awk '/^COMPONENTS/ {cells = 1} /^END COMPONENTS/ {cells = 0} cells && $$2 ~ /^_[0-9]+_$$/ && ++count % 10 == 0 {next} {print}' \
+	  $(FINAL)/mec.def > $(FINAL_FAULTS)/floorplan_thin.def
+	! python3 scripts/check_floorplan.py --routed --def $(FINAL_FAULTS)/floorplan_thin.def --chains $(FINAL)/scan_chains.txt \
+	  > $(FINAL_FAULTS)/floorplan_thin.log
+	grep -q '^FAIL utilization' $(FINAL_FAULTS)/floorplan_thin.log
+	! python3 scripts/check_floorplan.py --routed --def tests/cases/floorplan_mirrored.def \
+	  --chains tests/cases/scan_chains_unbalanced.txt > $(FINAL_FAULTS)/floorplan_unrouted.log
+	grep -q '^FAIL the DEF is not routed$$' $(FINAL_FAULTS)/floorplan_unrouted.log

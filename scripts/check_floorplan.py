@@ -8,7 +8,12 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.04
+UTILIZATION_TOLERANCE = 0.01
+# the clock tree and the hold and ECO buffers added 1.8% to the placed area in run r2, so a placed design is
+# held to the target with that share added
+ROUTE_GROWTH = 0.018
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.005
 HALO_UM = 2.0
 CHAINS = 16
 CHAIN_SPREAD = 10
@@ -94,25 +99,40 @@ def box_of(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check(design, sizes, settings, chains):
+def check(design, sizes, settings, chains, routed):
     faults = []
     core = core_box(design)
     if core is None:
         return ["no rows in the DEF"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    core_area = width * height
+
+    # outline: 3:2, long sides west and east
+    print(f"core {width:.3f} x {height:.3f} um, height over width {height / width:.4f}")
+    if abs(height / width - ASPECT) > ASPECT_TOLERANCE:
+        faults.append(f"core height over width is {height / width:.4f}, expected {ASPECT} +- {ASPECT_TOLERANCE}")
 
     unknown = sorted({c["master"] for c in design["components"] if c["master"] not in sizes})
     if unknown:
         faults.append(f"no LEF size for {', '.join(unknown[:5])}")
         return faults
 
-    # utilization: cells, taps and macros over the core
+    # utilization: cells, taps and macros over the core, as routed
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"]
                if not re.match(r"(FILLER|DECAP)", c["master"]))
-    utilization = used / core_area
-    print(f"utilization {utilization:.3f} (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})")
+    wired = bool(design["net_layers"])
+    if routed and not wired:
+        faults.append("the DEF is not routed")
+    if not routed and wired:
+        faults.append("the DEF is routed, so it is checked with --routed")
+    expected = used if routed else used * (1 + ROUTE_GROWTH)
+    utilization = expected / core_area
+    stage = "routed" if routed else f"placed {used / core_area:.3f}, with {ROUTE_GROWTH:.1%} growth to routing"
+    print(f"utilization {utilization:.3f} ({stage}; target {UTILIZATION} +- {UTILIZATION_TOLERANCE})")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {utilization:.3f} is outside {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+        faults.append(f"utilization {utilization:.3f} is outside {UTILIZATION} +- {UTILIZATION_TOLERANCE}: "
+                      f"the outline needs a routed area of {expected:.0f} um2")
 
     # macros: orientation, region and keep-out
     macros = [c for c in design["components"] if sizes[c["master"]][2] == "BLOCK"]
@@ -226,6 +246,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/place/mec.def")
     parser.add_argument("--chains", default="build/place/scan_chains.txt")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed, not only placed")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
@@ -233,7 +254,8 @@ def main():
     lefs = sorted(Path(args.platform, "lef").glob("asap7sc7p5t_28_*_1x_*.lef")) + \
         [Path(args.platform, "lef", f"{name}.lef") for name in
          ("fakeram_256x128", "fakeram7_256x34", "fakeregfile_128x64")]
-    faults = check(read_def(args.def_file), lef_sizes(lefs), read_settings(args.config), read_chains(args.chains))
+    faults = check(read_def(args.def_file), lef_sizes(lefs), read_settings(args.config), read_chains(args.chains),
+                   args.routed)
     for fault in faults:
         print(f"FAIL {fault}")
     print("floorplan check " + ("failed" if faults else "passed"))
