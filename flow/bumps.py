@@ -45,12 +45,15 @@ def die_and_straps(def_file):
 def feed_points(die, straps):
     """Per net, points on the straps of that net under each pad: the pad's centre and both edges along a strap."""
     points = {net: [] for net in NETS}
+    bumps = 0
+
+    # the array starts at the die's lower left corner and holds every bump whose pad lies on the die
     row = 0
-    y = FIRST_BUMP[1]
-    while y <= die[3]:
+    y = die[1] + FIRST_BUMP[1]
+    while y + PAD / 2 <= die[3]:
         column = 0
-        x = FIRST_BUMP[0]
-        while x <= die[2]:
+        x = die[0] + FIRST_BUMP[0]
+        while x + PAD / 2 <= die[2]:
             net = NETS[(row + column) % 2]
             pad = (x - PAD / 2, y - PAD / 2, x + PAD / 2, y + PAD / 2)
             found = 0
@@ -68,11 +71,14 @@ def feed_points(die, straps):
                         points[net].append(point)
             if not found:
                 raise ValueError(f"bump {net} at ({x:g}, {y:g}) um has no {LAYER} strap of its net under its pad")
+            bumps += 1
             x += BUMP_PITCH
             column += 1
         y += BUMP_PITCH
         row += 1
-    return points
+    if not bumps:
+        raise ValueError(f"no bump pad fits on the die of {die[2] - die[0]:g} x {die[3] - die[1]:g} um")
+    return points, bumps, (column, row)
 
 
 def section(def_file, points):
@@ -98,7 +104,7 @@ def main():
 
     try:
         die, straps = die_and_straps(arguments.def_file)
-        points = feed_points(die, straps)
+        points, bumps, array = feed_points(die, straps)
     except (OSError, ValueError, AttributeError) as error:
         print(f"bumps: {error}")
         return 1
@@ -113,7 +119,8 @@ def main():
     else:
         text = text.rstrip("\n") + "\n\n" + new
     config.write_text(text)
-    print(f"bumps: {sum(len(points[net]) for net in NETS)} feed points, "
+    print(f"bumps: {bumps} in {array[0]} columns and {array[1]} rows, "
+          f"{sum(len(points[net]) for net in NETS)} feed points, "
           + ", ".join(f"{net} {len(points[net])}" for net in NETS))
     return 0
 
