@@ -34,3 +34,12 @@ export OR_SEED = 1
 # clock tree
 # skew bounded, or the builder spends it on data paths; 60 ps of clock slew at SS keeps TT well inside its limit
 export CTS_TOOL_ARGS = -max_skew 40 -max_slew 60
+
+# counts by unit
+# synthesis with the modules kept, which the layout never reads
+.PHONY: synth-units
+synth-units:
+	mkdir -p $(BUILD)/units
+	SYNTH_SOURCES="$(RTL)" SYNTH_SDC="$(FUNC_SDC)" SYNTH_NETLIST=$(BUILD)/units/mec.v SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth_units.tcl > $(BUILD)/units/synth.log 2>&1
+	python3 scripts/count_units.py --netlist $(BUILD)/units/mec.v | tee $(BUILD)/units/units.txt
