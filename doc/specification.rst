@@ -706,50 +706,210 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
+Planned size
+^^^^^^^^^^^^
+
+The requirements estimate about 50,000 placed instances. The design holds about three times that,
+because the labeler's maps and the accumulator's cache and miss queues are flops, each bit with its own
+update logic, and every flop becomes a scan flop in the layout. The planned size is therefore about
+150,000 synthesized cells and 165,000 placed instances, against the limit of 200,000 synthesized cells.
+
+The counts below come from synthesis with every module kept (``make synth-units``) of commit 1d2cd56
+with ``CONNECTIVITY`` set to 4, and with it at 8 for comparison. Its totals equal those of the flat
+synthesis that the layout reads. Areas are those of the cells' LEF views. The accumulator's figures will
+change with its rewrite to take a whole beam a cycle, which adds about 1,900 um2 of logic before
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+     - Cells at ``CONNECTIVITY`` 8
+   * - ingest and bypass FIFO
+     - 2,145
+     - 1,230
+     - 461.1
+     - 2,149
+   * - window
+     - 6,434
+     - 1,076
+     - 970.5
+     - 6,379
+   * - link array
+     - 3,969
+     - 1,007
+     - 601.6
+     - 5,593
+   * - classifier
+     - 5,358
+     - 1,005
+     - 788.5
+     - 5,375
+   * - labeler root map (with the free map)
+     - 17,836
+     - 2,048
+     - 2,105.7
+     - 17,832
+   * - labeler redirect list, write queue and free list
+     - 9,276
+     - 1,752
+     - 1,302.8
+     - 9,073
+   * - labeler finds, closes and labels of beams 252 to 255
+     - 9,167
+     - 1,074
+     - 1,246.1
+     - 9,087
+   * - labeler pipeline and unions
+     - 31,366
+     - 4,413
+     - 4,046.8
+     - 31,466
+   * - accumulator cache
+     - 10,957
+     - 5,524
+     - 2,226.4
+     - 10,947
+   * - accumulator miss queues
+     - 10,725
+     - 3,318
+     - 1,630.1
+     - 9,544
+   * - accumulator update slots, bank ports, union and close queues, closes
+     - 15,278
+     - 2,945
+     - 2,291.0
+     - 16,732
+   * - output streams and record packer
+     - 9,299
+     - 2,158
+     - 1,333.5
+     - 9,222
+   * - control, registers, TAP and memory test
+     - 4,127
+     - 1,216
+     - 616.4
+     - 4,174
+   * - memory wrappers and BIST collars
+     - 3,705
+     - 190
+     - 394.5
+     - 3,724
+   * - top level (port buffers)
+     - 926
+     - 0
+     - 60.0
+     - 931
+   * - logic in all
+     - 140,568
+     - 28,956
+     - 20,075.1
+     - 142,228
+   * - macros
+     - 10
+     -
+     - 9,738.8
+     - 10
+
+The root map keeps four bits for each of the 512 labels (root, two state bits and the column member bit),
+2,048 flops, and each label has its own logic for three marks, two losers, frees, closes, offers and
+five queries, which makes it the largest unit after the labeler's pipeline. The cache holds 32 entries of a
+128-bit record, a 9-bit tag and two flags (4,448 flops) and a 512-bit map of the labels held in the banks,
+4,960 of its 5,524 flops. The three miss queues hold eight records with their labels each, 3,288 of their
+3,318 flops. Registers take 8,453 um2 of the synthesized logic, and about a quarter more once they are
+scan flops. ``CONNECTIVITY`` 4 halves the link array's comparisons, which saves 1,624 cells there and
+1,660 (1.2%) in all, so the parameter moves the size by about one percent.
+
+The layout reads the flat netlist, whose logic cells carry no unit path. ``scripts/count_units.py``
+therefore counts a placed or routed design by unit only for its registers and other named cells, and
+those counts equal the ones of synthesis.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Item
-     - Area (um2)
-     - Share of synthesis
-   * - synthesized cells, about 45,000 of which about 18,500 scan flops (SDFHx1, 0.36 um2)
-     - 10,500
-     - estimate
-   * - tap and end-cap cells, about 10,000 of 0.029 um2 (910 rows, caps at the core and macro edges)
-     - 300
-     - 3%
-   * - clock tree, about 1,000 buffers
-     - 150 to 300
-     - 1 to 3%
-   * - hold repair at the 1,204 macro inputs, 5 to 10 buffers (HB1xp67, 0.058 um2) each
-     - 350 to 700
-     - 3 to 7%
-   * - other repair (setup buffering, resizing, hold elsewhere)
-     - 0 to 1,220
-     - 0 to 12%
-   * - placed cells
-     - 11,300 to 13,020
-     - 8 to 24% over synthesis
-   * - macros (6 x 1,404.5 + 2 x 375.1 + 2 x 280.9)
-     - 9,739
+   * - Instances
+     - Placed, ``CONNECTIVITY`` 4, commit 394fbda
+     - Routed, run r3 (c4994f1, ``CONNECTIVITY`` 8)
+   * - registers and other cells named by unit
+     - 29,128
+     - 29,110
+   * - synthesized logic without a unit path
+     - 108,801
+     - 110,419
+   * - timing and hold repair
+     - 13,403
+     - 18,404
+   * - clock tree
+     - none yet
+     - 907
+   * - scan ports and lockup latches
+     - 19
+     - 19
+   * - taps and end caps
+     - 9,966
+     - 10,069
+   * - macros
+     - 10
+     - 10
+   * - instances in all
+     - 161,327
+     - 168,938
+   * - area of cells, taps and macros (um2)
+     - 32,551.3
+     - 33,318.7
+
+Outline
+^^^^^^^
+
+The outline is derived from one figure, the routed area of cells, taps and macros (fill left out), which
+is 33,300 um2 for the frozen RTL in run r3. At 54% the core needs 33,300 / 0.54 = 61,667 um2, which as a
+3:2 rectangle with the long sides west and east is 202.76 um wide. Rounded down to the 0.054 um site and
+the 0.27 um row, the core is 202.716 x 304.020 um (61,629.7 um2), and with the 1.08 um margin on every
+side the die is 204.876 x 306.180 um (62,728.9 um2). The routed area of r3 fills that core to 54.1%.
+Run r3 itself had a core of 205.85 x 308.61 um, sized from an estimate of the placed area, where it
+routed at 52.4%, outside one point of the target.
+
+The limit of 68,400 um2 on the die admits a 3:2 core of up to 211.74 x 317.61 um, or a routed area of
+36,300 um2 at 54%. That is 3,000 um2 more than r3, which holds the accumulator's rewrite and its growth
+in placement. The figure is set again from the first routed run of the re-frozen RTL, and nothing else
+needs an edit. Macros and pins are found by query and placed relative to the core and the die, the
+grid's straps are laid from the core by pitch and offset, and the bump array is taken from the die.
+
+Utilization must be 54% within one point once routed. A placed design lacks the clock tree and the hold
+and ECO buffers, which added 1.8% to the placed area in run r2 (32,882 to 33,479 um2), so the floorplan
+check adds that share to a placed design before it holds it to the same window. CI runs the check on
+the placed design, and it fails once the placed area no longer matches the routed area that the outline
+was derived from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 20 15
+
+   * - Design
+     - Placed
+     - Routed, or placed with 1.8%
+     - Check
+   * - run r3, core of 205.85 x 308.61 um
      -
-
-Utilization is the placed cell area plus the macro area over the core area. At 54% the placed range
-needs a core of 38,960 to 42,150 um2, which as a 3:2 rectangle is 161 x 242 um to 168 x 252 um. The
-trial outline is a die of 165 x 248 um (long west and east sides) with the core inset by 1.08 um (four
-rows) on every side, a core of 162.84 x 245.84 um = 40,033 um2. It reaches 54% at 11,880 um2 of placed
-cells (13% over synthesis) and places at 52.6% to 56.9% over the range. The outline is set at RTL freeze
-from the first routed design, taps and repair included. The repair figures depend on timing against
-the macros' typical-only views, so the whole derivation is an estimate. About 52,000 to 60,000
-instances are placed besides the taps.
-
-The first synthesis of the full RTL came out at about three times this estimate (142,005 cells in
-19,965 um2 of logic, mostly flops with their enable multiplexers in the labeler and the accumulator), so
-the outline is derived from the placed area instead. Placed cells of about 24,600 um2 and the macros'
-9,739 um2 at 54% need 63,600 um2, which at 3:2 gives a core of 205.85 x 308.61 um and a die of
-208.01 x 310.77 um. The regions and macro positions below scale with the outline. The size against the
-plan is an open miss of the implementation.
+     - 52.4%
+     - fails
+   * - ``CONNECTIVITY`` 4, commit 394fbda, derived core
+     - 52.8%
+     - 53.8%
+     - passes
+   * - the same with every tenth unnamed logic cell removed (``make fault-floorplan``)
+     - 51.1%
+     - 52.0%
+     - fails
+   * - run r3 with every tenth unnamed logic cell removed (``make fault-netlist-floorplan``)
+     -
+     - 50.7%
+     - fails
 
 Regions
 ~~~~~~~
