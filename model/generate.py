@@ -720,16 +720,25 @@ def write(path, words, digits, comments=()):
 
 
 def judged_columns(stream, frames):
-    """Centre columns that the bench holds to the stall rule. A column is left out when it is the first
-    of its frame, when it or the column after it was padded at a misplaced marker, or when the echo beats
-    that it waits for (from its own first beat to the first beat of the column after next, or the beat
-    after its frame) include a pause, a wait, a configuration change, a dropped beat or a reset or
-    disable event."""
+    """Centre columns that the bench holds to the stall rule. A column is left out when it or the column
+    after it was padded at a misplaced marker, or when the echo beats that it waits for (from its own
+    first beat to the first beat of the column after next, or the beat after its frame) include a pause,
+    a wait, a configuration change, a dropped beat or a reset or disable event, or a misplaced echo_sof,
+    or end the stream. A frame's first column is timed from the acceptance of its first beat, so a pause
+    before that beat does not count."""
     events = set(stream.events.get(name) for name in ("fabric", "core", "segment", "disable", "held"))
     paused = set()
+    broken = set()
     config = None
     commit = False
+    open_frame = False
     for index, beat in enumerate(stream.beats):
+        if beat["sof"] and open_frame:
+            broken.add(index)
+        if beat["sof"]:
+            open_frame = True
+        if beat["eof"]:
+            open_frame = False
         if beat["sof"]:
             if (config is not None and beat["config"] != config) or commit:
                 paused.add(index)
@@ -747,7 +756,7 @@ def judged_columns(stream, frames):
         last_real = max(source for column in real for source in column)
         for column in range(count):
             padded = any(len(real[index]) < m.BEAMS for index in range(column, min(count, column + 2)))
-            if column == 0 or padded:
+            if padded:
                 judged.append(False)
                 continue
             first = real[column][0]
@@ -755,7 +764,10 @@ def judged_columns(stream, frames):
                 end = real[column + 2][0]
             else:
                 end = last_real + 1
-            judged.append(not any(index in paused for index in range(first, end + 1)))
+            # the first column is timed from the acceptance of its first beat, so a gap before it counts not
+            window = range(first + 1 if column == 0 else first, end + 1)
+            judged.append(end < len(stream.beats) and not any(index in paused for index in window)
+                          and not any(index in broken for index in range(first, end + 1)))
     return judged
 
 

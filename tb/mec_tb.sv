@@ -135,6 +135,8 @@ module mec_tb;
   longint accept_cycle [ECHO_MAX];
   longint tlast_cycle [COLUMN_MAX];
   longint held_at_tlast [COLUMN_MAX];
+  longint frame_start_cycle [COLUMN_MAX];
+  longint held_at_frame_start [COLUMN_MAX];
   longint held_cycles = 0;
   longint latency_max = 0;
   string latency_where = "";
@@ -1162,6 +1164,10 @@ module mec_tb;
       got_cycle = lab_time.pop_front();
       if (expected[140]) begin
         frame_index++;
+        if (expected[468] && !repeated) begin
+          frame_start_cycle[checker_sequence] = accept_cycle[int'(expected[491:472])];
+          held_at_frame_start[checker_sequence] = held_cycles;
+        end
       end
       check_beam(expected, column_offset, repeated, got, got_cycle, flushed);
       if (flushed) begin
@@ -1229,6 +1235,8 @@ module mec_tb;
     end
   endtask
 
+  localparam longint FIRST_COLUMN_OFFSET = 269;
+
   // every judged centre column against 256 cycles, its allowance, its bank credit K and the run's own terms
   task automatic check_stall_rule();
     int judged;
@@ -1257,7 +1265,7 @@ module mec_tb;
     sum_q = 0;
     sum_f = 0;
     sum_r = 0;
-    for (int sequence_number = 1; sequence_number < column_lines; sequence_number++) begin
+    for (int sequence_number = 0; sequence_number < column_lines; sequence_number++) begin
       logic [127:0] word;
       longint cycles;
       longint held;
@@ -1267,13 +1275,30 @@ module mec_tb;
       if (!word[52]) begin
         continue;
       end
-      if (tlast_cycle[sequence_number] == 0 || tlast_cycle[sequence_number - 1] == 0) begin
-        unreached++;
-        continue;
+      if (frame_start_cycle[sequence_number] != 0) begin
+        // a frame's first column: its last beat leaves 525 cycles after the frame's first beat is taken
+        // when nothing stalls, so it is timed from there less 269, or from the column before when that
+        // ends later, so that a stall of the frame before is not counted twice
+        longint start;
+        if (tlast_cycle[sequence_number] == 0) begin
+          unreached++;
+          continue;
+        end
+        start = frame_start_cycle[sequence_number] + FIRST_COLUMN_OFFSET;
+        if (sequence_number > 0 && tlast_cycle[sequence_number - 1] > start) begin
+          start = tlast_cycle[sequence_number - 1];
+        end
+        held = held_at_tlast[sequence_number] - held_at_frame_start[sequence_number];
+        cycles = tlast_cycle[sequence_number] - start - held;
+      end else begin
+        if (sequence_number == 0 || tlast_cycle[sequence_number] == 0 || tlast_cycle[sequence_number - 1] == 0) begin
+          unreached++;
+          continue;
+        end
+        held = held_at_tlast[sequence_number] - held_at_tlast[sequence_number - 1];
+        cycles = tlast_cycle[sequence_number] - tlast_cycle[sequence_number - 1] - held;
       end
       judged++;
-      held = held_at_tlast[sequence_number] - held_at_tlast[sequence_number - 1];
-      cycles = tlast_cycle[sequence_number] - tlast_cycle[sequence_number - 1] - held;
       budget = longint'(BEAMS) + longint'(word[15:0]) + longint'(word[79:64]) + longint'(word[95:80])
                + longint'(word[111:96]) + longint'(word[127:112]);
       total_cycles += cycles;
@@ -1299,7 +1324,7 @@ module mec_tb;
       end
     end
     $display("NOTE %s: stall rule: %0d centre columns judged, %0d over, %0d left out, %0d not reached", test, judged,
-             over, column_lines - 1 - judged - unreached, unreached);
+             over, column_lines - judged - unreached, unreached);
     $display("NOTE %s: stall rule: worst %s", test, worst);
     $display("NOTE %s: stall rule: %0d cycles in all against %0d (allowance %0d, K %0d), %0d held by the outputs",
              test, total_cycles, total_budget, sum_allowance, sum_k, total_held);
@@ -1618,6 +1643,8 @@ module mec_tb;
       column_mem[index] = '0;
       tlast_cycle[index] = 0;
       held_at_tlast[index] = 0;
+      frame_start_cycle[index] = 0;
+      held_at_frame_start[index] = 0;
     end
     for (int index = 0; index < CONFIG_MAX; index++) begin
       config_mem[index] = '0;
