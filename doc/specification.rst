@@ -131,16 +131,28 @@ where A(c) is the sum over the column's beams of max(0, U - 2) + max(0, M - 2), 
 bank credit. The runs written for the other terms add them to the right-hand side: Q in ``+test=unions``,
 F and R in ``+test=chains``. The reference model gives A, K, Q, F and R for each column.
 
-A column is judged unless one of the following holds, because its time then also counts a gap in the
-echo stream:
+The first centre column of a frame has no column before it in the frame, and its interval would hold
+the arrival of the frame's column 0. Its last beat leaves 525 cycles after the frame's first beat is
+accepted when nothing stalls (255 beats and a latency of 270), so it takes
 
-* it is the first centre column of its frame, whose interval holds the arrival of the frame's column 0
+   T(0) = t(0) - max(a + 269, t(-1)) - H(0)
+
+cycles, where a is the edge at which the frame's first beat is accepted, t(-1) is the edge of the last
+``lab_tlast`` beat before it, and H(0) counts the held cycles from a. The term t(-1) keeps a stall of the
+frame before from counting twice when frames follow each other.
+
+A column is judged unless one of the following holds, because its time then also counts a gap in the
+echo stream or the handling of a frame error:
+
 * it or the column after it was padded at a misplaced ``echo_sof`` or ``echo_eof``
 * the echo beats from its own first beat to the first beat of the column after next (or to the beat after
   the frame's last) include an idle cycle of the source, a wait for an idle pipeline, a frame start with a
-  changed or committed configuration set, a beat dropped by ingest, a core or fabric reset, or a disable
+  changed or committed configuration set, a beat dropped by ingest, a misplaced ``echo_sof``, a core or
+  fabric reset, or a disable (for a frame's first column, what comes before its first beat is not
+  counted, apart from a misplaced ``echo_sof``)
+* the echo stream ends before that last beat
 
-A column after a core reset starts a new count, and no column is judged across it.
+A core reset starts a new count, and no column is judged across it.
 
 Bank credit
 ~~~~~~~~~~~
