@@ -468,7 +468,7 @@ def run_misses():
 
 def lost_columns():
     """Three layers of column 0 fill beams 128 to 255, and three new labels of column 1 meet them at
-    beam 127 and lose, so column 2 reads three lost labels a beam in beams 0 to 127. Each was inserted
+    beam 128 and lose, so column 2 reads three lost labels a beam in beams 0 to 127. Each was inserted
     into the redirect list by its union, so the finds hit and no beam stalls."""
     def f(column):
         def g(beam, plane):
