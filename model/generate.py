@@ -559,10 +559,12 @@ def evicted_columns(blocks=(0, 32, 64), x_first=100, vees=17, x2_end=200):
 
 def run_chains():
     stream = Stream()
-    # column 2 of each of the first two frames, sequence numbers 2 and 5, is held to the law alone: 256
+    # column 2 of each of the first two frames, sequence numbers 2 and 6, is held to the law alone: 256
     # cycles and its allowance. The first frame starts right after the core reset, which the case needs.
+    # The second waits for an idle pipeline, so that column 0 takes smaller labels than column 1 and all
+    # three layers of column 1 lose.
     stream.frame(evicted_columns())
-    stream.frame(lost_columns())
+    stream.frame(lost_columns(), wait_idle=True)
     teeth = set(range(40))
     stream.frame([teeth_column(teeth), run_column(), teeth_column(teeth)])
     # staircase: later teeth start in earlier columns, so each tooth met takes over as winner
@@ -570,7 +572,7 @@ def run_chains():
     stream.frame([teeth_column(step) for step in steps] + [run_column(), teeth_column(teeth)])
     stream.frame([split_column(column) for column in range(3)])
     stream.frame(lone_columns())
-    return dict(stream=stream, configs=[structure_config()], law=[(1, 2), (4, 5)], terms=("F", "R"))
+    return dict(stream=stream, configs=[structure_config()], law=[(1, 2), (5, 6)], terms=("F", "R"))
 
 
 def mid_frame_commits(stream, generator, config, first, second):
