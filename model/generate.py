@@ -468,7 +468,7 @@ def run_misses():
 
 def lost_columns():
     """Three layers of column 0 fill beams 128 to 255, and three new labels of column 1 meet them at
-    beam 127 and lose, so column 2 reads three lost labels a beam in beams 0 to 127. Each was inserted
+    beam 128 and lose, so column 2 reads three lost labels a beam in beams 0 to 127. Each was inserted
     into the redirect list by its union, so the finds hit and no beam stalls."""
     def f(column):
         def g(beam, plane):
@@ -559,10 +559,12 @@ def evicted_columns(blocks=(0, 32, 64), x_first=100, vees=17, x2_end=200):
 
 def run_chains():
     stream = Stream()
-    # column 2 of each of the first two frames, sequence numbers 2 and 5, is held to the law alone: 256
+    # column 2 of each of the first two frames, sequence numbers 2 and 6, is held to the law alone: 256
     # cycles and its allowance. The first frame starts right after the core reset, which the case needs.
+    # The second waits for an idle pipeline, so that column 0 takes smaller labels than column 1 and all
+    # three layers of column 1 lose.
     stream.frame(evicted_columns())
-    stream.frame(lost_columns())
+    stream.frame(lost_columns(), wait_idle=True)
     teeth = set(range(40))
     stream.frame([teeth_column(teeth), run_column(), teeth_column(teeth)])
     # staircase: later teeth start in earlier columns, so each tooth met takes over as winner
@@ -570,7 +572,7 @@ def run_chains():
     stream.frame([teeth_column(step) for step in steps] + [run_column(), teeth_column(teeth)])
     stream.frame([split_column(column) for column in range(3)])
     stream.frame(lone_columns())
-    return dict(stream=stream, configs=[structure_config()], law=[(1, 2), (4, 5)], terms=("F", "R"))
+    return dict(stream=stream, configs=[structure_config()], law=[(1, 2), (5, 6)], terms=("F", "R"))
 
 
 def mid_frame_commits(stream, generator, config, first, second):
@@ -720,16 +722,25 @@ def write(path, words, digits, comments=()):
 
 
 def judged_columns(stream, frames):
-    """Centre columns that the bench holds to the stall rule. A column is left out when it is the first
-    of its frame, when it or the column after it was padded at a misplaced marker, or when the echo beats
-    that it waits for (from its own first beat to the first beat of the column after next, or the beat
-    after its frame) include a pause, a wait, a configuration change, a dropped beat or a reset or
-    disable event."""
+    """Centre columns that the bench holds to the stall rule. A column is left out when it or the column
+    after it was padded at a misplaced marker, or when the echo beats that it waits for (from its own
+    first beat to the first beat of the column after next, or the beat after its frame) include a pause,
+    a wait, a configuration change, a dropped beat or a reset or disable event, or a misplaced echo_sof,
+    or end the stream. A frame's first column is timed from the acceptance of its first beat, so a pause
+    before that beat does not count."""
     events = set(stream.events.get(name) for name in ("fabric", "core", "segment", "disable", "held"))
     paused = set()
+    broken = set()
     config = None
     commit = False
+    open_frame = False
     for index, beat in enumerate(stream.beats):
+        if beat["sof"] and open_frame:
+            broken.add(index)
+        if beat["sof"]:
+            open_frame = True
+        if beat["eof"]:
+            open_frame = False
         if beat["sof"]:
             if (config is not None and beat["config"] != config) or commit:
                 paused.add(index)
@@ -747,7 +758,7 @@ def judged_columns(stream, frames):
         last_real = max(source for column in real for source in column)
         for column in range(count):
             padded = any(len(real[index]) < m.BEAMS for index in range(column, min(count, column + 2)))
-            if column == 0 or padded:
+            if padded:
                 judged.append(False)
                 continue
             first = real[column][0]
@@ -755,7 +766,10 @@ def judged_columns(stream, frames):
                 end = real[column + 2][0]
             else:
                 end = last_real + 1
-            judged.append(not any(index in paused for index in range(first, end + 1)))
+            # the first column is timed from the acceptance of its first beat, so a gap before it counts not
+            window = range(first + 1 if column == 0 else first, end + 1)
+            judged.append(end < len(stream.beats) and not any(index in paused for index in window)
+                          and not any(index in broken for index in range(first, end + 1)))
     return judged
 
 
