@@ -134,10 +134,9 @@ module mec_tb;
   int accepted_beats = 0;
   longint accept_cycle [ECHO_MAX];
   longint tlast_cycle [COLUMN_MAX];
-  longint held_at_tlast [COLUMN_MAX];
   longint frame_start_cycle [COLUMN_MAX];
-  longint held_at_frame_start [COLUMN_MAX];
   longint held_cycles = 0;
+  longint held_until [longint];
   longint latency_max = 0;
   string latency_where = "";
   longint timed_latency_max = 0;
@@ -329,6 +328,7 @@ module mec_tb;
       if (lab_holding || rec_holding) begin
         held_cycles++;
       end
+
       rec_held_data = rec_tdata;
       rec_held_user = rec_tuser;
       if (lab_tvalid === 1'b1 && lab_tready) begin
@@ -345,6 +345,7 @@ module mec_tb;
         take_record(rec_tdata, rec_tuser, rec_tlast);
       end
     end
+    held_until[cycle + 1] = held_cycles;
   end
 
   always @(negedge clk_fabric) begin
@@ -1166,7 +1167,6 @@ module mec_tb;
         frame_index++;
         if (expected[468] && !repeated) begin
           frame_start_cycle[checker_sequence] = accept_cycle[int'(expected[491:472])];
-          held_at_frame_start[checker_sequence] = held_cycles;
         end
       end
       check_beam(expected, column_offset, repeated, got, got_cycle, flushed);
@@ -1175,7 +1175,6 @@ module mec_tb;
       end
       if (expected[127:120] == 8'd255) begin
         tlast_cycle[checker_sequence] = got_cycle;
-        held_at_tlast[checker_sequence] = held_cycles;
         close_column(checker_sequence);
         checker_sequence++;
       end
@@ -1237,6 +1236,15 @@ module mec_tb;
 
   localparam longint FIRST_COLUMN_OFFSET = 269;
 
+  // cycles held by the outputs after edge first, up to edge last
+  function automatic longint held_between(input longint first, input longint last);
+    if (!held_until.exists(first) || !held_until.exists(last)) begin
+      fail($sformatf("stall rule: no held count at edge %0d or %0d", first, last));
+      return 0;
+    end
+    return held_until[last] - held_until[first];
+  endfunction
+
   // every judged centre column against 256 cycles, its allowance, its bank credit K and the run's own terms
   task automatic check_stall_rule();
     int judged;
@@ -1278,24 +1286,30 @@ module mec_tb;
       if (frame_start_cycle[sequence_number] != 0) begin
         // a frame's first column: its last beat leaves 525 cycles after the frame's first beat is taken
         // when nothing stalls, so it is timed from there less 269, or from the column before when that
-        // ends later, so that a stall of the frame before is not counted twice
+        // gives the shorter time, so that a stall of the frame before is not counted twice
         longint start;
+        longint previous_held;
         if (tlast_cycle[sequence_number] == 0) begin
           unreached++;
           continue;
         end
-        start = frame_start_cycle[sequence_number] + FIRST_COLUMN_OFFSET;
+        start = frame_start_cycle[sequence_number];
+        held = held_between(start + longint'(BEAMS), tlast_cycle[sequence_number]);
+        cycles = tlast_cycle[sequence_number] - start - FIRST_COLUMN_OFFSET - held;
         if (sequence_number > 0 && tlast_cycle[sequence_number - 1] > start) begin
           start = tlast_cycle[sequence_number - 1];
+          previous_held = held_between(start, tlast_cycle[sequence_number]);
+          if (tlast_cycle[sequence_number] - start - previous_held < cycles) begin
+            held = previous_held;
+            cycles = tlast_cycle[sequence_number] - start - held;
+          end
         end
-        held = held_at_tlast[sequence_number] - held_at_frame_start[sequence_number];
-        cycles = tlast_cycle[sequence_number] - start - held;
       end else begin
         if (sequence_number == 0 || tlast_cycle[sequence_number] == 0 || tlast_cycle[sequence_number - 1] == 0) begin
           unreached++;
           continue;
         end
-        held = held_at_tlast[sequence_number] - held_at_tlast[sequence_number - 1];
+        held = held_between(tlast_cycle[sequence_number - 1], tlast_cycle[sequence_number]);
         cycles = tlast_cycle[sequence_number] - tlast_cycle[sequence_number - 1] - held;
       end
       judged++;
@@ -1642,9 +1656,7 @@ module mec_tb;
     for (int index = 0; index < COLUMN_MAX; index++) begin
       column_mem[index] = '0;
       tlast_cycle[index] = 0;
-      held_at_tlast[index] = 0;
       frame_start_cycle[index] = 0;
-      held_at_frame_start[index] = 0;
     end
     for (int index = 0; index < CONFIG_MAX; index++) begin
       config_mem[index] = '0;
