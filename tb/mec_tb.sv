@@ -272,6 +272,14 @@ module mec_tb;
   logic [10:0] rec_held_user = '0;
   bit rec_holding = 1'b0;
 
+  // the labeler waits while the labeled echo FIFO (2 beats) holds a beat or the record FIFO (8) holds more than
+  // two, and sees that room a cycle late, so the cycles up to 3 and 7 after a stream was last held count as
+  // held too, until its tvalid falls
+  localparam int LAB_DRAIN = 3;
+  localparam int REC_DRAIN = 7;
+  int lab_drain = 0;
+  int rec_drain = 0;
+
   always @(negedge clk_core) begin
     if (backpressure) begin
       if (lab_phase == 0) begin
@@ -306,6 +314,8 @@ module mec_tb;
     if (!rst_core_n) begin
       lab_holding = 1'b0;
       rec_holding = 1'b0;
+      lab_drain = 0;
+      rec_drain = 0;
     end
     if (core_reset_acted()) begin
       if (echo_ready !== 1'b0) begin
@@ -325,8 +335,24 @@ module mec_tb;
       lab_held_data = lab_tdata;
       lab_held_last = lab_tlast;
       rec_holding = rec_tvalid === 1'b1 && !rec_tready;
-      if (lab_holding || rec_holding) begin
+      if (lab_holding || rec_holding || lab_drain != 0 || rec_drain != 0) begin
         held_cycles++;
+      end
+
+      // drain windows
+      if (lab_holding) begin
+        lab_drain = LAB_DRAIN;
+      end else if (lab_tvalid !== 1'b1) begin
+        lab_drain = 0;
+      end else if (lab_drain != 0) begin
+        lab_drain--;
+      end
+      if (rec_holding) begin
+        rec_drain = REC_DRAIN;
+      end else if (rec_tvalid !== 1'b1) begin
+        rec_drain = 0;
+      end else if (rec_drain != 0) begin
+        rec_drain--;
       end
 
       rec_held_data = rec_tdata;
