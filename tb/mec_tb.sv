@@ -1379,6 +1379,7 @@ module mec_tb;
 
   task automatic check_counters();
     logic [31:0] value;
+    longint stall_terms;
     repeat (200) @(negedge clk_core);
     ahb_read(REG_FRAMING_ERRORS, value);
     if (value !== info[5]) begin
@@ -1400,6 +1401,19 @@ module mec_tb;
     ahb_read(REG_STALLS, value);
     $display("NOTE %s: STALLS register %0d, %0d beats, %0d merge pairs, %0d close records", test, value,
              lab_beats, merge_pairs, close_records);
+
+    // a stall that falls in a held cycle is hidden from the column times, so the run's own count must stay
+    // within what the rule allows over all its centre columns
+    stall_terms = 0;
+    for (int sequence_number = 0; sequence_number < column_lines; sequence_number++) begin
+      stall_terms += longint'(column_mem[sequence_number][15:0]) + longint'(column_mem[sequence_number][79:64])
+                     + longint'(column_mem[sequence_number][95:80]) + longint'(column_mem[sequence_number][111:96])
+                     + longint'(column_mem[sequence_number][127:112]);
+    end
+    if (longint'(value) > stall_terms) begin
+      fail($sformatf("stall rule: STALLS register %0d above the %0d cycles of allowance, K, Q, F and R of the run",
+                     value, stall_terms));
+    end
   endtask
 
   // memory test
