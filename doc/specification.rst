@@ -111,19 +111,29 @@ it stalls. A beam occupies the labeler for 1 + S cycles, where
      - bank credit, the cycles that an ideal accumulator with the two single-port banks must add (see
        `Bank credit`_)
 
-The first two terms are the requirement's allowance. Output back-pressure (the labeled echo FIFO or the
-record FIFO full) also holds the labeler. It is not a stall of this rule.
+The first two terms are the requirement's allowance. Output back-pressure also holds the labeler, and it
+is not a stall of this rule. The labeled echo FIFO holds two beats behind its stream register and the
+record FIFO eight records behind its own. The labeler waits while the labeled echo FIFO holds a beat or
+the record FIFO holds more than two, and it sees that room one cycle late.
 
 Column time
 ~~~~~~~~~~~
 
 A centre column c takes
 
-   T(c) = t(c) - t(c-1) - H(c)
+   T(c) = t(c) - t(c-1) - H(t(c-1), t(c))
 
-cycles, where t(c) is the clock edge at which the column's ``lab_tlast`` beat is transferred and H(c) is
-the number of cycles after t(c-1), up to t(c), in which ``lab_tvalid`` or ``rec_tvalid`` is high while its
-ready is low. The rule requires, for every judged column,
+cycles, where t(c) is the clock edge at which the column's ``lab_tlast`` beat is transferred and H(x, y)
+is the number of cycles after edge x, up to edge y, that are held by the outputs. A cycle is held by the
+outputs when ``lab_tvalid`` or ``rec_tvalid`` is high while its ready is low. It is also held when it
+lies within 3 cycles after the last held cycle of the labeled echo stream, or within 7 after that of the
+record stream, up to and including the first cycle in which that stream's ``tvalid`` is low. Once its
+stream is ready a FIFO drains one entry a cycle, the labeled echo FIFO from two beats to none and the
+record FIFO from eight records to two, and the labeler sees the room a cycle later. A stream's ``tvalid``
+is low only when its FIFO is empty. Each cycle counts in the one column interval that holds it, so a hold
+across a column boundary is split between the two columns.
+
+The rule requires, for every judged column,
 
    T(c) <= 256 + A(c) + K(c)
 
@@ -135,11 +145,13 @@ The first centre column of a frame has no column before it in the frame, and its
 the arrival of the frame's column 0. Its last beat leaves 525 cycles after the frame's first beat is
 accepted when nothing stalls (255 beats and a latency of 270), so it takes
 
-   T(0) = t(0) - max(a + 269, t(-1)) - H(0)
+   T(0) = t(0) - a - 269 - H(a + 256, t(0))
 
-cycles, where a is the edge at which the frame's first beat is accepted, t(-1) is the edge of the last
-``lab_tlast`` beat before it, and H(0) counts the held cycles from a. The term t(-1) keeps a stall of the
-frame before from counting twice when frames follow each other.
+cycles, where a is the edge at which the frame's first beat is accepted. A hold before a + 256 does not
+delay the column, because its first centre beat is issued 257 cycles after a. When the edge t(-1) of the
+last ``lab_tlast`` beat before the column is later than a, and t(0) - t(-1) - H(t(-1), t(0)) is smaller,
+the column takes that time instead, so that a stall of the frame before is not counted twice when frames
+follow each other.
 
 A column is judged unless one of the following holds, because its time then also counts a gap in the
 echo stream or the handling of a frame error:
@@ -153,6 +165,10 @@ echo stream or the handling of a frame error:
 * the echo stream ends before that last beat
 
 A core reset starts a new count, and no column is judged across it.
+
+At the end of every run, ``STALLS`` must not exceed the sum of A, K and the run's added terms over all its
+centre columns, judged or not. A stall in a cycle that is held by the outputs does not show in the column
+times, and this bound covers it for the run as a whole.
 
 Bank credit
 ~~~~~~~~~~~
@@ -236,6 +252,14 @@ changes, each union and each close, with a miss holding the operation while its 
 take bursts, and beyond them the labeler is held and the cycles count in ``STALLS``. This misses the
 rule above, which allows these without a stall beyond A and K, and the testbench fails the columns where
 it shows (three new clusters a beam stall once, two misses in a beam stall once).
+
+The testbench sees only the ports. A cycle that is held by the outputs is taken from the column's time
+even where the labeler worked or stalled in it, for example while a FIFO still has room. Under frequent
+back-pressure the column times therefore fall well below 256 and hide stalls of that size. In
+``+test=random``, with an accumulator whose ``STALLS`` reads 0, the longest column takes 199 cycles, so
+there the ``STALLS`` bound, which trusts the design's own count, is the only full check of the rule. The
+first centre column of a frame may also be credited with up to 13 held cycles between a + 256 and a + 269.
+The drain figures of 3 and 7 cycles hold only for the FIFO depths and the room rule given above.
 
 Front
 -----
