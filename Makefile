@@ -5,6 +5,7 @@ include flow/flow.mk
 include formal/Makefile.inc
 include tools/equiv.mk
 include flow/check.mk
+include flow/handoff.mk
 
 # the simulator scripts find the kit's cell models through it
 export FLOW_HOME
@@ -38,6 +39,7 @@ help:
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make final     the layout to GDS, with the ECO stage"
 	@echo "make signoff   every result from a clean checkout: layout, own checks and the whole sign-off"
+	@echo "make handoff   hand-off folder of the final layout: views, chains, timing by mode and corner, static drop"
 	@echo "make netlist-checks        own checks of the final netlist and layout that make final wrote (FINAL=folder)"
 	@echo "make netlist-check-faults  each of those checks on a bad input, where it must fail"
 
