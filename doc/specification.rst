@@ -608,8 +608,8 @@ Modes
 Scan
 ~~~~
 
-Scan is full scan in 16 chains of equal length within 10 flops, ordered by placement. About 18,500 scan
-flops (an estimate) give chains of about 1,160 flops, so one load takes about 11.6 us at 100 MHz. A lockup
+Scan is full scan in 16 chains of equal length within 10 flops, ordered by placement. The layout of run
+r3 has 28,958 scan elements in chains of 1,809 and 1,810, so one load takes about 18.1 us at 100 MHz. A lockup
 latch (DLLx1_ASAP7_75t_R) is inserted wherever a chain passes between the core, fabric and TCK domains.
 The two falling-edge flops of ``tdo`` and ``tdo_en`` head their chain, where they need no latch. Clock
 gates (ICGx1_ASAP7_75t_R behind ``mec_clock_gate``) take ``scan_en`` as their test enable. The reset
@@ -1010,7 +1010,7 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Layers
+     - Allowed layers
    * - west
      - echo port, ``clk_core``, ``rst_core_n``
      - 126
@@ -1028,8 +1028,9 @@ Pins
      - 40
      - M5, M7
 
-The pins of each interface are spread in bit order over the middle 80% of their edge. The east edge's
-401 pins on two layers over 197 um leave about 1 um between pins of one layer.
+Each interface has a region of its edge, and the pin placer packs its pins in port order at the minimum
+pitch inside that region. In the layout of run r3 it used the lower layer of each pair only (M4 west and
+east, M5 north and south), and :doc:`integration` gives every pin's position from the placed design.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
