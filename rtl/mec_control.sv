@@ -71,7 +71,7 @@ module mec_control
   logic [MACROS-1:0] mbist_macro_fail;
   logic [15:0] mbist_cycles;
   logic [31:0] tck_status;
-  logic [31:0] core_mbist_status;
+  logic [29:0] core_mbist_status;
 
   // scan enable reaches no control logic
   logic unused;
@@ -229,7 +229,7 @@ module mec_control
     .mbist_status(tck_status)
   );
 
-  assign core_mbist_status = {mbist_cycles, 2'd0, mbist_macro_fail, mbist_refused, mbist_fail, mbist_done, mbist_busy};
+  assign core_mbist_status = {mbist_cycles, mbist_macro_fail, mbist_refused, mbist_fail, mbist_done, mbist_busy};
 
   mec_tck_bridge u_tck_bridge (
     .tck(tck),

@@ -5,7 +5,7 @@ module mec_tck_bridge (
   input  logic core_reset_n,
   input  logic tck_start,
   output logic core_start,
-  input  logic [31:0] core_status,
+  input  logic [29:0] core_status,
   output logic [31:0] tck_status
 );
 
@@ -13,11 +13,13 @@ module mec_tck_bridge (
   logic start_acknowledge;
   logic status_request;
   logic status_acknowledge;
-  logic [31:0] status_hold;
-  logic [31:0] status_seen;
-  logic [1:0] starts_sent;
-  logic [1:0] starts_taken;
-  logic start_in_flight;
+  logic [29:0] status_hold;
+  logic [29:0] status_seen;
+  logic start_raise;
+  logic start_idle;
+  logic start_unreported;
+  logic start_valid;
+  logic start_armed;
   logic start_acknowledge_seen;
   logic status_request_seen;
   logic core_up_seen;
@@ -37,16 +39,16 @@ module mec_tck_bridge (
     .q({start_acknowledge_seen, status_request_seen, core_up_seen})
   );
 
+  assign start_idle = !start_request && !start_acknowledge_seen;
+  assign start_raise = tck_start && start_idle && core_up_seen;
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_request <= 1'b0;
-      starts_sent <= '0;
     end else if (!core_up_seen) begin
       start_request <= 1'b0;
-      starts_sent <= '0;
-    end else if (tck_start && !start_request && !start_acknowledge_seen) begin
+    end else if (start_raise) begin
       start_request <= 1'b1;
-      starts_sent <= starts_sent + 2'd1;
     end else if (start_acknowledge_seen) begin
       start_request <= 1'b0;
     end
@@ -68,13 +70,22 @@ module mec_tck_bridge (
     end
   end
 
-  // a start not yet seen by the core reads as busy
-  assign start_in_flight = start_request || starts_sent != status_seen[15:14];
+  // start awaiting its status
+  // A copy taken once the start handshake is idle again was held after the core took or dropped the
+  // start. Nothing is counted, so a core reset that this end missed leaves nothing to disagree on.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_unreported <= 1'b0;
+    end else if (start_raise) begin
+      start_unreported <= 1'b1;
+    end else if (status_valid && start_idle) begin
+      start_unreported <= 1'b0;
+    end
+  end
 
   always_comb begin
-    tck_status = status_seen;
-    tck_status[15:14] = 2'd0;
-    if (start_in_flight) begin
+    tck_status = {status_seen[29:14], 2'd0, status_seen[13:0]};
+    if (start_unreported) begin
       tck_status[13:0] = 14'd1;
     end
   end
@@ -89,25 +100,31 @@ module mec_tck_bridge (
     .q({start_request_seen, status_acknowledge_seen, tck_up_seen})
   );
 
-  assign core_start = start_request_seen & !start_acknowledge & tck_up_seen;
+  // stale request after a core reset
+  // The tck end can miss a short core reset, so its request may predate the reset. The core takes a start
+  // only once it has seen the request low since its reset, and acknowledges an older one without a start.
+  assign start_valid = start_request_seen & !start_acknowledge & tck_up_seen;
+  assign core_start = start_valid & start_armed;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       start_acknowledge <= 1'b0;
-      starts_taken <= '0;
+      start_armed <= 1'b0;
     end else if (!tck_up_seen) begin
       start_acknowledge <= 1'b0;
-      starts_taken <= '0;
-    end else if (core_start) begin
-      start_acknowledge <= 1'b1;
-      starts_taken <= starts_taken + 2'd1;
-    end else if (!start_request_seen) begin
-      start_acknowledge <= 1'b0;
+    end else begin
+      if (start_valid) begin
+        start_acknowledge <= 1'b1;
+      end else if (!start_request_seen) begin
+        start_acknowledge <= 1'b0;
+      end
+      if (!start_request_seen) begin
+        start_armed <= 1'b1;
+      end
     end
   end
 
   // periodic status, held while the tck end takes it
-  // bits 15:14 carry the count of starts taken, so that the tck end can tell an old status.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       status_request <= 1'b0;
@@ -122,7 +139,7 @@ module mec_tck_bridge (
 
   always_ff @(posedge clk_core) begin
     if (core_reset_n && !status_request && !status_acknowledge_seen) begin
-      status_hold <= {core_status[31:16], starts_taken, core_status[13:0]};
+      status_hold <= core_status;
     end
   end
 
