@@ -60,7 +60,7 @@ module mec_control
   logic fabric_down;
   logic status_idle;
   logic status_valid;
-  logic [130:0] status;
+  logic [128:0] status;
   logic mbist_blocked;
   logic tap_start;
   logic tck_start;
@@ -73,9 +73,9 @@ module mec_control
   logic [31:0] tck_status;
   logic [29:0] core_mbist_status;
 
-  // scan enable reaches no control logic
+  // scan enable and the start crossing's view of the fabric reset reach no logic
   logic unused;
-  assign unused = scan_en;
+  assign unused = scan_en | fabric_down;
 
   // registers on the fabric clock
   mec_registers u_registers (
@@ -181,8 +181,6 @@ module mec_control
     .mbist_refused(mbist_refused),
     .mbist_macro_fail(mbist_macro_fail),
     .mbist_cycles(mbist_cycles),
-    .mbist_start(ahb_start),
-    .fabric_down(fabric_down),
     .status_idle(status_idle),
     .status(status)
   );

@@ -21,10 +21,8 @@ module mec_core_status (
   input  logic mbist_refused,
   input  logic [9:0] mbist_macro_fail,
   input  logic [15:0] mbist_cycles,
-  input  logic mbist_start,
-  input  logic fabric_down,
   input  logic status_idle,
-  output logic [130:0] status
+  output logic [128:0] status
 );
 
   logic [15:0] framing_errors;
@@ -32,7 +30,6 @@ module mec_core_status (
   logic [15:0] labels_exhausted;
   logic [15:0] frames;
   logic [31:0] stalls;
-  logic [1:0] starts_taken;
   logic enabled;
   logic idle;
 
@@ -82,21 +79,10 @@ module mec_core_status (
     end
   end
 
-  // starts from the registers, so that they can tell a status that predates a start
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      starts_taken <= '0;
-    end else if (fabric_down) begin
-      starts_taken <= '0;
-    end else if (mbist_start) begin
-      starts_taken <= starts_taken + 2'd1;
-    end
-  end
-
   // snapshot for the fabric, held while the handshake runs
   always_ff @(posedge clk) begin
     if (reset_n && status_idle) begin
-      status <= {starts_taken, mbist_cycles, mbist_macro_fail, mbist_refused, mbist_fail, mbist_done, mbist_busy,
+      status <= {mbist_cycles, mbist_macro_fail, mbist_refused, mbist_fail, mbist_done, mbist_busy,
                  config_valid, idle, enabled, stalls, frames, labels_exhausted, dropped_beats, framing_errors};
     end
   end

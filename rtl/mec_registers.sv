@@ -25,7 +25,7 @@ module mec_registers
   output logic mbist_request,
   input  logic mbist_idle,
   input  logic status_valid,
-  input  logic [130:0] status
+  input  logic [128:0] status
 );
 
   // word addresses
@@ -74,8 +74,8 @@ module mec_registers
   logic resend_pending;
   logic core_was_down;
   logic start_pending;
-  logic [1:0] starts_sent;
-  logic [130:0] status_seen;
+  logic start_unreported;
+  logic [128:0] status_seen;
   logic start_in_flight;
   logic [31:0] read_value;
 
@@ -234,14 +234,11 @@ module mec_registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       start_pending <= 1'b0;
-      starts_sent <= '0;
     end else if (core_down) begin
       start_pending <= 1'b0;
-      starts_sent <= '0;
     end else begin
       if (mbist_request) begin
         start_pending <= 1'b0;
-        starts_sent <= starts_sent + 2'd1;
       end
       if (start_write) begin
         start_pending <= 1'b1;
@@ -249,7 +246,7 @@ module mec_registers
     end
   end
 
-  // status from the core, where a start not yet seen there reads as busy
+  // status from the core
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       status_seen <= '0;
@@ -258,6 +255,19 @@ module mec_registers
     end
   end
 
-  assign start_in_flight = start_pending || starts_sent != status_seen[130:129];
+  // start awaiting its status
+  // A copy taken once the start handshake is idle again was held after the core took the start. Nothing
+  // is counted, so a core reset that the fabric missed leaves nothing to disagree on.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_unreported <= 1'b0;
+    end else if (mbist_request) begin
+      start_unreported <= 1'b1;
+    end else if (status_valid && mbist_idle) begin
+      start_unreported <= 1'b0;
+    end
+  end
+
+  assign start_in_flight = start_pending || start_unreported;
 
 endmodule
