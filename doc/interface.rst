@@ -764,9 +764,9 @@ A start is accepted only while the pipeline is disabled and idle and no enable i
 while a run is in progress is ignored. A run takes 5,382 ``clk_core`` cycles: the start cycle, one cycle
 that clears the fail bits, 5,376 operation cycles and four cycles that drain the last compares (run
 ``mbist`` of the testbench, in MBIST_CYCLES). The macros' contents are undefined afterwards, and the
-configuration in the core is kept. A start from either port is counted at both ends of its crossing, so
-until the core reports it, MBIST_STATUS reads 0x00000001 (``busy`` alone) at that port. MBIST_CYCLES and
-bits 31:16 of the TAP's register still show the previous run during that time.
+configuration in the core is kept. From a start until the first status copy that its port receives
+after the core has taken or dropped that start, MBIST_STATUS reads 0x00000001 (``busy`` alone) at that
+port. MBIST_CYCLES and bits 31:16 of the TAP's register still show the previous run during that time.
 
 Over AHB-Lite:
 
@@ -813,9 +813,14 @@ first is still in its crossing is dropped and not counted, so the status keeps s
    * - MBIST_CTRL written while STATUS.core_in_reset is 1, or TAP start while the TAP's view of the core
        reset is active
      - dropped, nothing runs
+   * - a start in its crossing when the core is reset
+     - dropped, nothing runs. Over the TAP this holds for a start that the core has not taken when its
+       reset begins, and for one that reaches the core within two ``clk_core`` cycles after the reset
+       ends. Over AHB-Lite it holds for a core reset of the minimum length in :doc:`integration`, and a
+       shorter one that the fabric does not sample can let the start run after the reset.
    * - status read during a core reset
-     - MBIST_STATUS holds the last copy, but reads ``busy`` alone if the number of starts that the core
-       took from that port since the last reset of either domain is not a multiple of 4. Read it only with
+     - MBIST_STATUS holds the last copy from before the reset, or reads ``busy`` alone while a start
+       from that port awaits its copy. The first copy after the reset replaces it. Read it only with
        STATUS.core_in_reset 0.
    * - a fabric reset during a run
      - The run continues. MBIST_STATUS reads 0 until the first status transfer after the reset, then the
@@ -824,12 +829,13 @@ first is still in its crossing is dropped and not counted, so the status keeps s
      - The run continues, and AHB-Lite reads its status. The TAP's register captures 0 until the first
        status transfer after ``trst_n`` rises.
 
-The TCK end of the crossing clears its start count only when it samples the core reset, which it does
-only while ``tck`` runs. If ``rst_core_n`` is pulsed for less than two ``tck`` cycles, or while ``tck`` is
-stopped, after the TAP has started a test, the two ends disagree on the count, and MBIST_STATUS over the
-TAP reads ``busy`` alone from then on. ``trst_n`` clears this, so the TAP must be reset after every core
-reset before it starts or reads a test. AHB-Lite has the same rule against ``clk_fabric``, which runs in
-every mode, and the reset lengths in :doc:`integration` meet it.
+Neither end of a start crossing counts starts, so a core reset that the TCK or fabric domain does not
+sample leaves nothing for the two ends to disagree on. This covers a ``rst_core_n`` pulse of any length,
+also one shorter than two ``tck`` cycles or one applied while ``tck`` is stopped. Once the core is out of
+reset and ``tck`` runs, MBIST_STATUS over the TAP reads the core's status again within 20 ``tck``
+cycles, 0x00000000 until the next start, and ``trst_n`` is not needed. Over AHB-Lite the same holds
+against ``clk_fabric``, and MBIST_STATUS and MBIST_CYCLES read 0 from the first status transfer after
+the reset until the next start.
 
 Scan test
 ---------
