@@ -786,7 +786,7 @@ Over the TAP, with the pipeline disabled and idle:
    bits 31:16 the cycle count.
 
 Two starts from the TAP must pass Update-DR at least 6 ``tck`` cycles apart. A second start while the
-first is still in its crossing is dropped and not counted, so the status keeps showing the first.
+first is still in its crossing is dropped, so the status keeps showing the first.
 
 .. list-table::
    :header-rows: 1
@@ -813,14 +813,15 @@ first is still in its crossing is dropped and not counted, so the status keeps s
    * - MBIST_CTRL written while STATUS.core_in_reset is 1, or TAP start while the TAP's view of the core
        reset is active
      - dropped, nothing runs
-   * - a start in its crossing when the core is reset
-     - dropped, nothing runs. Over the TAP this holds for a start that the core has not taken when its
-       reset begins, and for one that reaches the core within two ``clk_core`` cycles after the reset
-       ends. Over AHB-Lite it holds for a core reset of the minimum length in :doc:`integration`, and a
-       shorter one that the fabric does not sample can let the start run after the reset.
+   * - a TAP start in its crossing when the core is reset
+     - dropped, nothing runs. This holds for a start that the core has not taken when its reset begins,
+       and for one that reaches the core within two ``clk_core`` cycles after the reset ends.
+   * - an AHB-Lite start in its crossing when the core is reset
+     - dropped, or run once the reset has ended, depending on when the fabric samples the reset.
+       MBIST_STATUS reports the outcome.
    * - status read during a core reset
      - MBIST_STATUS holds the last copy from before the reset, or reads ``busy`` alone while a start
-       from that port awaits its copy. The first copy after the reset replaces it. Read it only with
+       from that port awaits its copy. The copies sent after the reset replace it. Read it only with
        STATUS.core_in_reset 0.
    * - a fabric reset during a run
      - The run continues. MBIST_STATUS reads 0 until the first status transfer after the reset, then the
