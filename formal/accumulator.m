@@ -1,660 +1,990 @@
--- Accumulator cache with the messages between labeler, cache and banks.
---
--- A miss takes no fill.  It allocates an entry started from the update, so
--- a record can be split between its cache entry and its bank word.  The
--- bank part is merged in at eviction (read, merge, write back) and at close
--- (bank read combined with the cached part).  A union whose loser has a
--- bank part reads that part into the transfer slot of the bank, and the
--- part comes back as an ordinary update of the winner, renamed while it
--- waits.
---
--- Sizes: 3 labels in two banks (bank = label bit 0), a 2-entry cache, a
--- 1-entry update queue and a 2-entry union queue, a 2-entry job queue and
--- one transfer slot a bank, one close in flight, and records that count
--- members up to 4.  A beam carries one update (of its winner or of a new
--- label) and up to two unions into the winner.  A cycle with a union and
--- no beam carries one union.
---
--- Left out: record fields other than the member count, the second and
--- third plane of a beam and the slots that merge a plane's updates, the
--- output streams and their back-pressure, and the bank port's pipeline,
--- which takes one job at a time here.  Bank delays are unbounded.
-
 const
-  LABELS: 3;
-  CACHE: 2;
-  MAX_COUNT: 4;
-  UPDATES: 1;
-  UNIONS: 2;
-  JOBS: 2;
-  DRAIN_STEPS: 16;
+  LABELS: 7;
+  ENTRIES: 12;
+  RING: 14;
+  RESERVE: 6;
+  STEP_TWO: 10;
+  STEP_ONE: 11;
+  WRITE_DEPTH: 6;
+  STEP_ROOM: 2;
+  FILL_ROOM: 4;
+  READ_DEPTH: 16;
+  READ_SEND: 7;
+  TRANSFER_SEND: 8;
+  CLOSE_DEPTH: 2;
+  MAX_COUNT: 2;
+  ALONE: LABELS + 2;
+  DRAIN_CYCLES: 24;
 
 type
   label_t: 0..LABELS;
+  choice_t: 0..LABELS + 1;
   bank_t: 0..1;
   count_t: 0..MAX_COUNT;
-  update_count_t: 0..UPDATES;
-  union_count_t: 0..UNIONS;
-  job_count_t: 0..JOBS;
+  sum_t: 0..4 * MAX_COUNT + 1;
+  offset_t: 0..RING;
+  slot_t: 0..2;
+  union_t: 0..1;
+  sequence_t: 0..CLOSE_DEPTH + 1;
 
-  label_state_t: enum { FREE, OPEN, LOST, CLOSE_WAIT, CLOSING };
-  job_kind_t: enum { WRITE_BACK, TRANSFER, CLOSE_READ };
+  status_t: enum { FREE, OPEN, LOST, CLOSE_WAIT, CLOSING };
+  fill_state_t: enum { IDLE, QUEUED, READ, RETURNED };
 
-  union_t: record
-    loser: label_t;
-    winner: label_t;
+  write_job_t: record
+    label: label_t;
+    rmw: boolean;
+    data: count_t;
+    entry: offset_t;
   end;
 
-  job_t: record
-    kind: job_kind_t;
+  read_job_t: record
+    label: label_t;
+    fill: boolean;
+  end;
+
+  fill_t: record
+    state: fill_state_t;
+    dest: label_t;
+    data: count_t;
+  end;
+
+  close_t: record
     label: label_t;
     data: count_t;
-    need_read: boolean;
+    entry: offset_t;
+    bank_wait: boolean;
+    sequence: sequence_t;
   end;
 
-  transfer_t: record
-    busy: boolean;
-    done: boolean;
-    target: label_t;
-    data: count_t;
+  state_t: record
+    -- labeler
+    status: array [0..LABELS - 1] of status_t;
+    member: array [0..LABELS - 1] of boolean;
+    token: label_t;
+    hand: label_t;
+    hand_sequence: sequence_t;
+    send_sequence: sequence_t;
+    hold: array [0..2] of boolean;
+    beat_sequence: sequence_t;
+
+    -- transfer of this cycle
+    phase: 0..2;
+    in_label: array [slot_t] of choice_t;
+    in_weight: 0..1;
+    in_mark: 0..3;
+    in_loser: array [union_t] of label_t;
+    in_winner: array [union_t] of slot_t;
+
+    -- ring of entries, offset 0 at the head
+    tag: array [0..RING - 1] of label_t;
+    data: array [0..RING - 1] of count_t;
+    used: 0..RING;
+
+    -- stage 2 selects
+    shift: 0..2;
+    slot_dest: array [slot_t] of offset_t;
+    slot_source: array [slot_t] of offset_t;
+    slot_weight: array [slot_t] of 0..1;
+    loser_source: array [union_t] of offset_t;
+    loser_slot: array [union_t] of slot_t;
+
+    -- banks
+    stored: array [0..LABELS - 1] of boolean;
+    word: array [0..LABELS - 1] of count_t;
+    writes: array [bank_t] of array [0..WRITE_DEPTH - 1] of write_job_t;
+    write_count: array [bank_t] of 0..WRITE_DEPTH;
+    rmw_phase: array [bank_t] of boolean;
+    rmw_read: array [bank_t] of count_t;
+    reads: array [bank_t] of array [0..READ_DEPTH - 1] of read_job_t;
+    read_count: array [bank_t] of 0..READ_DEPTH;
+    return_valid: array [bank_t] of boolean;
+    return_job: array [bank_t] of read_job_t;
+    return_data: array [bank_t] of count_t;
+
+    -- transfer table, keyed by the bank word read
+    fill: array [0..LABELS - 1] of fill_t;
+
+    -- close queue
+    closes: array [0..CLOSE_DEPTH - 1] of close_t;
+    close_count: 0..CLOSE_DEPTH;
   end;
 
 var
-  label_state: array [0..LABELS-1] of label_state_t;
-  ghost_count: array [0..LABELS-1] of count_t;
-  member: array [0..LABELS-1] of boolean;
-  age: array [0..LABELS-1] of 0..1;
-  part: array [0..LABELS-1] of count_t;
-  stored: array [0..LABELS-1] of boolean;
-  bank_data: array [0..LABELS-1] of count_t;
-  updates: array [0..UPDATES-1] of label_t;
-  update_count: update_count_t;
-  unions: array [0..UNIONS-1] of union_t;
-  union_count: union_count_t;
-  jobs: array [bank_t] of array [0..JOBS-1] of job_t;
-  job_count: array [bank_t] of job_count_t;
-  transfer: array [bank_t] of transfer_t;
-  closing: label_t;
-  close_data: count_t;
-
--- functions
+  s: state_t;
 
 function bank_of(l: label_t): bank_t;
 begin
   return l % 2;
 end;
 
--- the cache holds a label's entry when its cached part is defined
-function cached(l: label_t): boolean;
+function find(l: label_t): offset_t;
 begin
-  return !isundefined(part[l]);
+  for i: 0..RING - 1 do
+    if i < s.used then
+      if s.tag[i] = l then
+        return i;
+      end;
+    end;
+  end;
+  return RING;
 end;
 
-function entries_used(): 0..LABELS;
+function fills_in_flight(): 0..LABELS;
 var n: 0..LABELS;
 begin
   n := 0;
-  for l: 0..LABELS-1 do
-    if cached(l) then
+  for l: 0..LABELS - 1 do
+    if s.fill[l].state != IDLE then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function open_root(l: label_t): boolean;
+-- returning fill writes can land in either bank, since the destination can
+-- be renamed after the read, so they count against both queues
+function fills_read(): 0..LABELS;
+var n: 0..LABELS;
 begin
-  return label_state[l] = OPEN | label_state[l] = CLOSE_WAIT;
-end;
-
--- a miss needs a free entry or a victim whose bank has job room
-function entry_available(): boolean;
-begin
-  return entries_used() < CACHE |
-    exists l: 0..LABELS-1 do cached(l) & job_count[bank_of(l)] < JOBS end;
-end;
-
-function named(l: label_t): boolean;
-begin
-  return
-    (exists i: 0..UPDATES-1 do i < update_count & updates[i] = l end) |
-    (exists i: 0..UNIONS-1 do
-       i < union_count & (unions[i].winner = l | unions[i].loser = l) end) |
-    (exists b: bank_t do transfer[b].busy & transfer[b].target = l end);
-end;
-
-procedure push_job(b: bank_t; kind: job_kind_t; l: label_t; data: count_t; need_read: boolean);
-begin
-  assert job_count[b] < JOBS "bank job queue overflow";
-  undefine jobs[b][job_count[b]];
-  jobs[b][job_count[b]].kind := kind;
-  jobs[b][job_count[b]].label := l;
-  if kind = WRITE_BACK then
-    jobs[b][job_count[b]].data := data;
-    jobs[b][job_count[b]].need_read := need_read;
+  n := 0;
+  for l: 0..LABELS - 1 do
+    if s.fill[l].state = READ | s.fill[l].state = RETURNED then
+      n := n + 1;
+    end;
   end;
-  job_count[b] := job_count[b] + 1;
+  return n;
 end;
 
-procedure add_part(l: label_t; amount: count_t);
+function write_occupancy(b: bank_t): 0..WRITE_DEPTH + LABELS;
 begin
-  assert part[l] + amount <= MAX_COUNT "record count overflow";
-  part[l] := part[l] + amount;
+  return s.write_count[b] + fills_read();
 end;
 
--- update of a root: a hit adds in place, a miss starts a new entry, and
--- the victim goes to its bank, merged with any part already there
-procedure update(l: label_t; amount: count_t);
-var victim: label_t;
+function fill_names(l: label_t): boolean;
 begin
-  if cached(l) then
-    add_part(l, amount);
+  return exists k: 0..LABELS - 1 do s.fill[k].state != IDLE & s.fill[k].dest = l end;
+end;
+
+function write_names(b: bank_t; l: label_t): boolean;
+begin
+  return exists i: 0..WRITE_DEPTH - 1 do i < s.write_count[b] & s.writes[b][i].label = l end;
+end;
+
+function read_names(b: bank_t; l: label_t): boolean;
+begin
+  return exists i: 0..READ_DEPTH - 1 do i < s.read_count[b] & s.reads[b][i].label = l end;
+end;
+
+function close_names(l: label_t): boolean;
+begin
+  return s.hand = l |
+    exists i: 0..CLOSE_DEPTH - 1 do i < s.close_count & s.closes[i].label = l end;
+end;
+
+-- a label that no part, job, fill or close of the back end names
+function unheld(l: label_t): boolean;
+begin
+  return find(l) = RING & !s.stored[l] & isundefined(s.word[l]) &
+    s.fill[l].state = IDLE & !fill_names(l) & !close_names(l) &
+    !write_names(bank_of(l), l) & !read_names(bank_of(l), l) &
+    !(s.return_valid[bank_of(l)] & s.return_job[bank_of(l)].label = l);
+end;
+
+procedure push_write(b: bank_t; l: label_t; rmw: boolean; entry: offset_t; data: count_t);
+begin
+  if s.write_count[b] = WRITE_DEPTH then
+    error "write queue overflow";
+  end;
+  s.writes[b][s.write_count[b]].label := l;
+  s.writes[b][s.write_count[b]].rmw := rmw;
+  s.writes[b][s.write_count[b]].entry := entry;
+  if entry = RING then
+    s.writes[b][s.write_count[b]].data := data;
+  end;
+  s.write_count[b] := s.write_count[b] + 1;
+end;
+
+procedure push_read(b: bank_t; l: label_t; fill: boolean);
+begin
+  if s.read_count[b] = READ_DEPTH then
+    error "read queue overflow";
+  end;
+  s.reads[b][s.read_count[b]].label := l;
+  s.reads[b][s.read_count[b]].fill := fill;
+  s.read_count[b] := s.read_count[b] + 1;
+end;
+
+-- stage 2: read through the registered selects, combine, write, then the
+-- ring drops the entries that the head stepped over
+procedure stage_two();
+var
+  value: array [slot_t] of sum_t;
+  part: count_t;
+begin
+  for p: slot_t do
+    if s.slot_dest[p] != RING then
+      value[p] := s.slot_weight[p];
+      if s.slot_source[p] != RING then
+        if isundefined(s.data[s.slot_source[p]]) then
+          error "entry read with no part";
+        end;
+        value[p] := value[p] + s.data[s.slot_source[p]];
+      end;
+      for u: union_t do
+        if s.loser_source[u] != RING & s.loser_slot[u] = p then
+          if isundefined(s.data[s.loser_source[u]]) then
+            error "loser entry read with no part";
+          end;
+          value[p] := value[p] + s.data[s.loser_source[u]];
+        end;
+      end;
+    end;
+  end;
+
+  for b: bank_t do
+    for i: 0..WRITE_DEPTH - 1 do
+      if i < s.write_count[b] then
+        if s.writes[b][i].entry != RING then
+          if isundefined(s.data[s.writes[b][i].entry]) then
+            error "evicted entry read with no part";
+          end;
+          s.writes[b][i].data := s.data[s.writes[b][i].entry];
+          undefine s.data[s.writes[b][i].entry];
+          s.writes[b][i].entry := RING;
+        end;
+      end;
+    end;
+  end;
+
+  for i: 0..CLOSE_DEPTH - 1 do
+    if i < s.close_count then
+      if s.closes[i].entry != RING then
+        if isundefined(s.data[s.closes[i].entry]) then
+          error "closed entry read with no part";
+        end;
+        s.closes[i].data := s.data[s.closes[i].entry];
+        undefine s.data[s.closes[i].entry];
+        s.closes[i].entry := RING;
+      end;
+    end;
+  end;
+
+  -- consume every part read, then write
+  for p: slot_t do
+    if s.slot_dest[p] != RING & s.slot_source[p] != RING then
+      undefine s.data[s.slot_source[p]];
+    end;
+  end;
+  for u: union_t do
+    if s.loser_source[u] != RING then
+      undefine s.data[s.loser_source[u]];
+    end;
+  end;
+  for p: slot_t do
+    if s.slot_dest[p] != RING then
+      if !isundefined(s.data[s.slot_dest[p]]) then
+        error "entry written over a part";
+      end;
+      if value[p] > MAX_COUNT then
+        error "record counted twice";
+      end;
+      s.data[s.slot_dest[p]] := value[p];
+    end;
+  end;
+
+  for i: 0..RING - 1 do
+    if i < s.shift then
+      if !isundefined(s.data[i]) then
+        error "stepped entry left with a part";
+      end;
+    end;
+  end;
+  for i: 0..RING - 1 do
+    if i + s.shift < RING then
+      if isundefined(s.tag[i + s.shift]) then
+        undefine s.tag[i];
+      else
+        s.tag[i] := s.tag[i + s.shift];
+      end;
+      if isundefined(s.data[i + s.shift]) then
+        undefine s.data[i];
+      else
+        s.data[i] := s.data[i + s.shift];
+      end;
+    else
+      undefine s.tag[i];
+      undefine s.data[i];
+    end;
+  end;
+  s.used := s.used - s.shift;
+
+  s.shift := 0;
+  for p: slot_t do
+    s.slot_dest[p] := RING;
+    s.slot_source[p] := RING;
+    undefine s.slot_weight[p];
+  end;
+  for u: union_t do
+    s.loser_source[u] := RING;
+    undefine s.loser_slot[u];
+  end;
+end;
+
+-- data read in the cycle before
+procedure bank_returns();
+var l: label_t; found: boolean;
+begin
+  for b: bank_t do
+    if s.return_valid[b] then
+      l := s.return_job[b].label;
+      if s.return_job[b].fill then
+        if s.fill[l].state != READ then
+          error "fill data with no fill waiting";
+        end;
+        s.fill[l].state := RETURNED;
+        s.fill[l].data := s.return_data[b];
+      else
+        found := false;
+        for i: 0..CLOSE_DEPTH - 1 do
+          if i < s.close_count & !found then
+            if s.closes[i].label = l & s.closes[i].bank_wait then
+              found := true;
+              if isundefined(s.closes[i].data) then
+                error "close data before its cached part";
+              end;
+              if s.closes[i].data + s.return_data[b] > MAX_COUNT then
+                error "record counted twice";
+              end;
+              cover "close combines cache and bank parts" s.closes[i].data > 0;
+              s.closes[i].data := s.closes[i].data + s.return_data[b];
+              s.closes[i].bank_wait := false;
+            end;
+          end;
+        end;
+        if !found then
+          error "close data for a label that is not closing";
+        end;
+      end;
+      s.return_valid[b] := false;
+      undefine s.return_job[b];
+      undefine s.return_data[b];
+    end;
+  end;
+end;
+
+-- one access a cycle: the write of a read, combine and write, then the
+-- read queue's head unless a write to its word is queued, then a write
+procedure bank_port(b: bank_t);
+var l: label_t; job: write_job_t; ready: boolean;
+begin
+  if s.rmw_phase[b] then
+    job := s.writes[b][0];
+    if s.rmw_read[b] + job.data > MAX_COUNT then
+      error "record counted twice";
+    end;
+    s.word[job.label] := s.rmw_read[b] + job.data;
+    s.rmw_phase[b] := false;
+    undefine s.rmw_read[b];
+    for i: 0..WRITE_DEPTH - 2 do
+      if i + 1 < s.write_count[b] then
+        s.writes[b][i] := s.writes[b][i + 1];
+      end;
+    end;
+    undefine s.writes[b][s.write_count[b] - 1];
+    s.write_count[b] := s.write_count[b] - 1;
     return;
   end;
-  if entries_used() = CACHE then
-    victim := LABELS;
-    for v: 0..LABELS-1 do
-      if victim = LABELS & cached(v) & job_count[bank_of(v)] < JOBS then
-        victim := v;
+
+  ready := false;
+  if s.read_count[b] > 0 then
+    l := s.reads[b][0].label;
+    ready := !write_names(b, l);
+    cover "read waits for a write to its word" !ready;
+    if ready & s.reads[b][0].fill then
+      ready := write_occupancy(0) <= FILL_ROOM & write_occupancy(1) <= FILL_ROOM;
+      cover "fill read waits for write room" !ready;
+    end;
+  end;
+
+  if ready then
+    if isundefined(s.word[l]) then
+      error "bank word read with no part";
+    end;
+    s.return_valid[b] := true;
+    s.return_job[b] := s.reads[b][0];
+    s.return_data[b] := s.word[l];
+    undefine s.word[l];
+    if s.reads[b][0].fill then
+      s.fill[l].state := READ;
+    end;
+    for i: 0..READ_DEPTH - 2 do
+      if i + 1 < s.read_count[b] then
+        s.reads[b][i] := s.reads[b][i + 1];
       end;
     end;
-    assert victim != LABELS "no entry for a miss";
-    cover "victim merged with its bank part" stored[victim];
-    push_job(bank_of(victim), WRITE_BACK, victim, part[victim], stored[victim]);
-    stored[victim] := true;
-    undefine part[victim];
+    undefine s.reads[b][s.read_count[b] - 1];
+    s.read_count[b] := s.read_count[b] - 1;
+  elsif s.write_count[b] > 0 then
+    job := s.writes[b][0];
+    if job.entry != RING then
+      error "write job without its part";
+    end;
+    if job.rmw then
+      if isundefined(s.word[job.label]) then
+        error "read, combine and write of an empty word";
+      end;
+      s.rmw_read[b] := s.word[job.label];
+      s.rmw_phase[b] := true;
+    else
+      if !isundefined(s.word[job.label]) then
+        error "bank part overwritten";
+      end;
+      s.word[job.label] := job.data;
+      for i: 0..WRITE_DEPTH - 2 do
+        if i + 1 < s.write_count[b] then
+          s.writes[b][i] := s.writes[b][i + 1];
+        end;
+      end;
+      undefine s.writes[b][s.write_count[b] - 1];
+      s.write_count[b] := s.write_count[b] - 1;
+    end;
   end;
-  part[l] := amount;
 end;
 
--- renames at the input: queued updates, queued union winners, transfers
-procedure rename(loser: label_t; winner: label_t);
+-- stage 1: lookups, ring rules, jobs in stored map order, selects
+procedure stage_one();
+var
+  label: array [slot_t] of label_t;
+  hit: array [slot_t] of offset_t;
+  loser: array [union_t] of label_t;
+  winner: array [union_t] of label_t;
+  loser_hit: array [union_t] of offset_t;
+  close: label_t;
+  close_hit: offset_t;
+  free: 0..ENTRIES;
+  want: 0..2;
+  steps: 0..2;
+  stop: boolean;
+  tag: label_t;
+  pending: array [bank_t] of 0..WRITE_DEPTH + LABELS + 2;
+  moved: boolean;
+  allocations: 0..3;
+  renamed: boolean;
+  unions: 0..2;
+  misses: 0..3;
+  evictions: 0..2;
+  cond: boolean;
 begin
-  for i: 0..UPDATES-1 do
-    if i < update_count & updates[i] = loser then
-      updates[i] := winner;
+  for p: slot_t do
+    if s.in_label[p] = LABELS then
+      label[p] := LABELS;
+      hit[p] := RING;
+    else
+      label[p] := s.in_label[p];
+      hit[p] := find(label[p]);
     end;
   end;
-  for i: 0..UNIONS-1 do
-    if i < union_count & unions[i].winner = loser then
-      unions[i].winner := winner;
+  unions := 0;
+  for u: union_t do
+    loser[u] := s.in_loser[u];
+    if loser[u] != LABELS then
+      winner[u] := label[s.in_winner[u]];
+      loser_hit[u] := find(loser[u]);
+      unions := unions + 1;
+    else
+      winner[u] := LABELS;
+      loser_hit[u] := RING;
     end;
+  end;
+
+  -- the close in hand enters while the close queue has room and no fill
+  -- names it as destination
+  close := LABELS;
+  close_hit := RING;
+  if s.hand != LABELS then
+    if s.close_count < CLOSE_DEPTH & !fill_names(s.hand) then
+      close := s.hand;
+      close_hit := find(close);
+    else
+      cover "close waits for a fill" fill_names(s.hand);
+    end;
+  end;
+
+  -- head steps
+  free := ENTRIES - s.used;
+  if free <= STEP_TWO then
+    want := 2;
+  elsif free = STEP_ONE then
+    want := 1;
+  else
+    want := 0;
   end;
   for b: bank_t do
-    if transfer[b].busy & transfer[b].target = loser then
-      cover "loser part follows a later union" true;
-      transfer[b].target := winner;
-    end;
+    pending[b] := write_occupancy(b);
   end;
-end;
-
-procedure free_label(l: label_t);
-begin
-  label_state[l] := FREE;
-  undefine ghost_count[l];
-  undefine member[l];
-  undefine age[l];
-end;
-
--- labeler: a beam, its unions queued and renamed at the input
-procedure take_beam(target: label_t; first: label_t; second: label_t; members: 0..1);
-var label: label_t; loser: label_t;
-begin
-  if target = LABELS then
-    label := 0;
-    while label_state[label] != FREE do
-      label := label + 1;
-    end;
-    assert !cached(label) & !stored[label] & !named(label) & closing != label
-      "new label still held by the back end";
-    assert forall b: bank_t do forall i: 0..JOBS-1 do
-      i >= job_count[b] | jobs[b][i].kind != CLOSE_READ | jobs[b][i].label != label end end
-      "new label still closing in a bank";
-    cover "label reused while its old bank job waits"
-      exists b: bank_t do exists i: 0..JOBS-1 do
-        i < job_count[b] & jobs[b][i].label = label end end;
-    label_state[label] := OPEN;
-    ghost_count[label] := 1;
-    member[label] := true;
-  else
-    label := target;
-    for k: 0..1 do
-      if k = 0 then
-        loser := first;
-      else
-        loser := second;
-      end;
-      if loser != LABELS then
-        label_state[loser] := LOST;
-        age[loser] := 0;
-        ghost_count[target] := ghost_count[target] + ghost_count[loser];
-        undefine ghost_count[loser];
-        undefine member[loser];
-        rename(loser, target);
-        unions[union_count].loser := loser;
-        unions[union_count].winner := target;
-        union_count := union_count + 1;
-      end;
-    end;
-    cover "two unions and a miss in one beam"
-      second != LABELS & members = 1 & !cached(target) & entries_used() = CACHE;
-    ghost_count[target] := ghost_count[target] + members;
-    member[target] := true;
-  end;
-  if members = 1 then
-    updates[update_count] := label;
-    update_count := update_count + 1;
-  end;
-end;
-
--- cache steps, in the design's order: an arrived loser part, a union, the
--- close, an update
-
-function transfer_ready(b: bank_t): boolean;
-begin
-  return transfer[b].busy & transfer[b].done &
-    (cached(transfer[b].target) | entry_available());
-end;
-
-function transfer_first(): boolean;
-begin
-  return exists b: bank_t do transfer_ready(b) end;
-end;
-
-procedure transfer_return(b: bank_t);
-begin
-  if !open_root(transfer[b].target) then
-    error "transfer for a label that is not open";
-  end;
-  cover "loser part allocates a new entry" !cached(transfer[b].target);
-  update(transfer[b].target, transfer[b].data);
-  undefine transfer[b];
-  transfer[b].busy := false;
-end;
-
-function union_ready(): boolean;
-begin
-  return !transfer_first() & union_count > 0 &
-    !transfer[bank_of(unions[0].loser)].busy &
-    (!stored[unions[0].loser] | job_count[bank_of(unions[0].loser)] < JOBS);
-end;
-
-procedure do_union();
-var loser: label_t; winner: label_t; b: bank_t;
-begin
-  loser := unions[0].loser;
-  winner := unions[0].winner;
-  if label_state[loser] != LOST then
-    error "union of a loser that is not lost";
-  end;
-  assert open_root(winner) "union into a winner that is not open";
-  if cached(loser) then
-    if cached(winner) then
-      add_part(winner, part[loser]);
-    else
-      part[winner] := part[loser];
-    end;
-    undefine part[loser];
-  end;
-  if stored[loser] then
-    b := bank_of(loser);
-    cover "loser part read behind its own write-back"
-      exists i: 0..JOBS-1 do i < job_count[b] & jobs[b][i].label = loser end;
-    push_job(b, TRANSFER, loser, 0, false);
-    stored[loser] := false;
-    transfer[b].busy := true;
-    transfer[b].done := false;
-    transfer[b].target := winner;
-  end;
-  for i: 0..UNIONS-1 do
-    if i + 1 < union_count then
-      unions[i] := unions[i + 1];
-    end;
-  end;
-  undefine unions[union_count - 1];
-  union_count := union_count - 1;
-end;
-
--- the close head is the smallest waiting label; it waits while anything
--- queued or in transfer still names it
-function close_head(): label_t;
-begin
-  for l: 0..LABELS-1 do
-    if label_state[l] = CLOSE_WAIT then
-      return l;
-    end;
-  end;
-  return LABELS;
-end;
-
-function close_ready(): boolean;
-begin
-  return !transfer_first() & union_count = 0 & close_head() != LABELS & closing = LABELS &
-    !named(close_head()) &
-    (!stored[close_head()] | job_count[bank_of(close_head())] < JOBS);
-end;
-
-procedure do_close();
-var l: label_t; data: count_t;
-begin
-  l := close_head();
-  data := 0;
-  if cached(l) then
-    data := part[l];
-    undefine part[l];
-  end;
-  if stored[l] then
-    cover "close combines cache and bank parts" data > 0;
-    label_state[l] := CLOSING;
-    closing := l;
-    close_data := data;
-    push_job(bank_of(l), CLOSE_READ, l, 0, false);
-    stored[l] := false;
-  else
-    assert data = ghost_count[l] "close record is not the sum of its members";
-    free_label(l);
-  end;
-end;
-
-function update_ready(): boolean;
-begin
-  return !transfer_first() & union_count = 0 & !close_ready() & update_count > 0 &
-    (cached(updates[0]) | entry_available());
-end;
-
-procedure do_update();
-begin
-  if !open_root(updates[0]) then
-    error "update of a label that is not open";
-  end;
-  update(updates[0], 1);
-  undefine updates[0];
-  update_count := 0;
-end;
-
--- bank: one job at a time, in order
-procedure bank_step(b: bank_t);
-var job: job_t;
-begin
-  job := jobs[b][0];
-  for i: 0..JOBS-1 do
-    if i + 1 < job_count[b] then
-      jobs[b][i] := jobs[b][i + 1];
-    end;
-  end;
-  undefine jobs[b][job_count[b] - 1];
-  job_count[b] := job_count[b] - 1;
-
-  if job.kind = WRITE_BACK then
-    if job.need_read then
-      if isundefined(bank_data[job.label]) then
-        error "merge with a bank word that holds no record";
-      end;
-      assert bank_data[job.label] + job.data <= MAX_COUNT "record count overflow";
-      bank_data[job.label] := bank_data[job.label] + job.data;
-    else
-      bank_data[job.label] := job.data;
-    end;
-  elsif job.kind = TRANSFER then
-    if !transfer[b].busy | transfer[b].done then
-      error "transfer data with no transfer waiting";
-    end;
-    transfer[b].data := bank_data[job.label];
-    transfer[b].done := true;
-    undefine bank_data[job.label];
-  else
-    if closing != job.label then
-      error "close data for a label that is not closing";
-    end;
-    assert close_data + bank_data[job.label] = ghost_count[job.label]
-      "close record is not the sum of its members";
-    undefine bank_data[job.label];
-    free_label(job.label);
-    closing := LABELS;
-    undefine close_data;
-  end;
-end;
-
-function drained(): boolean;
-begin
-  return update_count = 0 & union_count = 0 & closing = LABELS &
-    forall b: bank_t do job_count[b] = 0 & !transfer[b].busy end;
-end;
-
--- deadlock: with no further input, the cache steps in the design's order
--- and the banks empty the back end within DRAIN_STEPS steps.  The state is
--- restored afterwards.
-function drains(): boolean;
-var
-  saved_label_state: array [0..LABELS-1] of label_state_t;
-  saved_ghost_count: array [0..LABELS-1] of count_t;
-  saved_member: array [0..LABELS-1] of boolean;
-  saved_age: array [0..LABELS-1] of 0..1;
-  saved_part: array [0..LABELS-1] of count_t;
-  saved_stored: array [0..LABELS-1] of boolean;
-  saved_bank_data: array [0..LABELS-1] of count_t;
-  saved_updates: array [0..UPDATES-1] of label_t;
-  saved_update_count: update_count_t;
-  saved_unions: array [0..UNIONS-1] of union_t;
-  saved_union_count: union_count_t;
-  saved_jobs: array [bank_t] of array [0..JOBS-1] of job_t;
-  saved_job_count: array [bank_t] of job_count_t;
-  saved_transfer: array [bank_t] of transfer_t;
-  saved_closing: label_t;
-  saved_close_data: count_t;
-  steps: 0..DRAIN_STEPS;
-  result: boolean;
-begin
-  saved_label_state := label_state;
-  saved_ghost_count := ghost_count;
-  saved_member := member;
-  saved_age := age;
-  saved_part := part;
-  saved_stored := stored;
-  saved_bank_data := bank_data;
-  saved_updates := updates;
-  saved_update_count := update_count;
-  saved_unions := unions;
-  saved_union_count := union_count;
-  saved_jobs := jobs;
-  saved_job_count := job_count;
-  saved_transfer := transfer;
-  saved_closing := closing;
-  if isundefined(close_data) then
-    undefine saved_close_data;
-  else
-    saved_close_data := close_data;
-  end;
-
   steps := 0;
-  while !drained() & steps < DRAIN_STEPS do
-    if transfer_ready(0) then
-      transfer_return(0);
-    elsif transfer_ready(1) then
-      transfer_return(1);
-    elsif union_ready() then
-      do_union();
-    elsif close_ready() then
-      do_close();
-    elsif update_ready() then
-      do_update();
-    elsif job_count[0] > 0 then
-      bank_step(0);
-    elsif job_count[1] > 0 then
-      bank_step(1);
+  stop := false;
+  evictions := 0;
+  for i: 0..1 do
+    if !stop & i < want & i < s.used then
+      tag := s.tag[i];
+      if tag = LABELS then
+        steps := steps + 1;
+      elsif tag = loser[0] | tag = loser[1] | tag = close then
+        cover "step stops at a loser or close" true;
+        stop := true;
+      elsif tag = label[0] | tag = label[1] | tag = label[2] then
+        cover "hit under the head moves to the tail" true;
+        steps := steps + 1;
+      elsif pending[bank_of(tag)] <= STEP_ROOM then
+        push_write(bank_of(tag), tag, s.stored[tag], i, 0);
+        cover "eviction merges with its bank word" s.stored[tag];
+        s.stored[tag] := true;
+        pending[bank_of(tag)] := pending[bank_of(tag)] + 1;
+        steps := steps + 1;
+        evictions := evictions + 1;
+      else
+        cover "step waits for write room" true;
+        stop := true;
+      end;
     end;
+  end;
+  cover "two evictions in one cycle" evictions = 2;
+
+  -- writes of returned fills
+  for l: 0..LABELS - 1 do
+    if s.fill[l].state = RETURNED then
+      tag := s.fill[l].dest;
+      cover "returned fill combines with its destination word" s.stored[tag];
+      push_write(bank_of(tag), tag, s.stored[tag], RING, s.fill[l].data);
+      s.stored[tag] := true;
+      s.fill[l].state := IDLE;
+      undefine s.fill[l].dest;
+      undefine s.fill[l].data;
+    end;
+  end;
+
+  -- unions: renames, fills, losers' entries become holes
+  renamed := false;
+  for u: union_t do
+    if loser[u] != LABELS then
+      for l: 0..LABELS - 1 do
+        if s.fill[l].state != IDLE then
+          if s.fill[l].dest = loser[u] then
+            s.fill[l].dest := winner[u];
+            renamed := true;
+          end;
+        end;
+      end;
+      if s.stored[loser[u]] then
+        if s.fill[loser[u]].state != IDLE then
+          error "two fills of one bank word";
+        end;
+        cover "union of two missing labels" loser_hit[u] = RING & find(winner[u]) = RING;
+        s.fill[loser[u]].state := QUEUED;
+        s.fill[loser[u]].dest := winner[u];
+        push_read(bank_of(loser[u]), loser[u], true);
+        s.stored[loser[u]] := false;
+      end;
+      if loser_hit[u] != RING then
+        s.tag[loser_hit[u]] := LABELS;
+        s.loser_source[u] := loser_hit[u];
+        s.loser_slot[u] := s.in_winner[u];
+      end;
+    end;
+  end;
+  cover "fill destination renamed" renamed;
+
+  -- close
+  if close != LABELS then
+    s.closes[s.close_count].label := close;
+    s.closes[s.close_count].sequence := s.hand_sequence;
+    s.closes[s.close_count].entry := close_hit;
+    if close_hit = RING then
+      s.closes[s.close_count].data := 0;
+    else
+      s.tag[close_hit] := LABELS;
+    end;
+    if s.stored[close] then
+      push_read(bank_of(close), close, false);
+      s.stored[close] := false;
+      s.closes[s.close_count].bank_wait := true;
+    else
+      s.closes[s.close_count].bank_wait := false;
+    end;
+    s.close_count := s.close_count + 1;
+    s.hand := LABELS;
+    undefine s.hand_sequence;
+  end;
+
+  -- slots: a miss, or a hit under the head, takes the next tail entry
+  allocations := 0;
+  misses := 0;
+  for p: slot_t do
+    if label[p] != LABELS then
+      moved := hit[p] != RING & hit[p] < steps;
+      if hit[p] = RING | moved then
+        if hit[p] = RING then
+          misses := misses + 1;
+        end;
+        if s.used - steps + allocations + 1 > ENTRIES then
+          error "cache overflow";
+        end;
+        s.tag[s.used + allocations] := label[p];
+        s.slot_dest[p] := s.used + allocations;
+        s.slot_source[p] := hit[p];
+        allocations := allocations + 1;
+      else
+        s.slot_dest[p] := hit[p];
+        s.slot_source[p] := hit[p];
+      end;
+      s.slot_weight[p] := (s.in_mark = p + 1 ? 1 : 0);
+    end;
+  end;
+  s.used := s.used + allocations;
+  s.shift := steps;
+
+  cover "three slots, two unions, a close, two misses and a renamed fill"
+    label[2] != LABELS & unions = 2 & close != LABELS & misses >= 2 & renamed;
+
+  -- labeler hold, seen by the transfer three cycles on
+  cond := ENTRIES - (s.used - steps) < RESERVE |
+    s.read_count[0] > READ_SEND | s.read_count[1] > READ_SEND |
+    fills_in_flight() > TRANSFER_SEND |
+    s.close_count = CLOSE_DEPTH;
+  cover "labeler held by the cache" ENTRIES - (s.used - steps) < RESERVE;
+  cover "labeler held by the close queue" s.close_count = CLOSE_DEPTH;
+  s.hold[2] := s.hold[1];
+  s.hold[1] := s.hold[0];
+  s.hold[0] := cond;
+end;
+
+-- close beat: the record leaves and its label goes back to the labeler
+procedure close_beat();
+var l: label_t;
+begin
+  if s.close_count > 0 then
+    if s.closes[0].entry = RING & !s.closes[0].bank_wait then
+      l := s.closes[0].label;
+      if s.status[l] != CLOSING then
+        error "close record for a label that is not closing";
+      end;
+      if s.closes[0].data != (s.token = l ? 1 : 0) then
+        error "close record is not the sum of its updates";
+      end;
+      if s.token = l then
+        s.token := LABELS;
+      end;
+      if s.closes[0].sequence != s.beat_sequence then
+        error "close records out of order";
+      end;
+      s.beat_sequence := (s.beat_sequence + 1) % (CLOSE_DEPTH + 2);
+      for i: 0..CLOSE_DEPTH - 2 do
+        if i + 1 < s.close_count then
+          s.closes[i] := s.closes[i + 1];
+        end;
+      end;
+      undefine s.closes[s.close_count - 1];
+      s.close_count := s.close_count - 1;
+      if !unheld(l) then
+        error "label freed while the back end holds it";
+      end;
+      s.status[l] := FREE;
+      undefine s.member[l];
+      if s.close_count = 0 & s.hand = LABELS &
+         !(exists k: 0..LABELS - 1 do s.status[k] = CLOSE_WAIT end) then
+        s.beat_sequence := 0;
+        s.send_sequence := 0;
+      end;
+    end;
+  end;
+end;
+
+procedure cycle();
+begin
+  stage_two();
+  bank_returns();
+  for b: bank_t do
+    bank_port(b);
+  end;
+  stage_one();
+  close_beat();
+  for p: slot_t do
+    undefine s.in_label[p];
+  end;
+  undefine s.in_weight;
+  undefine s.in_mark;
+  for u: union_t do
+    undefine s.in_loser[u];
+    undefine s.in_winner[u];
+  end;
+end;
+
+-- labeler: the next close, in ascending order, when the hand is empty
+procedure send_close();
+var sent: boolean;
+begin
+  sent := false;
+  if s.hand = LABELS then
+    for l: 0..LABELS - 1 do
+      if !sent & s.status[l] = CLOSE_WAIT then
+        s.status[l] := CLOSING;
+        s.hand := l;
+        s.hand_sequence := s.send_sequence;
+        s.send_sequence := (s.send_sequence + 1) % (CLOSE_DEPTH + 2);
+        sent := true;
+      end;
+    end;
+  end;
+end;
+
+procedure no_transfer();
+begin
+  for p: slot_t do
+    s.in_label[p] := LABELS;
+  end;
+  s.in_weight := 0;
+  s.in_mark := 0;
+  for u: union_t do
+    s.in_loser[u] := LABELS;
+    s.in_winner[u] := 0;
+  end;
+end;
+
+function pending_work(): boolean;
+begin
+  return s.hold[0] | s.hold[1] | s.hold[2] | s.hand != LABELS | s.close_count > 0 |
+    (exists l: 0..LABELS - 1 do s.status[l] = CLOSE_WAIT | s.fill[l].state != IDLE end) |
+    (exists b: bank_t do
+       s.write_count[b] > 0 | s.read_count[b] > 0 | s.rmw_phase[b] | s.return_valid[b] end);
+end;
+
+-- with no further beams, the back end drains and lets the labeler go
+function drains(): boolean;
+var saved: state_t; steps: 0..DRAIN_CYCLES; result: boolean;
+begin
+  saved := s;
+  steps := 0;
+  while pending_work() & steps < DRAIN_CYCLES do
+    no_transfer();
+    if !s.hold[2] then
+      send_close();
+    end;
+    cycle();
     steps := steps + 1;
   end;
-  result := drained();
-
-  label_state := saved_label_state;
-  ghost_count := saved_ghost_count;
-  member := saved_member;
-  age := saved_age;
-  part := saved_part;
-  stored := saved_stored;
-  bank_data := saved_bank_data;
-  updates := saved_updates;
-  update_count := saved_update_count;
-  unions := saved_unions;
-  union_count := saved_union_count;
-  jobs := saved_jobs;
-  job_count := saved_job_count;
-  transfer := saved_transfer;
-  closing := saved_closing;
-  if isundefined(saved_close_data) then
-    undefine close_data;
-  else
-    close_data := saved_close_data;
-  end;
+  result := !pending_work();
+  s := saved;
   return result;
 end;
 
 startstate
 begin
-  for l: 0..LABELS-1 do
-    label_state[l] := FREE;
-    undefine ghost_count[l];
-    undefine member[l];
-    undefine age[l];
-    undefine part[l];
-    stored[l] := false;
-    undefine bank_data[l];
+  undefine s;
+  for l: 0..LABELS - 1 do
+    s.status[l] := FREE;
+    s.stored[l] := false;
+    s.fill[l].state := IDLE;
   end;
-  undefine updates;
-  update_count := 0;
-  undefine unions;
-  union_count := 0;
-  undefine jobs;
+  s.hand := LABELS;
+  s.token := LABELS;
+  for i: 0..2 do
+    s.hold[i] := false;
+  end;
+  s.send_sequence := 0;
+  s.beat_sequence := 0;
+  s.phase := 0;
+  s.used := 0;
+  s.shift := 0;
+  for p: slot_t do
+    s.slot_dest[p] := RING;
+    s.slot_source[p] := RING;
+  end;
+  for u: union_t do
+    s.loser_source[u] := RING;
+  end;
   for b: bank_t do
-    job_count[b] := 0;
-    undefine transfer[b];
-    transfer[b].busy := false;
+    s.write_count[b] := 0;
+    s.read_count[b] := 0;
+    s.rmw_phase[b] := false;
+    s.return_valid[b] := false;
   end;
-  closing := LABELS;
-  undefine close_data;
+  s.close_count := 0;
 end;
 
--- labeler: one beam (target LABELS is a new label), or with members 0 a
--- cycle that carries one union and no beam
-ruleset target: 0..LABELS do
-ruleset first: 0..LABELS do
-ruleset second: 0..LABELS do
-ruleset members: 0..1 do
-  rule "beam"
-    (members = 0 | update_count < UPDATES) &
-    (members = 1 | (target < LABELS & first != LABELS & second = LABELS)) &
-    union_count + (first = LABELS ? 0 : 1) + (second = LABELS ? 0 : 1) <= UNIONS &
-    ((target = LABELS & first = LABELS & second = LABELS &
-      exists l: 0..LABELS-1 do label_state[l] = FREE end) |
-     (target < LABELS & label_state[target] = OPEN &
-      (first = LABELS | (first > target & label_state[first] = OPEN)) &
-      (second = LABELS | (second > first & first != LABELS & label_state[second] = OPEN)) &
-      ghost_count[target] + members +
-        (first = LABELS ? 0 : ghost_count[first]) +
-        (second = LABELS ? 0 : ghost_count[second]) <= MAX_COUNT))
+function free_labels(): 0..LABELS;
+var n: 0..LABELS;
+begin
+  n := 0;
+  for l: 0..LABELS - 1 do
+    if s.status[l] = FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function existing(c: 0..ALONE): boolean;
+begin
+  return c < LABELS;
+end;
+
+-- slot choice: existing labels ascending, then new labels, then none.
+-- A third slot of ALONE marks a transfer of unions alone.
+ruleset a: choice_t do
+ruleset b: choice_t do
+ruleset c: 0..ALONE do
+  rule "slots"
+    s.phase = 0 &
+    (a != LABELS | (b = LABELS & c = LABELS)) &
+    (b != LABELS | c = LABELS | c = ALONE) &
+    (!existing(b) | (existing(a) & a < b)) &
+    (!existing(c) | (existing(b) & b < c)) &
+    (!existing(a) | s.status[a] = OPEN) &
+    (!existing(b) | s.status[b] = OPEN) &
+    (!existing(c) | s.status[c] = OPEN) &
+    (c != ALONE | (existing(a) & (b = LABELS | existing(b)))) &
+    (a = LABELS | !s.hold[2]) &
+    (a = LABELS + 1 ? 1 : 0) + (b = LABELS + 1 ? 1 : 0) + (c = LABELS + 1 ? 1 : 0) <= free_labels()
   ==>
   begin
-    take_beam(target, first, second, members);
+    s.in_label[0] := a;
+    s.in_label[1] := b;
+    s.in_label[2] := (c = ALONE ? LABELS : c);
+    s.in_weight := (c = ALONE ? 0 : 1);
+    s.in_mark := 0;
+    if s.token = LABELS & c != ALONE & a != LABELS then
+      s.phase := 2;
+    else
+      s.phase := 1;
+    end;
+  end;
+end;
+end;
+end;
+
+-- one update at a time is watched: mark p + 1 gives it to slot p
+ruleset mark: 0..3 do
+  rule "watch"
+    s.phase = 2 & (mark = 0 | s.in_label[mark - 1] != LABELS)
+  ==>
+  begin
+    s.in_mark := mark;
+    s.phase := 1;
+  end;
+end;
+
+function union_fits(loser: label_t; winner: slot_t): boolean;
+begin
+  return s.in_label[winner] < LABELS &
+    s.status[loser] = OPEN & s.in_label[winner] < loser &
+    loser != s.in_label[0] & loser != s.in_label[1] & loser != s.in_label[2];
+end;
+
+-- unions, then the cycle itself
+ruleset x1: label_t do
+ruleset w1: slot_t do
+ruleset x2: label_t do
+ruleset w2: slot_t do
+  rule "unions and cycle"
+    s.phase = 1 &
+    (x1 != LABELS | (x2 = LABELS & w1 = 0)) &
+    (x2 != LABELS | w2 = 0) &
+    (x1 = LABELS | union_fits(x1, w1)) &
+    (x2 = LABELS | (x1 != LABELS & x1 < x2 & union_fits(x2, w2))) &
+    (s.in_weight = 1 | (x1 != LABELS & (w1 = 0 | (x2 != LABELS & w2 = 0)) &
+       (s.in_label[1] = LABELS | w1 = 1 | (x2 != LABELS & w2 = 1)) & w1 != 2 & w2 != 2))
+  ==>
+  var fresh: label_t; taken: boolean;
+  begin
+    -- new labels, lowest free first
+    for p: slot_t do
+      if s.in_label[p] = LABELS + 1 then
+        taken := false;
+        for l: 0..LABELS - 1 do
+          if !taken & s.status[l] = FREE then
+            fresh := l;
+            taken := true;
+          end;
+        end;
+        if !unheld(fresh) then
+          error "new label still held by the back end";
+        end;
+        s.status[fresh] := OPEN;
+        s.in_label[p] := fresh;
+      end;
+    end;
+    for p: slot_t do
+      if s.in_label[p] < LABELS then
+        s.member[s.in_label[p]] := true;
+      end;
+    end;
+    if s.in_mark != 0 then
+      s.token := s.in_label[s.in_mark - 1];
+    end;
+    s.in_loser[0] := x1;
+    s.in_winner[0] := w1;
+    s.in_loser[1] := x2;
+    s.in_winner[1] := w2;
+    for u: union_t do
+      if s.in_loser[u] != LABELS then
+        if s.token = s.in_loser[u] then
+          s.token := s.in_label[s.in_winner[u]];
+        end;
+        s.status[s.in_loser[u]] := LOST;
+        undefine s.member[s.in_loser[u]];
+      end;
+    end;
+    if !s.hold[2] then
+      send_close();
+    end;
+    s.phase := 0;
+    cycle();
   end;
 end;
 end;
 end;
 end;
 
--- labeler: column boundary, closes requested, losers freed two boundaries
--- after their union.  A loser is freed only after its union has left the
--- queue, which the design's queue depth keeps far inside a column.
-rule "column end"
-  forall i: 0..UNIONS-1 do
-    i >= union_count | age[unions[i].loser] = 0
-  end
+-- a choice of winners that no union fits is dropped
+rule "no unions fit"
+  s.phase = 1 & s.in_weight = 0
 ==>
 begin
-  for l: 0..LABELS-1 do
-    if label_state[l] = OPEN & !member[l] then
-      label_state[l] := CLOSE_WAIT;
-      undefine member[l];
-    elsif label_state[l] = OPEN then
-      member[l] := false;
-    elsif label_state[l] = LOST then
-      if age[l] = 1 then
-        free_label(l);
+  for p: slot_t do
+    undefine s.in_label[p];
+  end;
+  undefine s.in_weight;
+  undefine s.in_mark;
+  s.phase := 0;
+end;
+
+-- column end: roots with no member close, and a loser is freed once no
+-- job or fill names its word, which the two columns before its free
+-- leave ample time for
+rule "column end"
+  s.phase = 0 &
+  !(exists l: 0..LABELS - 1 do s.status[l] = CLOSE_WAIT end)
+==>
+begin
+  for l: 0..LABELS - 1 do
+    if s.status[l] = OPEN then
+      if s.member[l] then
+        s.member[l] := false;
       else
-        age[l] := 1;
+        s.status[l] := CLOSE_WAIT;
+        undefine s.member[l];
+      end;
+    elsif s.status[l] = LOST then
+      if unheld(l) then
+        s.status[l] := FREE;
       end;
     end;
   end;
 end;
 
-rule "union"
-  union_ready()
-==>
-begin
-  do_union();
-end;
-
-rule "close"
-  close_ready()
-==>
-begin
-  do_close();
-end;
-
-rule "update"
-  update_ready()
-==>
-begin
-  do_update();
-end;
-
-ruleset b: bank_t do
-  rule "transfer return"
-    transfer_ready(b)
-  ==>
-  begin
-    transfer_return(b);
-  end;
-
-  rule "bank"
-    job_count[b] > 0
-  ==>
-  begin
-    bank_step(b);
-  end;
-end;
-
--- ownership
-
-invariant "cache size"
-  entries_used() <= CACHE;
-
 invariant "no freed label in the back end"
-  forall l: 0..LABELS-1 do
-    label_state[l] != FREE | (!cached(l) & !stored[l] & !named(l) & closing != l)
-  end;
-
--- order
-
-invariant "renames applied"
-  (forall i: 0..UPDATES-1 do i >= update_count | open_root(updates[i]) end) &
-  (forall i: 0..UNIONS-1 do
-     i >= union_count | (open_root(unions[i].winner) & label_state[unions[i].loser] = LOST)
-   end) &
-  (forall b: bank_t do !transfer[b].busy | open_root(transfer[b].target) end);
-
-invariant "a lost record waits for its union"
-  forall l: 0..LABELS-1 do
-    label_state[l] != LOST | !(cached(l) | stored[l]) |
-    exists i: 0..UNIONS-1 do i < union_count & unions[i].loser = l end
-  end;
-
-invariant "every record has a part"
-  forall l: 0..LABELS-1 do
-    !open_root(l) | cached(l) | stored[l] | named(l)
-  end;
-
--- deadlock
+  forall l: 0..LABELS - 1 do s.status[l] != FREE | unheld(l) end;
 
 invariant "back end drains"
-  drains();
+  s.phase != 0 | drains();
