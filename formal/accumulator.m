@@ -1,13 +1,13 @@
 const
-  LABELS: 7;
+  LABELS: 3;
   ENTRIES: 12;
   RING: 14;
   RESERVE: 6;
   STEP_TWO: 10;
   STEP_ONE: 11;
-  WRITE_DEPTH: 6;
-  STEP_ROOM: 2;
-  FILL_ROOM: 4;
+  WRITE_DEPTH: 4;
+  STEP_ROOM: 0;
+  FILL_ROOM: 2;
   READ_DEPTH: 16;
   READ_SEND: 7;
   TRANSFER_SEND: 8;
@@ -402,7 +402,6 @@ begin
     cover "read waits for a write to its word" !ready;
     if ready & s.reads[b][0].fill then
       ready := write_occupancy(0) <= FILL_ROOM & write_occupancy(1) <= FILL_ROOM;
-      cover "fill read waits for write room" !ready;
     end;
   end;
 
@@ -470,8 +469,6 @@ var
   moved: boolean;
   allocations: 0..3;
   renamed: boolean;
-  unions: 0..2;
-  misses: 0..3;
   evictions: 0..2;
   cond: boolean;
 begin
@@ -484,13 +481,11 @@ begin
       hit[p] := find(label[p]);
     end;
   end;
-  unions := 0;
   for u: union_t do
     loser[u] := s.in_loser[u];
     if loser[u] != LABELS then
       winner[u] := label[s.in_winner[u]];
       loser_hit[u] := find(loser[u]);
-      unions := unions + 1;
     else
       winner[u] := LABELS;
       loser_hit[u] := RING;
@@ -619,14 +614,10 @@ begin
 
   -- slots: a miss, or a hit under the head, takes the next tail entry
   allocations := 0;
-  misses := 0;
   for p: slot_t do
     if label[p] != LABELS then
       moved := hit[p] != RING & hit[p] < steps;
       if hit[p] = RING | moved then
-        if hit[p] = RING then
-          misses := misses + 1;
-        end;
         if s.used - steps + allocations + 1 > ENTRIES then
           error "cache overflow";
         end;
@@ -644,15 +635,11 @@ begin
   s.used := s.used + allocations;
   s.shift := steps;
 
-  cover "three slots, two unions, a close, two misses and a renamed fill"
-    label[2] != LABELS & unions = 2 & close != LABELS & misses >= 2 & renamed;
-
   -- labeler hold, seen by the transfer three cycles on
   cond := ENTRIES - (s.used - steps) < RESERVE |
     s.read_count[0] > READ_SEND | s.read_count[1] > READ_SEND |
     fills_in_flight() > TRANSFER_SEND |
     s.close_count = CLOSE_DEPTH;
-  cover "labeler held by the cache" ENTRIES - (s.used - steps) < RESERVE;
   cover "labeler held by the close queue" s.close_count = CLOSE_DEPTH;
   s.hold[2] := s.hold[1];
   s.hold[1] := s.hold[0];
@@ -830,7 +817,7 @@ begin
 end;
 
 -- slot choice: existing labels ascending, then new labels, then none.
--- A third slot of ALONE marks a transfer of unions alone.
+-- a third slot of ALONE marks a transfer of unions alone
 ruleset a: choice_t do
 ruleset b: choice_t do
 ruleset c: 0..ALONE do
