@@ -117,30 +117,52 @@ Rules fixed by the labeler model:
 Accumulator model
 -----------------
 
-``formal/accumulator.m`` models the messages between the labeler, the
-cache and the two banks, taken one at a time in any order that the
-channels allow. The labeler sends beams (a new label, or an update of a
-winner with up to two unions into it), cycles that carry one union and no
-beam, column ends and closes. Unions and updates wait in queues that are
-renamed by every union at the input. The cache takes one operation a step
-in the design's order: a loser part that has come back from its bank, then
-a union, then the close at the head, then an update. Each bank runs its
-jobs one at a time in order, with any delay.
+``formal/accumulator.m`` models the accumulator of the specification's
+Accumulator section cycle by cycle, with the labeler as its environment.
+A cycle is one firing of the rule ``unions and cycle``, after ``slots`` (and
+``watch``, when no update is watched) have chosen the cycle's transfer. In
+each cycle the model takes these steps in order:
 
-A miss takes no fill, as in the design. It allocates an entry started from
-the update, so a record can be split between its cache entry and its bank
-word, and a bit for each label tells that the bank holds a part. The
-victim goes to its bank as a write-back that reads the word and merges
-into it when the bit is set, and that writes it plainly otherwise. A union
-combines a cached loser into a cached winner, or retags the loser's entry
-when the winner is not cached. A loser with a bank part is read into the
-transfer slot of its bank, and the part comes back as an ordinary update
-of the winner, renamed by every union that the winner loses meanwhile. A
-close takes the cached part and, when the bank holds a part, reads it and
-combines the two. Transfer data that no transfer waits for, close data for
-a label that is not closing, an update or transfer return for a label that
-is not an open root, and a merge with a bank word that holds no record are
-errors.
+#. Stage 2 reads every entry through the selects registered in the cycle
+   before, combines each slot's old part, its update and its losers' parts,
+   and writes the result. It also reads the parts of evicted entries into
+   their queued write jobs and the parts of closed entries into the close
+   queue. The entries that the head stepped over then leave the ring.
+#. Data read from a bank in the cycle before reaches its fill or its close
+   queue entry.
+#. Each bank makes one access: the write of a read, combine and write in
+   progress, else the head of the read queue unless a queued or unfinished
+   write names its word (a fill only while both write queues have room),
+   else the head of the write queue.
+#. Stage 1 looks up the three slots, the two losers and the close in hand,
+   takes the head steps, queues the jobs in stored map order (writes of
+   evicted entries, writes of returned fills, fills, the close read),
+   renames fill destinations, makes holes of losers' and closes' entries,
+   allocates tail entries and registers the selects. It then computes the
+   labeler hold.
+#. The close queue sends its head record once the record is complete, and
+   its label goes back to the labeler.
+
+The ring is held with the head at offset 0, so that states that differ only
+in the head position are one state. Tags are written in stage 1 and parts
+in stage 2, so a part is always read one cycle after the lookup that
+selected it.
+
+The labeler sends beams of up to three slots, each an open label, a new
+label or nothing, with up to two unions. The winner of a union is a slot
+label and the loser an open root with a larger number that is in no slot.
+It also sends transfers of unions alone and closes one a cycle in ascending
+label order. A column end closes every open root that no slot has named
+since the last column end and frees each loser once nothing in the
+accumulator names it.
+
+Data are checked with a watched update. While no update is watched, the
+labeler can mark one update of a beam, and the model follows the cluster
+that holds it through every union. Every part (an entry, a bank word, a
+queued write, a fill or a close record) holds the number of watched updates
+that it contains. The accumulator never decides on record contents, so an
+update that is lost or counted twice anywhere is lost or counted twice when
+it is the watched one, and the checker tries every choice of that update.
 
 .. list-table:: Accumulator model sizes
    :header-rows: 1
@@ -150,100 +172,131 @@ errors.
      - model
    * - labels
      - 511
-     - 3, labels 0 and 2 in bank 0
+     - 3 (2 in bank 0)
    * - cache entries
      - 32
-     - 2
-   * - update queues
-     - one for each plane
-     - 1 entry
-   * - union queue
+     - 12
+   * - free entries for the labeler to send
+     - 6
+     - 6
+   * - head steps over two, over one
+     - free count 10 or less, 11
+     - free count 10 or less, 11
+   * - write queue, each bank
      - 8
+     - 4
+   * - write jobs queued or in flight for a head step, for a fill read
+     - 4, 6
+     - 0, 2
+   * - read queue, each bank, and jobs for the labeler to send
+     - 16, 7
+     - 16, 7
+   * - transfer table and fills for the labeler to send
+     - 16, 8
+     - one fill a bank word, 8
+   * - close queue
+     - 4
      - 2
-   * - bank job queue
-     - 2 a bank
-     - 2 a bank
-   * - transfer slots
-     - 1 a bank
-     - 1 a bank
-   * - closes in flight
-     - 2
-     - 1
    * - record
      - 128 bits
-     - member count up to 4
+     - count of watched updates, 0 to 2
+
+The free count thresholds are numbers of free entries, not fractions of the
+cache, and the 6 entries that the labeler needs are the two transfers of
+three slots that still arrive after the hold is computed. A cache of 12
+entries keeps all three numbers unchanged. The write queue keeps both
+margins: a head step leaves room for the two steps of a cycle and two
+returning fill writes, and a fill read leaves room for the returning writes
+of fills read in both banks in one cycle. Depth 4 with limits 0 and 2 keeps
+these margins of 4 and 2 jobs. The read queue and the transfer table keep
+the design's numbers. With 3 labels they never hold more than 3 jobs or
+fills, so those two hold conditions are never met in the model, and
+neither is the cache's, since 3 labels and their holes never leave fewer
+than 6 entries free. The close queue rule (a free entry) does not depend
+on the depth.
 
 The model checks:
 
-* Ownership. The cache holds at most two entries and one entry a label.
-  A free label has no entry, bank part, queued operation, transfer or
-  close, and a new label has no entry, bank part or close read waiting. An
-  older write-back or transfer read of a reused label may still wait in its
-  bank, ahead of every job of the new cluster.
-* Data. A close record, the cached part plus the bank part, equals the sum
-  of the cluster's members, loser records included, and no part overflows.
-* Order. Every queued update, queued union winner and transfer target is
-  an open root, so every rename has been applied. A lost label keeps a
-  cached or bank part only while its union waits, and every open root has a
-  part somewhere.
-* Deadlock. From every state, with no further input, the cache steps in the
-  design's order and the banks empty the back end within 16 steps. This is
-  checked in each state and takes the place of a liveness property.
+* Ownership. A part moves only by the read that consumes it. An entry,
+  bank word or write job read with no part, a plain write over a bank word
+  that holds a part, a read, combine and write of an empty word, an entry
+  written over a part, two fills of one bank word, and fill or close data
+  that no job waits for are errors. A label that is freed or handed out as
+  a new label is named by no entry, stored bit, bank word, job, fill or
+  close, so no label is reused while its close is queued.
+* Data. A close record holds the watched update exactly once when its
+  cluster holds it, and never otherwise. A part that would hold it twice
+  is an error at once.
+* Order. Close records leave in the order in which the labeler sent the
+  closes.
+* Overflow. The cache, the write queues and the read queues never overflow.
+* Deadlock. From every state, with no further beams, the accumulator
+  drains within 24 cycles: no job, fill, close or hold remains. This is
+  checked in each state, so the labeler is never held forever.
 
-Cover points, each of which fails the run when it is not hit, show that a
-victim is merged with its bank part, that a loser part is read behind its
-own write-back, that a loser part follows a later union and allocates a new
-entry, that a close combines cached and bank parts, that a label is reused
-while an old job for it waits, and that two unions and a miss meet in one
-beam.
+Cover points, each of which fails the run when it is not hit, show a hit
+under the head moving to the tail, a step stopped at a loser or a close, a
+step waiting for write room, two evictions in one cycle, an eviction and a
+returned fill merging with their bank words, a read waiting for a write to
+its word, a union of two missing labels, a fill destination renamed, a
+close waiting for a fill, a close combining cached and bank parts, and the
+labeler held by the close queue.
 
-The model leaves out record fields other than the member count, the second
-and third plane of a beam and the slots that merge a plane's updates, the
-output streams and their back-pressure, and the bank port's pipeline
-(read, then merge and write), which takes one job at a time here. The cuts
-made to finish within five minutes leave out the following:
+The smallest size at which three slots, two unions, a close and two misses
+meet in one cycle while a fill is in flight for a label that loses has 7
+labels: three slot labels, two losers, the close and the fill's bank word.
+At that size the model did not finish within five minutes (see Results),
+nor at 6, 5 or 4 labels, so it is cut to 3 labels and a write queue of 4.
+The cut leaves out the following, and each is a directed testbench case:
 
-* Labels are cut to three and the member count to four, which is the
-  smallest size at which a loser part follows a later union. A cluster
-  never has more than four members, so a record that would need a fifth is
-  not reached.
-* One update waits at a time, so the case where updates of one label from
-  different planes wait in separate queues is not checked.
-* A cycle with a union and no beam carries one union, not two.
-* The victim is the lowest-numbered cached label whose bank has job room,
-  where the design uses round robin.
-* The close head is the lowest-numbered waiting label, where the design
-  keeps the labeler's order, and one close is in flight instead of two.
-* A loser is freed at a column end only after its union has left the
-  queue. The design's union queue drains within a few cycles, far inside a
-  256-cycle column, so this is assumed here rather than checked.
+* every cycle that needs more than three labels: a beam of three slots with
+  a union or a close, two unions with a second slot, and the collision
+  cycle above,
+* a fill read waiting for write room, which is not reached at this size,
+* the labeler held by the cache, the read queues or the transfer table,
+  which 3 labels never fill.
 
-Rules fixed by the accumulator model:
+The model also leaves out the merge records and the record stream's
+back-pressure, the record fields and the combine logic, and the free FIFO
+of the labeler (new labels are the lowest free ones). Slots hold existing
+labels in ascending order ahead of new labels, so slot order is not varied.
+A loser is freed at a column end only once no job, fill or entry names its
+bank word. The design frees it two columns after its union, at least 512
+cycles, which the queues drain far within, so this is assumed rather than
+checked.
 
-#. A miss allocates an entry from the update with no bank read. The
-   victim's bank bit is set when its write-back is queued, so a later
-   eviction of the same label merges with the word instead of overwriting
-   it.
-#. A union clears the loser's bank bit when it queues the transfer read,
-   and a close clears it when it queues the close read, so a reused label
-   starts with no bank part.
-#. A union waits while the transfer slot of its loser's bank is busy, and
-   a returned part goes ahead of every queued operation. A union or close
-   that needs a bank job waits for room in that bank's queue.
-#. Jobs of one bank run in order, so a transfer or close read that follows
-   a write-back of the same label reads the merged word.
-#. The transfer slot's target is renamed by every union, as are the
-   queued updates and the winners of queued unions.
-#. A close waits until no queued update, queued union or transfer names
-   its label.
+Rules fixed by the accumulator model, where the specification leaves the
+choice open:
+
+#. The labeler hold is computed in stage 1 after the cycle's allocations
+   and head steps, and stops the transfer three cycles later, so two
+   transfers still arrive. Every hold condition takes the same delay, and
+   a held labeler sends no close either. The close queue holds the labeler
+   when it is full after the cycle.
+#. A step over a hole, or over an entry that a slot moves to the tail,
+   never waits for write room. A second eviction in a cycle counts the
+   first one's job.
+#. Write jobs in flight are fills that have been read and whose write is
+   not yet queued. They count against both banks, because the destination
+   can be renamed after the read.
+#. Every job is queued in stage 1, in stored map order. The part of an
+   eviction joins its job in stage 2 of the next cycle, ahead of that
+   cycle's bank access.
+#. Data read in a cycle returns in the next, and a returned fill queues its
+   write in stage 1 of that cycle. Two fills returning together queue
+   their writes in bank order.
+#. The transfer table holds at most one fill a bank word, since the stored
+   bit is cleared when the fill is queued.
 
 Results
 -------
 
 Both models were run with ``make model`` on two threads, with other work
-running on the machine and a limit of five minutes each. Both finished
-with no error and every cover point hit. Repeated runs took 161 to 190 s for the
-labeler and 120 to 138 s for the accumulator, depending on the load.
+running on the machine and a limit of five minutes each. The labeler's runs
+took 161 to 190 s, depending on the load. The accumulator rows below the
+first two are runs of the current model at the sizes named, made while it
+was cut down. Each row that did not finish had found no error when it was
+stopped.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -256,18 +309,41 @@ labeler and 120 to 138 s for the accumulator, depending on the load.
      - 4.4 million
      - 290 s
      - not finished
-   * - accumulator with fills (before)
-     - 10.5 million
-     - 280 s
-     - not finished
    * - labeler, 4 labels, progress bound
      - 1.47 million
      - 190 s
      - no error
-   * - accumulator without fills, 3 labels
-     - 2.04 million
-     - 138 s
+   * - accumulator, 7 labels, record counts to 3, four threads
+     - 12.8 million
+     - 300 s
+     - not finished
+   * - accumulator, 7 labels, watched update
+     - 9.6 million
+     - 290 s
+     - not finished
+   * - accumulator, 6 labels
+     - 7.6 million
+     - 290 s
+     - not finished
+   * - accumulator, 4 labels, four threads
+     - 7.3 million
+     - 290 s
+     - not finished
+   * - accumulator, 3 labels, write queue 6, four threads
+     - 5.3 million
+     - 290 s
+     - not finished
+   * - accumulator, 4 labels, write queue 4
+     - 4.4 million
+     - 290 s
+     - not finished
+   * - accumulator, 3 labels, write queue 4
+     - 2.80 million
+     - 208 s
      - no error
+
+The last row is ``make model`` on the committed model: 2,797,735 states and
+5,651,501 rules fired in 208 s, with every cover point hit.
 
 ``make model-faults`` applies each patch in ``tests/faults`` whose name
 begins with ``model_`` to a copy of the models and passes only when the
@@ -283,8 +359,15 @@ checker reports the error named on the patch's ``expect:`` line.
      - the compare stage passes no renames to the beam in the find stage
      - find gives a label that is not the root (2,138 states)
    * - ``model_accumulator_transfer_not_renamed``
-     - a union does not rename the transfer slot
-     - invariant "renames applied" (491,732 states)
+     - a union does not rename the transfer slot of the earlier model
+     - does not apply to the current model
+
+The accumulator's patch was written for the model of the accumulator that
+performed one operation a cycle, and ``make model-faults`` fails at it
+until it is rewritten. The same fault in the current model, a union that
+does not rename the destination of a fill in flight, was run by hand on a
+copy and reported "close record is not the sum of its updates" after
+291,106 states.
 
 Counterexamples
 ---------------
@@ -299,11 +382,18 @@ into Y. Beam b, back to back, links only (c-2, b+1). Its find reads X as a
 root in the cycle of the union, and without the forwarded pair it would
 take label X, which has lost.
 
-Transfer not renamed (accumulator, with the rename of the transfer slot
-deliberately left out). Record 2 has a part in bank 0, which in the model
-takes a few closed and reused clusters to arrange. A cycle with no beam
-joins 2 into 1, and the union queues the read of that part into the
-transfer slot of bank 0. Before the bank answers, another cycle joins 1
-into 0. The returned part must be added to record 0, because record 1 has
-lost and will never close. Without the rename the slot still names 1, and
-the check stops it with a transfer target that is not an open root.
+Fill destination not renamed (accumulator, with the rename of fill
+destinations deliberately left out). Cycle 1 brings a beam of three new
+labels 0, 1 and 2, and the update of label 2 is watched. Cycle 2 brings
+labels 0, 1 and 2 again, and the head steps over the entries of 0 and 1,
+which move to the tail. In cycle 3 a beam of labels 0 and 1 arrives, the
+head evicts label 2 and a plain write of its part is queued to bank 0.
+Cycle 4 brings a beam of 0 and 1 that joins 2 into 1. Bank 0 writes the
+word of 2 in that cycle, and the union queues a fill of that word with
+destination 1. Cycle 5 brings a beam of 0 that joins 1 into 0 while the
+fill is read. The returned part must be written to the word of 0, but
+without the rename it goes to the word of 1, which has lost. Two column
+ends close 0, and its record lacks the watched update.
+
+The current model found no failure of the specification's rules at the size
+that finished, so it adds no counterexample of its own.
