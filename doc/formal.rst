@@ -337,6 +337,10 @@ stopped.
      - 4.4 million
      - 290 s
      - not finished
+   * - accumulator, 4 labels, write queue 4, four threads
+     - 34 million
+     - 1,500 s
+     - not finished
    * - accumulator, 3 labels, write queue 4
      - 2.80 million
      - 208 s
