@@ -79,8 +79,7 @@ order and each may be applied alone. While a reset is low the ports behind it ac
      - Minimum low time
      - Alone
    * - ``rst_core_n``
-     - 4 ``clk_core`` and 2 ``clk_fabric`` cycles, and 2 ``tck`` cycles with ``tck`` running where the
-       TAP is used without ``trst_n``
+     - 4 ``clk_core`` and 2 ``clk_fabric`` cycles
      - Clears the pipeline, counters and memory test. The block sends its configuration to the core
        again, follows the enable level and resumes at the next ``echo_sof``. Data in flight and open
        clusters are lost, and no close records are sent for them.
@@ -93,12 +92,10 @@ order and each may be applied alone. While a reset is low the ports behind it ac
      - one ``tck`` period
      - Resets the TAP and the TCK ends of its crossings. A memory test that is running continues.
 
-The other domains see a core reset through synchronizers, and each must sample it to clear its end of
-the crossings. A core reset that the TCK domain misses (shorter than two ``tck`` cycles, or while ``tck``
-is stopped) leaves the TAP's memory test status reading busy after the TAP has started a test, until
-``trst_n`` (see :doc:`interface`). The chip should therefore assert ``trst_n`` with every core reset, or
-at least once after it before the TAP is used. At power-up all three resets are asserted together and
-released after the clocks run.
+The other domains see a core reset through synchronizers. A core reset that the TCK domain misses
+(shorter than two ``tck`` cycles, or while ``tck`` is stopped) needs no ``trst_n``: the TAP's memory
+test status recovers from the first status copy that it takes after the reset (see :doc:`interface`).
+At power-up all three resets are asserted together and released after the clocks run.
 
 .. list-table::
    :header-rows: 1

@@ -896,6 +896,15 @@ frames (a column of invalid returns stands for a frame start), the slot read and
 FIFO and output back-pressure, and the accumulator, which returns a closed label after any delay. In
 the model a third table read is made with the first two and held for its stall cycle.
 
+The accumulator's cache is modelled cycle by cycle in the same way, with the slots, both stages and their
+registered selects, the ring with its head steps and holes, the stored map, fills with their renamed
+destinations, the close queue, the bank queues and the labeler's hold. Data is followed as one watched
+update, which every close record must hold exactly once if its cluster owns it. The model must stop
+within five minutes, and only 3 labels with a write queue of 4 do so (2.8 million states), so the case in
+which three slots, two unions, a close and two misses meet in one cycle with a fill in flight is not
+reached by it and is left to the testbench. :doc:`formal` gives the sizes, the cuts and the decisions
+that the model had to make.
+
 Floorplan
 ---------
 
