@@ -40,9 +40,10 @@ module mec_accumulator
   record_t [PLANES-1:0] slot_update;
   logic [1:0][PLANES-1:0] union_slot;
 
-  // close in hand
+  // closes in hand
   logic hold_valid;
   label_t hold_label;
+  logic [1:0] hold_count;
   logic hold_waits;
   logic close_take;
 
@@ -125,19 +126,23 @@ module mec_accumulator
 
   assign close_take = hold_valid && !hold_waits && 32'(close_count) + 32'(close2_valid) < CLOSES
                       && 32'(read_count[hold_label[0]]) <= 6;
-  assign close_ready = !hold_valid;
+  assign close_ready = hold_count != 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      hold_valid <= 1'b0;
-      hold_label <= '0;
-    end else if (!hold_valid) begin
-      hold_valid <= close_valid;
-      hold_label <= close_label;
-    end else if (close_take) begin
-      hold_valid <= 1'b0;
-    end
-  end
+  mec_stream_fifo #(
+    .WIDTH(LABEL_WIDTH),
+    .DEPTH(2)
+  ) u_closes (
+    .clk(clk),
+    .reset_n(reset_n),
+    .push_first(close_valid && close_ready),
+    .data_first(close_label),
+    .push_second(1'b0),
+    .data_second('0),
+    .pop(close_take),
+    .head(hold_label),
+    .head_valid(hold_valid),
+    .count(hold_count)
+  );
 
   // writes queued or on their way, per bank; returning fills are counted against both banks
   always_comb begin

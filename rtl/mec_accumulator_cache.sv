@@ -78,7 +78,9 @@ module mec_accumulator_cache
   logic [1:0][PLANES-1:0] union2_slot;
   logic [1:0] loser2_hit;
   logic [1:0][ENTRIES-1:0] loser2_read;
-  logic [1:0][ENTRIES-1:0] evict2_read;
+  logic head_odd;
+  logic [1:0] parity_step;
+  logic [1:0][ENTRIES/2-1:0] evict2_read;
   logic close2_hit;
   logic [ENTRIES-1:0] close2_read;
   record_t [PLANES-1:0] slot2_old;
@@ -136,6 +138,16 @@ module mec_accumulator_cache
         end
       end
     end
+  end
+
+  // the two steps fall on an even and an odd entry, so each eviction read covers half the entries
+  always_comb begin
+    head_odd = 1'b0;
+    for (int e = 1; e < ENTRIES; e += 2) begin
+      head_odd = head_odd | head[e];
+    end
+    parity_step[0] = head_odd;
+    parity_step[1] = !head_odd;
   end
 
   // misses and hits under the head take tail entries in slot order
@@ -209,9 +221,11 @@ module mec_accumulator_cache
         loser2_hit[u] <= loser_hit[u] != '0;
         loser2_read[u] <= loser_hit[u];
       end
-      for (int k = 0; k < 2; k++) begin
-        evict_valid[k] <= step_take[k] && step_valid[k] && !step_moved[k];
-        evict2_read[k] <= step_select[k];
+      for (int j = 0; j < 2; j++) begin
+        evict_valid[j] <= step_take[parity_step[j]] && step_valid[parity_step[j]] && !step_moved[parity_step[j]];
+        for (int i = 0; i < ENTRIES / 2; i++) begin
+          evict2_read[j][i] <= step_select[parity_step[j]][2 * i + j];
+        end
       end
       close2_hit <= close_hit != '0;
       close2_read <= close_hit;
@@ -224,7 +238,9 @@ module mec_accumulator_cache
     end
     slot2_update <= slot_update;
     union2_slot <= union_slot;
-    evict_label <= step_label;
+    for (int j = 0; j < 2; j++) begin
+      evict_label[j] <= step_label[parity_step[j]];
+    end
   end
 
   // stage 2 reads through the registered selects
@@ -249,8 +265,8 @@ module mec_accumulator_cache
     end
     for (int k = 0; k < 2; k++) begin
       evict_data[k] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        evict_data[k] = evict_data[k] | (data[e] & {$bits(record_t){evict2_read[k][e]}});
+      for (int i = 0; i < ENTRIES / 2; i++) begin
+        evict_data[k] = evict_data[k] | (data[2 * i + k] & {$bits(record_t){evict2_read[k][i]}});
       end
     end
     close_data = '0;
