@@ -443,6 +443,8 @@ Tags are written in stage 1, so the next cycle's lookups already see this cycle'
 closes and evictions. Stage 2 reads each entry through its registered select, combines the slot's old
 part (or the empty record after an allocation), its merged update and the parts of its losers in one
 four-input combine, and writes the result. It also reads the parts of evicted entries and of closes.
+The two entries that the head steps over in a cycle are always one even and one odd entry, so each of
+the two eviction reads selects among 16 entries.
 Because stage 2 reads, combines and writes in one cycle, an entry updated by two successive beams is
 read after its write and no bypass is needed. The lookup of a loser is made in stage 1 with the others,
 and its part is read in stage 2 through the registered select. The tags and ring rules also make every
@@ -468,8 +470,8 @@ same cycle has just queued.
 Close and merge records
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The accumulator takes one close a cycle into stage 1, in the order the labeler sends them, while no fill
-in the transfer table names the label as its destination. Stage 1 finds the label's entry and makes it
+Closes from the labeler wait in a buffer of two. The accumulator takes one a cycle into stage 1, in the
+order the labeler sends them, while no fill in the transfer table names the label as its destination. Stage 1 finds the label's entry and makes it
 a hole, and stage 2 reads its part into the close queue (four entries). When the label's stored bit is
 set, a close read of its bank word is queued and its data is combined with the cached part when it
 returns. Records leave the close queue in order, so close records keep the labeler's ascending label
@@ -499,20 +501,25 @@ read only while both write queues have room for its returning write.
      - Room required
    * - free cache entries
      - 32
-     - at least 6 after the cycle's allocations for the labeler to send (two beams of three slots may
-       still arrive)
+     - at least 6 after the cycle's allocations and steps for the labeler to send (two beams of three
+       slots may still arrive)
    * - write queue, each bank
      - 8
      - at most 4 jobs queued or in flight for a head step, at most 6 for a fill read
    * - read queue, each bank
      - 16
-     - at most 7 jobs for the labeler to send (four beams of two fills and one close may still arrive)
+     - at most 6 jobs for the labeler to send, and for a close to enter stage 1 (four beams of two
+       fills and two closes may still arrive)
    * - transfer table
      - 16
      - at most 8 fills in flight for the labeler to send
    * - close queue
      - 4
-     - a free entry for a close to enter stage 1
+     - a free entry, counting the close in stage 2, for a close to enter stage 1
+
+The writes in flight of a bank are its evictions entering the write queue in the cycle and every fill read
+returning in the cycle, whatever its destination. The counts are taken at the start of the cycle. The
+room for the labeler is registered, so a shortage in one cycle holds the labeler in the next.
 
 A cycle in which one of these holds the labeler counts as bank credit (K), the only stall that the
 accumulator causes. The labeled echo stream never waits for the accumulator. Beyond one evicting miss
