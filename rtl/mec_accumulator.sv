@@ -54,6 +54,7 @@ module mec_accumulator
   label_t [1:0] evict_label;
   record_t [1:0] evict_data;
   record_t close_data;
+  logic cache_settled;
 
   // stage 2
   logic stage2_valid;
@@ -174,7 +175,8 @@ module mec_accumulator
     .evict_valid(evict_valid),
     .evict_label(evict_label),
     .evict_data(evict_data),
-    .close_data(close_data)
+    .close_data(close_data),
+    .settled(cache_settled)
   );
 
   always_ff @(posedge clk) begin
@@ -390,6 +392,6 @@ module mec_accumulator
                 && 32'(read_count[0]) <= 6 && 32'(read_count[1]) <= 6;
 
   assign idle = !beam_valid && union_valid == '0 && !stage2_valid && !close2_valid && !hold_valid
-                && transfer_valid == '0 && port_idle == '1 && close_empty;
+                && transfer_valid == '0 && port_idle == '1 && close_empty && cache_settled;
 
 endmodule

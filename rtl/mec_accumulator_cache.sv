@@ -19,7 +19,8 @@ module mec_accumulator_cache
   output logic [1:0] evict_valid,
   output label_t [1:0] evict_label,
   output record_t [1:0] evict_data,
-  output record_t close_data
+  output record_t close_data,
+  output logic settled
 );
 
   localparam int COUNT = $clog2(ENTRIES) + 1;
@@ -60,6 +61,7 @@ module mec_accumulator_cache
   logic [1:0] step_take;
   logic [ENTRIES-1:0] stepped;
   logic [1:0] step_moved;
+  logic [PLANES-1:0][1:0] slot_under_step;
   logic [1:0] steps;
 
   // allocation at the tail
@@ -129,11 +131,13 @@ module mec_accumulator_cache
   assign stepped = (step_take[0] ? step_select[0] : '0) | (step_take[1] ? step_select[1] : '0);
   assign steps = {1'b0, step_take[0]} + {1'b0, step_take[1]};
 
+  // hits under the head are found beside the step decision, off its path
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       step_moved[k] = 1'b0;
       for (int s = 0; s < PLANES; s++) begin
-        if ((slot_hit[s] & step_select[k]) != '0) begin
+        slot_under_step[s][k] = (slot_hit[s] & step_select[k]) != '0;
+        if (slot_under_step[s][k]) begin
           step_moved[k] = 1'b1;
         end
       end
@@ -158,7 +162,7 @@ module mec_accumulator_cache
   always_comb begin
     allocations = '0;
     for (int s = 0; s < PLANES; s++) begin
-      move[s] = (slot_hit[s] & stepped) != '0;
+      move[s] = (slot_under_step[s][0] && step_take[0]) || (slot_under_step[s][1] && step_take[1]);
       allocate[s] = slot_valid[s] && (slot_hit[s] == '0 || move[s]);
       allocate_select[s] = tail_ahead[allocations];
       allocations = allocations + 2'(allocate[s]);
@@ -166,6 +170,9 @@ module mec_accumulator_cache
   end
 
   assign free_next = free - COUNT'(allocations) + COUNT'(steps);
+
+  // the head still steps with no beam coming, so the cache is at rest only when no step is due or reading
+  assign settled = budget == 2'd0 && evict_valid == '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
