@@ -27,7 +27,6 @@ module mec_label_close
   logic [5:0][31:0] found_tree;
   logic [5:0][31:0] two_tree;
   logic [5:0][31:0][4:0] index_tree;
-  logic pace;
 
   // the close taken last cycle leaves the state only now
   always_comb begin
@@ -39,9 +38,7 @@ module mec_label_close
 
   // closes of the group in hand
   assign group_bits = closing[group_index * 32 +: 32] & ~leaving;
-  // closes leave at most every second cycle, because a burst of them at the start of a
-  // column holds the accumulator off the beams
-  assign load = (!close_valid || close_ready) && !pace;
+  assign load = !close_valid || close_ready;
   assign pending_any = closing != '0;
 
   // lowest set bit and whether there is a second, as trees of pairs
@@ -91,9 +88,7 @@ module mec_label_close
       close_label <= '0;
       take_valid <= 1'b0;
       take_label <= '0;
-      pace <= 1'b0;
     end else begin
-      pace <= load && found;
       if (close_ready) begin
         close_valid <= 1'b0;
       end
