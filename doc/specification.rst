@@ -418,10 +418,11 @@ the entries from head to tail. The reference model mirrors the following rules e
    the label's stored bit is set and a plain write (one cycle) when it is clear, and the bit is set.
 #. A step is not taken over an entry whose label loses or closes in the same cycle. The entry becomes a
    hole and is freed by a later step.
-#. A slot (below) whose label is not in the cache, or is held in an entry that the head steps over in
-   the same cycle, takes a tail entry. The k-th such slot of the cycle, in slot order, takes the k-th
-   entry from the tail. A hit on an entry under the head therefore moves the part to the tail without a
-   bank access.
+#. A slot (below) whose label is not in the cache, or is held in an entry that the head may step over
+   in the cycle (the first entry from the head when the free count is 11, the first two when it is 10
+   or less), takes a tail entry, whether or not the step waits. The k-th such slot of the cycle, in slot
+   order, takes the k-th entry from the tail. A hit near the head therefore moves the part to the tail
+   without a bank access, and the entry it leaves becomes a hole.
 
 Every other hit updates its entry in place, and a cluster that lives and closes in the cache never
 touches a bank.

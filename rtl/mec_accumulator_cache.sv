@@ -62,6 +62,8 @@ module mec_accumulator_cache
   logic [ENTRIES-1:0] stepped;
   logic [1:0] step_moved;
   logic [PLANES-1:0][1:0] slot_under_step;
+  logic [1:0] window;
+  logic [ENTRIES-1:0] moved;
   logic [1:0] steps;
 
   // allocation at the tail
@@ -131,7 +133,12 @@ module mec_accumulator_cache
   assign stepped = (step_take[0] ? step_select[0] : '0) | (step_take[1] ? step_select[1] : '0);
   assign steps = {1'b0, step_take[0]} + {1'b0, step_take[1]};
 
-  // hits under the head are found beside the step decision, off its path
+  // a hit on an entry that the head may step over moves it to the tail, whether or not the step waits,
+  // so that the allocation does not hang on the step decision
+  assign window[0] = budget != 2'd0;
+  assign window[1] = budget == 2'd2;
+  assign moved = (step_moved[0] && window[0] ? step_select[0] : '0) | (step_moved[1] && window[1] ? step_select[1] : '0);
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       step_moved[k] = 1'b0;
@@ -162,7 +169,7 @@ module mec_accumulator_cache
   always_comb begin
     allocations = '0;
     for (int s = 0; s < PLANES; s++) begin
-      move[s] = (slot_under_step[s][0] && step_take[0]) || (slot_under_step[s][1] && step_take[1]);
+      move[s] = (slot_under_step[s][0] && window[0]) || (slot_under_step[s][1] && window[1]);
       allocate[s] = slot_valid[s] && (slot_hit[s] == '0 || move[s]);
       allocate_select[s] = tail_ahead[allocations];
       allocations = allocations + 2'(allocate[s]);
@@ -182,7 +189,7 @@ module mec_accumulator_cache
       tail <= ENTRIES'(1);
       count <= '0;
     end else begin
-      valid <= valid & ~leaving & ~stepped;
+      valid <= valid & ~leaving & ~stepped & ~moved;
       for (int s = 0; s < PLANES; s++) begin
         for (int e = 0; e < ENTRIES; e++) begin
           if (allocate[s] && allocate_select[s][e]) begin
