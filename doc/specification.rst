@@ -446,6 +446,7 @@ part (or the empty record after an allocation), its merged update and the parts 
 four-input combine, and writes the result. It also reads the parts of evicted entries and of closes.
 The two entries that the head steps over in a cycle are always one even and one odd entry, so each of
 the two eviction reads selects among 16 entries.
+
 Because stage 2 reads, combines and writes in one cycle, an entry updated by two successive beams is
 read after its write and no bypass is needed. The lookup of a loser is made in stage 1 with the others,
 and its part is read in stage 2 through the registered select. The tags and ring rules also make every
@@ -472,8 +473,10 @@ Close and merge records
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Closes from the labeler wait in a buffer of two. The accumulator takes one a cycle into stage 1, in the
-order the labeler sends them, while no fill in the transfer table names the label as its destination. Stage 1 finds the label's entry and makes it
-a hole, and stage 2 reads its part into the close queue (four entries). When the label's stored bit is
+order the labeler sends them, while no fill in the transfer table names the label as its destination.
+The last update or union of a closing label is at least a column older than its close, so only a fill
+can still be on its way to it. Stage 1 finds the label's entry and makes it a hole, and stage 2 reads
+its part into the close queue (four entries). When the label's stored bit is
 set, a close read of its bank word is queued and its data is combined with the cached part when it
 returns. Records leave the close queue in order, so close records keep the labeler's ascending label
 order within a column, and the label is returned to the labeler's free list only after its close beat
