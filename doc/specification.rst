@@ -473,9 +473,11 @@ Close and merge records
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Closes from the labeler wait in a buffer of two. The accumulator takes one a cycle into stage 1, in the
-order the labeler sends them, while no fill in the transfer table names the label as its destination.
-The last update or union of a closing label is at least a column older than its close, so only a fill
-can still be on its way to it. Stage 1 finds the label's entry and makes it a hole, and stage 2 reads
+order the labeler sends them. A close waits while a fill in the transfer table names the label as its
+destination, while stage 2 holds a union with the label as winner (whose fill or rename is still being
+queued), and while stage 1 or the labeler's offered transfer names the label as a return's label or a
+winner. The last of these matters at a frame end, where every open cluster closes right after the last
+beam, and the labeler can send that beam's closes while the beam itself waits for room. Stage 1 finds the label's entry and makes it a hole, and stage 2 reads
 its part into the close queue (four entries). When the label's stored bit is
 set, a close read of its bank word is queued and its data is combined with the cached part when it
 returns. Records leave the close queue in order, so close records keep the labeler's ascending label

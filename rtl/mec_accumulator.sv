@@ -11,6 +11,10 @@ module mec_accumulator
   input  labeled_t beam,
   input  logic [1:0] union_valid,
   input  union_t [1:0] union_pair,
+  input  logic offer_valid,
+  input  label_t [PLANES-1:0] offer_label,
+  input  logic [1:0] offer_union_valid,
+  input  union_t [1:0] offer_union,
   input  logic close_valid,
   input  label_t close_label,
   output logic close_ready,
@@ -115,11 +119,25 @@ module mec_accumulator
     .union_slot(union_slot)
   );
 
-  // a close waits while a fill still brings a part of its cluster
+  // a close waits while a fill still brings a part of its cluster, also one that stage 2 starts or renames
+  // now, and at a frame end, where a label closes right after its last beam, while that beam is in stage 1
+  // or still offered by the labeler
   always_comb begin
     hold_waits = 1'b0;
     for (int i = 0; i < TRANSFERS; i++) begin
       if (transfer_valid[i] && transfer_destination[i] == hold_label) begin
+        hold_waits = 1'b1;
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      if ((beam_valid && beam.label[p] == hold_label) || (offer_valid && offer_label[p] == hold_label)) begin
+        hold_waits = 1'b1;
+      end
+    end
+    for (int u = 0; u < 2; u++) begin
+      if ((union_valid[u] && union_pair[u].winner == hold_label)
+          || (union2_valid[u] && union2_pair[u].winner == hold_label)
+          || (offer_union_valid[u] && offer_union[u].winner == hold_label)) begin
         hold_waits = 1'b1;
       end
     end
