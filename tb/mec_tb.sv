@@ -102,7 +102,7 @@ module mec_tb;
   logic [159:0] echo_mem [ECHO_MAX];
   logic [495:0] lab_mem [LAB_MAX];
   logic [167:0] close_mem [CLOSE_MAX];
-  logic [63:0] column_mem [COLUMN_MAX];
+  logic [127:0] column_mem [COLUMN_MAX];
   logic [47:0] config_mem [CONFIG_MAX];
   logic [31:0] info [32];
 
@@ -134,8 +134,14 @@ module mec_tb;
   int accepted_beats = 0;
   longint accept_cycle [ECHO_MAX];
   longint tlast_cycle [COLUMN_MAX];
+  longint held_at_tlast [COLUMN_MAX];
+  longint frame_start_cycle [COLUMN_MAX];
+  longint held_at_frame_start [COLUMN_MAX];
+  longint held_cycles = 0;
   longint latency_max = 0;
   string latency_where = "";
+  longint timed_latency_max = 0;
+  string timed_latency_where = "";
   int frame_commits [$];
 
   logic [255:0] lab_queue [$];
@@ -255,6 +261,10 @@ module mec_tb;
     endcase
   endfunction
 
+  // record stream held around a frame end
+  localparam int HOLD_CYCLES = 1500;
+  longint hold_start = 0;
+
   // output monitors: transfers are decided at the falling edge, where ready and valid are stable
   logic [255:0] lab_held_data = '0;
   logic lab_held_last = 1'b0;
@@ -281,6 +291,18 @@ module mec_tb;
       lab_tready = 1'b1;
       rec_tready = 1'b1;
     end
+    if (hold_start == 0 && info[15] != 32'hFFFF_FFFF && echo_line >= int'(info[15])) begin
+      hold_start = cycle;
+      $display("NOTE %s: record stream held for %0d cycles from echo beat %0d (cycle %0d)", test, HOLD_CYCLES,
+               echo_line, cycle);
+    end
+    if (hold_start != 0 && cycle - hold_start < HOLD_CYCLES) begin
+      rec_tready = 1'b0;
+    end
+    if (hold_start != 0 && cycle - hold_start == HOLD_CYCLES) begin
+      $display("NOTE %s: record stream released with %0d close records expected and not yet seen, rec_tvalid %b",
+               test, open_expected, rec_tvalid);
+    end
 
     if (!rst_core_n) begin
       lab_holding = 1'b0;
@@ -304,6 +326,9 @@ module mec_tb;
       lab_held_data = lab_tdata;
       lab_held_last = lab_tlast;
       rec_holding = rec_tvalid === 1'b1 && !rec_tready;
+      if (lab_holding || rec_holding) begin
+        held_cycles++;
+      end
       rec_held_data = rec_tdata;
       rec_held_user = rec_tuser;
       if (lab_tvalid === 1'b1 && lab_tready) begin
@@ -952,6 +977,10 @@ module mec_tb;
         latency_max = latency;
         latency_where = where;
       end
+      if (expected[493] && latency > timed_latency_max) begin
+        timed_latency_max = latency;
+        timed_latency_where = where;
+      end
       if ((expected[127:120] == 8'd255 || latency > 280) && test == "latency") begin
         $display("NOTE latency: %s taken at cycle %0d, out at %0d, %0d cycles", where,
                  accept_cycle[int'(expected[491:472])], got_cycle, latency);
@@ -1135,6 +1164,10 @@ module mec_tb;
       got_cycle = lab_time.pop_front();
       if (expected[140]) begin
         frame_index++;
+        if (expected[468] && !repeated) begin
+          frame_start_cycle[checker_sequence] = accept_cycle[int'(expected[491:472])];
+          held_at_frame_start[checker_sequence] = held_cycles;
+        end
       end
       check_beam(expected, column_offset, repeated, got, got_cycle, flushed);
       if (flushed) begin
@@ -1142,6 +1175,7 @@ module mec_tb;
       end
       if (expected[127:120] == 8'd255) begin
         tlast_cycle[checker_sequence] = got_cycle;
+        held_at_tlast[checker_sequence] = held_cycles;
         close_column(checker_sequence);
         checker_sequence++;
       end
@@ -1198,6 +1232,108 @@ module mec_tb;
     if (cycles - longint'(allowance) > longint'(BEAMS * (last - first))) begin
       fail($sformatf("stall rule: columns %0d to %0d took %0d cycles with a stall allowance of %0d", first + 1,
                      last, cycles, allowance));
+    end
+  endtask
+
+  localparam longint FIRST_COLUMN_OFFSET = 269;
+
+  // every judged centre column against 256 cycles, its allowance, its bank credit K and the run's own terms
+  task automatic check_stall_rule();
+    int judged;
+    int over;
+    int unreached;
+    longint worst_excess;
+    string worst;
+    longint total_cycles;
+    longint total_budget;
+    longint total_held;
+    longint sum_allowance;
+    longint sum_k;
+    longint sum_q;
+    longint sum_f;
+    longint sum_r;
+    judged = 0;
+    over = 0;
+    unreached = 0;
+    worst_excess = -longint'(BEAMS);
+    worst = "none";
+    total_cycles = 0;
+    total_budget = 0;
+    total_held = 0;
+    sum_allowance = 0;
+    sum_k = 0;
+    sum_q = 0;
+    sum_f = 0;
+    sum_r = 0;
+    for (int sequence_number = 0; sequence_number < column_lines; sequence_number++) begin
+      logic [127:0] word;
+      longint cycles;
+      longint held;
+      longint budget;
+      string text;
+      word = column_mem[sequence_number];
+      if (!word[52]) begin
+        continue;
+      end
+      if (frame_start_cycle[sequence_number] != 0) begin
+        // a frame's first column: its last beat leaves 525 cycles after the frame's first beat is taken
+        // when nothing stalls, so it is timed from there less 269, or from the column before when that
+        // ends later, so that a stall of the frame before is not counted twice
+        longint start;
+        if (tlast_cycle[sequence_number] == 0) begin
+          unreached++;
+          continue;
+        end
+        start = frame_start_cycle[sequence_number] + FIRST_COLUMN_OFFSET;
+        if (sequence_number > 0 && tlast_cycle[sequence_number - 1] > start) begin
+          start = tlast_cycle[sequence_number - 1];
+        end
+        held = held_at_tlast[sequence_number] - held_at_frame_start[sequence_number];
+        cycles = tlast_cycle[sequence_number] - start - held;
+      end else begin
+        if (sequence_number == 0 || tlast_cycle[sequence_number] == 0 || tlast_cycle[sequence_number - 1] == 0) begin
+          unreached++;
+          continue;
+        end
+        held = held_at_tlast[sequence_number] - held_at_tlast[sequence_number - 1];
+        cycles = tlast_cycle[sequence_number] - tlast_cycle[sequence_number - 1] - held;
+      end
+      judged++;
+      budget = longint'(BEAMS) + longint'(word[15:0]) + longint'(word[79:64]) + longint'(word[95:80])
+               + longint'(word[111:96]) + longint'(word[127:112]);
+      total_cycles += cycles;
+      total_budget += budget;
+      total_held += held;
+      sum_allowance += longint'(word[15:0]);
+      sum_k += longint'(word[79:64]);
+      sum_q += longint'(word[95:80]);
+      sum_f += longint'(word[111:96]);
+      sum_r += longint'(word[127:112]);
+      text = $sformatf("column %0d took %0d cycles (%0d held by the outputs) against %0d: 256, allowance %0d, K %0d",
+                       sequence_number, cycles, held, budget, word[15:0], word[79:64]);
+      if (word[127:80] != 0) begin
+        text = {text, $sformatf(", Q %0d, F %0d, R %0d", word[95:80], word[111:96], word[127:112])};
+      end
+      if (cycles - budget > worst_excess) begin
+        worst_excess = cycles - budget;
+        worst = text;
+      end
+      if (cycles > budget) begin
+        over++;
+        $display("NOTE %s: stall rule: %s, %0d over", test, text, cycles - budget);
+      end
+    end
+    $display("NOTE %s: stall rule: %0d centre columns judged, %0d over, %0d left out, %0d not reached", test, judged,
+             over, column_lines - judged - unreached, unreached);
+    $display("NOTE %s: stall rule: worst %s", test, worst);
+    $display("NOTE %s: stall rule: %0d cycles in all against %0d (allowance %0d, K %0d), %0d held by the outputs",
+             test, total_cycles, total_budget, sum_allowance, sum_k, total_held);
+    if (sum_q != 0 || sum_f != 0 || sum_r != 0 || test == "unions" || test == "chains") begin
+      $display("NOTE %s: stall rule: terms added Q %0d, F %0d, R %0d cycles", test, sum_q, sum_f, sum_r);
+    end
+    if (over != 0) begin
+      fail($sformatf("stall rule: %0d of %0d judged centre columns over 256 cycles, allowance and K, worst by %0d",
+                     over, judged, worst_excess));
     end
   endtask
 
@@ -1506,6 +1642,9 @@ module mec_tb;
     for (int index = 0; index < COLUMN_MAX; index++) begin
       column_mem[index] = '0;
       tlast_cycle[index] = 0;
+      held_at_tlast[index] = 0;
+      frame_start_cycle[index] = 0;
+      held_at_frame_start[index] = 0;
     end
     for (int index = 0; index < CONFIG_MAX; index++) begin
       config_mem[index] = '0;
@@ -1615,6 +1754,13 @@ module mec_tb;
     end
     if (info[24] != 0) begin
       check_stall_law(int'(info[22]), int'(info[23]));
+    end
+    check_stall_rule();
+    if (timed_latency_max != 0 && test != "latency") begin
+      $display("NOTE %s: largest latency %0d cycles at %s", test, timed_latency_max, timed_latency_where);
+      if (timed_latency_max > 272) begin
+        fail($sformatf("latency %0d cycles at %s, above the limit of 272", timed_latency_max, timed_latency_where));
+      end
     end
     if (test == "latency") begin
       $display("NOTE latency: largest at %s", latency_where);
