@@ -161,6 +161,9 @@ module mec_labeler
   label_t [2:0] fresh;
   logic [2:0] fresh_ok;
   logic close_pending;
+  logic [LABEL_WIDTH:0] closes_out;
+  logic labels_coming;
+  logic label_wait;
 
   assign flush = bist_op.active;
 
@@ -256,7 +259,7 @@ module mec_labeler
   // a beam compares with three resolved words ahead of its window, so that every word
   // it takes has seen the unions of the beam before it; three more wait behind them
   assign feed_ok = near_count >= 3'd3;
-  assign fire = a_valid && ev_free && feed_ok && !flush;
+  assign fire = a_valid && ev_free && feed_ok && !flush && !label_wait;
   assign feed_pull = near_count <= 3'd4 ? (feed_count >= 4'd2 ? 2'd2 : 2'(feed_count)) : 2'd0;
   assign near_filled = near_count + 3'(feed_pull);
 
@@ -647,6 +650,20 @@ module mec_labeler
     .pending_any(close_pending)
   );
 
+  // a beam waits for a third fresh label while the free map or an unfinished close still holds one,
+  // because the fifo refills one word a cycle and a close frees its label only after its record
+  assign label_wait = !fresh_ok[2] && labels_coming;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      closes_out <= '0;
+      labels_coming <= 1'b0;
+    end else begin
+      closes_out <= closes_out + (LABEL_WIDTH+1)'(take_valid) - (LABEL_WIDTH+1)'(free_valid);
+      labels_coming <= label_free != '0 || label_closing != '0 || closes_out != '0 || take_valid;
+    end
+  end
+
   // counters and status
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -654,7 +671,7 @@ module mec_labeler
       label_exhausted <= 1'b0;
       labeler_idle <= 1'b0;
     end else begin
-      stall_cycle <= (ev_valid && out_free && (!queue_ok || !emit_last)) || (a_valid && ev_free && !feed_ok && !flush);
+      stall_cycle <= (ev_valid && out_free && (!queue_ok || !emit_last)) || (a_valid && ev_free && !flush && (!feed_ok || label_wait));
       label_exhausted <= fire && exhausted;
       labeler_idle <= skid_count == '0 && !a_valid && !ev_valid && !out_valid && out_union_valid == '0
                       && commit_valid == '0 && !column_end && !write_valid && queue_empty && !close_pending
