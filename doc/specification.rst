@@ -497,14 +497,17 @@ holds a part. Its bit is set when a write to the word is queued and cleared when
 of the word is queued, so whether a job must read the word is decided in queue order.
 
 The entries form a ring in allocation order. Entries are allocated at the tail and evicted at the head,
-and the entries between them are in use or are holes left by losers and closes. The free count is 32 less
-the entries from head to tail. The reference model mirrors the following rules exactly.
+and the entries between them are in use or are holes left by losers and closes. A count of the entries
+from head to tail (0 to 32) is kept beside the two pointers, because equal pointers mean either an empty
+or a full ring. The free count is 32 less that count. The following rules decide every step.
 
 #. In each cycle the head steps over two entries when the free count at the start of the cycle is 10 or
-   less, over one when it is 11, and over none otherwise. A step waits while the write queue of the
-   entry's bank is short of room (below). A hole is freed by its step. An entry in use is evicted: its
-   part is queued as a write to its bank word, which is a read, combine and write (two bank cycles) when
-   the label's stored bit is set and a plain write (one cycle) when it is clear, and the bit is set.
+   less, over one when it is 11, and over none otherwise. A step over a hole never waits and frees it. A
+   step over an entry in use at the start of the cycle waits while the write queue of the entry's bank
+   is short of room (below), also when a hit moves that entry to the tail in the same cycle (rule 3),
+   which then queues no job and leaves a hole. An entry in use that is not moved is evicted: its part is
+   queued as a write to its bank word, which is a read, combine and write (two bank cycles) when the
+   label's stored bit is set and a plain write (one cycle) when it is clear, and the bit is set.
 #. A step is not taken over an entry whose label loses or closes in the same cycle. The entry becomes a
    hole and is freed by a later step.
 #. A slot (below) whose label is not in the cache, or is held in an entry that the head may step over
@@ -531,8 +534,9 @@ Stage 1 compares the labels of the three slots, the two losers and the close in 
 32 tags, applies the ring rules above, and registers one-hot read and write selects for each of them.
 Tags are written in stage 1, so the next cycle's lookups already see this cycle's allocations, losses,
 closes and evictions. Stage 2 reads each entry through its registered select, combines the slot's old
-part (or the empty record after an allocation), its merged update and the parts of its losers in one
-four-input combine, and writes the result. It also reads the parts of evicted entries and of closes.
+part, its merged update and the parts of its losers in one four-input combine, and writes the result to
+the slot's entry. The old part is the part of the entry that the label hit in stage 1, also when that
+hit moves to a tail entry, and the empty record only when the label missed. It also reads the parts of evicted entries and of closes.
 The two entries that the head steps over in a cycle are always one even and one odd entry, so each of
 the two eviction reads selects among 16 entries.
 
@@ -549,14 +553,23 @@ entry becomes a hole. When the loser's stored bit is set, its bank word is fetch
 keyed by the bank word that it reads, which never changes, and carries a destination label, set to the
 winner. A later union whose loser is the destination renames it to that union's winner. When the fill's
 data returns it is queued as a write to the destination's bank word (read, combine and write when the
-destination's stored bit is set), and the fill is complete. The fills in flight are held in a 16-entry
-transfer table. A destination with a fill in flight cannot close. Because the fill never lands in the
-cache, its destination can still be evicted or renamed, and a union of two missing labels takes each
-bank word once.
+destination's stored bit is set), and the fill is complete. The fills from their decision to the return
+of their data are held in a 16-entry transfer table. A destination with a fill in the table cannot close.
+Because the fill never lands in the cache, its destination can still be evicted or renamed, and a union
+of two missing labels takes each bank word once.
 
-Jobs queued in one cycle take the stored map in this order: writes of evicted entries, writes of
-returned fills, fills, then the close read. A fill or close therefore reads a word that a write of the
-same cycle has just queued.
+Every job of a transfer takes its queue entry, and reads and writes the stored map, in stage 2 of the
+cycle that carries it. That cycle queues the evictions that stage 1 decided in the cycle before, with
+their parts read through the registered selects, the writes of the fills whose data returns in it, the
+fills of its unions and the read of its close. The renames of its unions are applied to the transfer
+table in the same cycle, and the stored bit of each loser is read and cleared there, so no fill is
+decided before or after the rename that moves its part. The jobs take the stored map in this order:
+evictions, returned fills, fills, then the close read. A returned fill takes its destination as it stood
+before the cycle's renames. When that destination loses in the same cycle, its write is queued to the
+loser's word and sets the stored bit, and the loser's fill, decided next, reads the word after that
+write. An eviction and a returned fill to one word in one cycle are queued in that order, so the second
+is a read, combine and write. The two unions of a beam never chain, because every loser of a beam
+loses to the smallest root of its group, so a new fill takes its union's winner as destination.
 
 Close and merge records
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,6 +586,13 @@ returns. Records leave the close queue in order, so close records keep the label
 order within a column, and the label is returned to the labeler's free list only after its close beat
 has been sent. A label is therefore never reused while its close is queued.
 
+Labels freed by closes thus return one at a time, and the free FIFO takes one table word a cycle from
+the free map. A beam waits in the labeler's compare while the free FIFO holds fewer than three labels
+and a label is still on its way, that is, while the free map holds a label or a close taken from the
+root map has not yet returned its label (the condition is registered, so it acts one cycle late). The
+cycle counts in ``STALLS``. A return gets label 511 only when neither holds, which is when the
+reference model has no free label either.
+
 Merge records carry the unions of one centre column in union order, up to six (loser, winner) pairs a
 beat. A merge beat is sent when it holds six pairs, and the partial beat of a column is sent once the
 column's last beam has been labeled, ahead of the column's closes. The record stream carries one beat a
@@ -584,8 +604,13 @@ Bank ports and stalls
 Each bank has a write queue (eight jobs, each with its 128-bit part) and a read queue (16 fill or close
 reads). Its single port performs one access a cycle: the write of a read, combine and write in progress
 first, then the head of the read queue unless a queued or unfinished write names the same word, then
-the head of the write queue. A read of the same word as an earlier write therefore sees it. A fill is
-read only while both write queues have room for its returning write.
+the head of the write queue. A read of the same word as an earlier write therefore sees it. A read also
+waits for a younger write of its word, and no such write can exist: a fill reads the word of a loser,
+which returns to the free map at the second column end after its union (at least 256 beams later, also
+across a frame end), and a close reads the word of a label that is freed only after its close record.
+Every fill therefore completes long before its word can take a new owner's write. A blocked read head
+leaves the port to the write queue, and writes wait only for an unfinished read, combine and write of
+their word, so the queues cannot deadlock.
 
 .. list-table::
    :header-rows: 1
@@ -600,36 +625,50 @@ read only while both write queues have room for its returning write.
        slots may still arrive)
    * - write queue, each bank
      - 8
-     - at most 4 jobs queued or in flight for a head step, at most 6 for a fill read
+     - at most 4 writes counted for a head step over an entry in use, at most 6 in both banks for a
+       fill read
    * - read queue, each bank
      - 16
-     - at most 6 jobs for the labeler to send, and for a close to enter stage 1 (four beams of two
-       fills and two closes may still arrive)
+     - at most 6 reads queued for the labeler to send, and in the close's bank for a close to enter
+       stage 1
    * - transfer table
      - 16
-     - at most 8 fills in flight for the labeler to send
+     - at most 8 fills for the labeler to send
    * - close queue
      - 4
      - a free entry, counting the close in stage 2, for a close to enter stage 1
 
-The writes in flight of a bank are its evictions entering the write queue in the cycle and every fill read
-returning in the cycle, whatever its destination. The counts are taken at the start of the cycle. The
-room for the labeler is registered, so a shortage in one cycle holds the labeler in the next.
+The writes counted for a bank are the jobs in its write queue, the evictions entering it in the cycle
+(decided by stage 1 in the cycle before), and one for every fill whose data returns in the cycle, of
+either bank, because a rename can move the destination to either bank. Fills in the transfer table whose
+read has not issued are not counted, so the count falls as the write queues drain and a waiting fill
+read always issues. The counts are taken at the start of the cycle. A step taken at a count of 4 adds
+at most two evictions in the next cycle and a fill read at 6 returns at most two writes there, so a write
+queue holds at most 4 + 2 + 2 = 8 jobs.
+
+The room for the labeler is registered, and a transfer accepted in cycle t reaches stage 2 in t + 2, so
+fills are queued three cycles after the room they were sent on, and close reads one cycle after the
+count they entered on. From the last cycle t with at most 6 reads, a bank's read queue takes at most
+three jobs in t (two fills and a close), three in t + 1, and then only the two fills of each of the two
+transfers still sent on a room of t - 1 and t, so it holds at most 6 + 3 + 3 + 2 + 2 = 16 reads.
 
 A cycle in which one of these holds the labeler counts as bank credit (K), the only stall that the
-accumulator causes. The labeled echo stream never waits for the accumulator. Beyond one evicting miss
-of a stored label a cycle, or two of unstored labels, sustained past the free entries and the write
+accumulator causes. The labeled echo stream never waits for the accumulator. An evicting miss of a
+stored label costs two bank cycles and an unstored one a single cycle, so beyond one evicting miss of
+a stored label a cycle, or two of unstored labels, sustained past the free entries and the write
 queues, no schedule of the two single-port banks avoids K. A fill costs three bank cycles (the fill read
 and the destination's read, combine and write), so two unions a beam with stored losers also cost K.
+Three new labels a beam need three evictions a cycle, of which the head gives at most two, so the free
+count falls by one a beam and the labeler waits.
 
 The depths were set from the reference model's events run through a copy of these rules, with the
 labeler taking a beam whenever the rules allow and one queue of reads and writes for each bank. On
 ``+test=random`` a bank had at most 7 jobs queued, the transfer table held at most 2 fills and the close
 queue 4 records, with 1,358 evictions and 78 fills in 3,072 beams and no stall. On ``+test=exhaustion``
-171 beams bring three new labels each, which needs two evictions a cycle and gives 80 stall cycles,
-against about 86 that the two banks alone impose on 513 writes in 171 cycles. On ``+test=backpressure``
-the copy gave 2 stall cycles, on ``+test=misses`` 360 and on ``+test=workload`` none. The copy uses the
-model's label numbers, which differ from the labeler's, so bank balance and these figures are estimates.
+171 beams bring three new labels each, which gives 80 stall cycles, against about 86 that the two banks
+alone impose on 513 writes in 171 cycles. On ``+test=backpressure`` the copy gave 2 stall cycles, on
+``+test=misses`` 360 and on ``+test=workload`` none. The copy uses the model's label numbers, which
+differ from the labeler's, so bank balance and these figures are estimates.
 
 Memories
 --------
