@@ -536,7 +536,8 @@ Tags are written in stage 1, so the next cycle's lookups already see this cycle'
 closes and evictions. Stage 2 reads each entry through its registered select, combines the slot's old
 part, its merged update and the parts of its losers in one four-input combine, and writes the result to
 the slot's entry. The old part is the part of the entry that the label hit in stage 1, also when that
-hit moves to a tail entry, and the empty record only when the label missed. It also reads the parts of evicted entries and of closes.
+hit moves to a tail entry, and the empty record only when the label missed. Stage 2 also reads the parts
+of evicted entries and of closes.
 The two entries that the head steps over in a cycle are always one even and one odd entry, so each of
 the two eviction reads selects among 16 entries.
 
