@@ -143,7 +143,8 @@ module mec_accumulator
     end
   end
 
-  assign close_take = hold_valid && !hold_waits && 32'(close_count) + 32'(close2_valid) < CLOSES
+  // a close shares the read port of the second loser, so it waits for a cycle without a second union
+  assign close_take = hold_valid && !hold_waits && !union_valid[1] && 32'(close_count) + 32'(close2_valid) < CLOSES
                       && 32'(read_count[hold_label[0]]) <= 6;
   assign close_ready = hold_count != 2'd2;
 

@@ -86,7 +86,7 @@ module mec_accumulator_cache
   logic [1:0] parity_step;
   logic [1:0][ENTRIES/2-1:0] evict2_read;
   logic close2_hit;
-  logic [ENTRIES-1:0] close2_read;
+  record_t shared_part;
   record_t [PLANES-1:0] slot2_old;
   record_t [1:0] loser2_part;
   record_t [PLANES-1:0][3:0] slot2_parts;
@@ -224,7 +224,6 @@ module mec_accumulator_cache
       evict2_read <= '0;
       evict_valid <= '0;
       close2_hit <= 1'b0;
-      close2_read <= '0;
     end else begin
       slot2_valid <= slot_valid;
       for (int s = 0; s < PLANES; s++) begin
@@ -233,8 +232,9 @@ module mec_accumulator_cache
       end
       for (int u = 0; u < 2; u++) begin
         loser2_hit[u] <= loser_hit[u] != '0;
-        loser2_read[u] <= loser_hit[u];
       end
+      loser2_read[0] <= loser_hit[0];
+      loser2_read[1] <= loser_hit[1] | close_hit;
       for (int j = 0; j < 2; j++) begin
         evict_valid[j] <= step_take[parity_step[j]] && step_valid[parity_step[j]] && !step_moved[parity_step[j]];
         for (int i = 0; i < ENTRIES / 2; i++) begin
@@ -242,7 +242,6 @@ module mec_accumulator_cache
         end
       end
       close2_hit <= close_hit != '0;
-      close2_read <= close_hit;
     end
   end
 
@@ -268,11 +267,14 @@ module mec_accumulator_cache
         slot2_old[s] = EMPTY;
       end
     end
+    loser2_part[0] = '0;
+    shared_part = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      loser2_part[0] = loser2_part[0] | (data[e] & {$bits(record_t){loser2_read[0][e]}});
+      shared_part = shared_part | (data[e] & {$bits(record_t){loser2_read[1][e]}});
+    end
+    loser2_part[1] = shared_part;
     for (int u = 0; u < 2; u++) begin
-      loser2_part[u] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        loser2_part[u] = loser2_part[u] | (data[e] & {$bits(record_t){loser2_read[u][e]}});
-      end
       if (!loser2_hit[u]) begin
         loser2_part[u] = EMPTY;
       end
@@ -283,10 +285,7 @@ module mec_accumulator_cache
         evict_data[k] = evict_data[k] | (data[2 * i + k] & {$bits(record_t){evict2_read[k][i]}});
       end
     end
-    close_data = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      close_data = close_data | (data[e] & {$bits(record_t){close2_read[e]}});
-    end
+    close_data = shared_part;
     if (!close2_hit) begin
       close_data = EMPTY;
     end
