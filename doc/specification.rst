@@ -537,7 +537,8 @@ closes and evictions. Stage 2 reads each entry through its registered select, co
 part, its merged update and the parts of its losers in one four-input combine, and writes the result to
 the slot's entry. The old part is the part of the entry that the label hit in stage 1, also when that
 hit moves to a tail entry, and the empty record only when the label missed. Stage 2 also reads the parts
-of evicted entries and of closes.
+of evicted entries and of closes. A close is read through the select of the second loser, so it enters
+stage 1 only in a cycle without a second union.
 The two entries that the head steps over in a cycle are always one even and one odd entry, so each of
 the two eviction reads selects among 16 entries.
 

@@ -58,8 +58,7 @@ module mec_cluster_bank_port
   record_t pending_update;
   logic merge_valid;
   logic [7:0] merge_address;
-  record_t merge_update;
-  record_t captured;
+  record_t merge_result;
   record_t merged;
 
   logic read_blocked;
@@ -143,7 +142,7 @@ module mec_cluster_bank_port
       ce = 1'b1;
       we = 1'b1;
       address = merge_address;
-      bank_write_data = merged;
+      bank_write_data = merge_result;
     end else if (issue_read) begin
       ce = 1'b1;
       address = read_head_address;
@@ -155,9 +154,10 @@ module mec_cluster_bank_port
     end
   end
 
+  // the part combines with the word as it is read, and the result waits one cycle for the port
   mec_record_combine u_combine (
-    .a(captured),
-    .b(merge_update),
+    .a(bank_read_data),
+    .b(pending_update),
     .y(merged)
   );
 
@@ -192,8 +192,7 @@ module mec_cluster_bank_port
       pending_update <= write_head_data;
     end
     if (pending_valid && pending_merge) begin
-      captured <= bank_read_data;
-      merge_update <= pending_update;
+      merge_result <= merged;
     end
   end
 
