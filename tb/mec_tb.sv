@@ -188,11 +188,16 @@ module mec_tb;
     end
   end
 
+  // tck stops low while tck_stopped is set
+  bit tck_stopped = 1'b0;
+
   initial begin
     #(3.1ns);
     forever begin
       #(10.0ns);
-      tck = ~tck;
+      if (!tck_stopped || tck) begin
+        tck = ~tck;
+      end
     end
   end
 
@@ -1577,11 +1582,97 @@ module mec_tb;
     end
   endtask
 
+  // memory test status across a core reset
+
+  task automatic tap_mbist_start();
+    logic [3:0] captured_ir;
+    logic [31:0] captured;
+    tap_ir(IR_MBIST_CTRL, captured_ir);
+    tap_dr(1, 32'h1, captured);
+  endtask
+
+  task automatic tap_mbist_wait(input string what);
+    logic [3:0] captured_ir;
+    logic [31:0] status;
+    longint start;
+    tap_ir(IR_MBIST_STATUS, captured_ir);
+    start = cycle;
+    do begin
+      tap_dr(32, 32'h0, status);
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: TAP MBIST_STATUS %08h, still busy before the core reset", what, status));
+        break;
+      end
+    end while (status[0] !== 1'b0);
+  endtask
+
+  task automatic mbist_status_after(input string what);
+    logic [3:0] captured_ir;
+    logic [31:0] status;
+    bit unused;
+    repeat (20) tap_step(1'b0, 1'b0, unused);
+    tap_ir(IR_MBIST_STATUS, captured_ir);
+    tap_dr(32, 32'h0, status);
+    if (status !== 32'h0) begin
+      fail($sformatf("%s: TAP MBIST_STATUS %08h 20 tck cycles after the core reset, expected 00000000", what,
+                     status));
+    end
+    poll(REG_STATUS, 32'h0000_0010, 32'h0, 4000, {what, ": core out of reset"});
+    repeat (20) @(negedge clk_fabric);
+    ahb_read(REG_MBIST_STATUS, status);
+    if (status !== 32'h0) begin
+      fail($sformatf("%s: MBIST_STATUS %08h after the core reset, expected 00000000", what, status));
+    end
+    $display("NOTE resets: %s, memory test status read after it", what);
+  endtask
+
+  // the pipeline is enabled, so each start is refused; no echo beat is in flight yet, so these resets
+  // keep the epoch
+  task automatic mbist_core_resets();
+    tap_reset();
+
+    // short pulse, tck running
+    tap_mbist_start();
+    tap_mbist_wait("10 ns core reset");
+    @(posedge tck);
+    #(2ns);
+    rst_core_n = 1'b0;
+    #(10ns);
+    rst_core_n = 1'b1;
+    mbist_status_after("10 ns core reset with tck running");
+
+    // tck stopped across the reset
+    tap_mbist_start();
+    tap_mbist_wait("core reset with tck stopped");
+    @(negedge tck);
+    tck_stopped = 1'b1;
+    #(50ns);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (20) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    #(200ns);
+    tck_stopped = 1'b0;
+    mbist_status_after("20 cycle core reset with tck stopped");
+
+    // start caught in its crossing
+    tap_mbist_start();
+    @(posedge tck);
+    #(0.1ns);
+    rst_core_n = 1'b0;
+    #(10ns);
+    rst_core_n = 1'b1;
+    mbist_status_after("TAP start in its crossing at a core reset");
+
+    poll(REG_STATUS, 32'h0000_0019, 32'h0000_0009, 20000, "enabled and configured after the core resets");
+  endtask
+
   // resets, each alone in the middle of traffic
 
   task automatic scenario_resets();
     bit unused;
 
+    mbist_core_resets();
     driver_go = 1'b1;
 
     // fabric
