@@ -381,7 +381,11 @@ def run_frames():
 def run_backpressure():
     generator = random.Random(606)
     stream = Stream()
-    stream.frame(scene(generator, 3))
+    # the labeled echo stream held from the frame's last beam while the frame end closes 404 clusters;
+    # first after reset, so that the pairs take the smallest labels
+    stream.frame(pairs_columns())
+    stream.events["lab_hold"] = len(stream.beats) - 1
+    stream.frame(scene(generator, 3), wait_idle=True)
     stream.frame(foliage(generator, 2, density=0.8))
     stream.frame(scene(generator, 3))
     stream.frame(scene(generator, 2))
@@ -423,6 +427,47 @@ def rows_columns(columns, bridges=(), planes=2):
     return [column_of(f(column)) for column in range(columns)]
 
 
+def pairs_columns(columns=3, pairs=range(252, 256)):
+    """Pairs of clusters one beam tall in planes 0 and 1 at the beams in pairs, from column 0, and 200
+    rows as in rows_columns over the beams just above them from column 1. The pairs take the smallest
+    labels after a reset, and the 400 rows evict them from the cache before each of their beams. The
+    last column joins each pair with a return of plane 0 between its two, so each union takes the loser's
+    bank word with a fill, and the frame end closes 404 clusters, the pairs' winners among the first."""
+    first = pairs[0] - 200
+    def f(column):
+        def g(beam, plane):
+            base = 1000 if beam % 2 == 0 else 2000
+            step = 40 if beam % 2 == 0 else 60
+            if beam in pairs and column == columns - 1:
+                return m.make_return(base + step // 2, 800, 40) if plane == 0 else 0
+            if plane < 2 and (beam in pairs or (column > 0 and first <= beam < pairs[0])):
+                return m.make_return(base + step * plane, 800, 40)
+            return 0
+        return g
+    return [column_of(f(column)) for column in range(columns)]
+
+
+def joined_columns(columns=3):
+    """Two clusters A and B at ranges 1500 and 1540 in planes 0 and 1 fill column 0 and take the two
+    smallest labels, then go on at beam 255 alone. From column 1, 200 rows as in rows_columns over beams
+    55 to 254 evict both from the cache before each of their beams. The last column joins A and B at
+    beam 255 with a return at 1520, so the union's loser has a bank copy that a fill brings to the winner,
+    and the frame end closes the winner first, right behind that union."""
+    def f(column):
+        def g(beam, plane):
+            if plane < 2 and (column == 0 or beam == m.BEAMS - 1):
+                if column == columns - 1:
+                    return m.make_return(1520, 800, 40) if plane == 0 else 0
+                return m.make_return(1500 + 40 * plane, 800, 40)
+            if plane < 2 and column > 0 and 55 <= beam < m.BEAMS - 1:
+                base = 1000 if beam % 2 == 0 else 2000
+                step = 40 if beam % 2 == 0 else 60
+                return m.make_return(base + step * plane, 800, 40)
+            return 0
+        return g
+    return [column_of(f(column)) for column in range(columns)]
+
+
 def winner_columns(runs=64, columns=4):
     """Union winners that have left the cache: 64 runs of plane 0, each two beams tall, stay open, and
     in every column a fresh return of plane 1 beside a run is joined to it in the next column by a return
@@ -457,7 +502,10 @@ def winner_columns(runs=64, columns=4):
 
 def run_misses():
     stream = Stream()
-    stream.frame([stripes_column(column) for column in range(4)])
+    # a close right behind a union whose loser has a bank copy; first after reset, so that A and B take
+    # the smallest labels
+    stream.frame(joined_columns())
+    stream.frame([stripes_column(column) for column in range(4)], wait_idle=True)
     # two evicting misses a beam and no union, then unions of two labels that both miss
     stream.frame(rows_columns(4, bridges=range(0, 200, 8)), wait_idle=True)
     # its own latency is judged, after an idle pipeline
@@ -781,6 +829,7 @@ def build(name, spec):
     segments = sorted(set(beat["segment"] for beat in stream.beats))
 
     lab_words = []
+    lab_hold = NO_EVENT
     lab_frame_starts = []
     close_words = []
     column_words = []
@@ -801,6 +850,8 @@ def build(name, spec):
             lab_frame_starts.append(len(lab_words))
             for beam in labeler.label_frame(frame, configs):
                 timed = spec.get("uncontended", False) or beam.source >= stream.events.get("latency", 1 << 30)
+                if beam.source == stream.events.get("lab_hold"):
+                    lab_hold = len(lab_words)
                 lab_words.append(lab_word(beam, segment) | int(timed) << 493)
             if not spec.get("exhaustion"):
                 live = m.LABEL_NONE - len(labeler.free)
@@ -844,7 +895,7 @@ def build(name, spec):
             stream.events.get("hold", NO_EVENT)]
     for event in ("fabric", "trst", "core", "segment", "disable", "held"):
         info.append(stream.events.get(event, NO_EVENT))
-    info += [held[1][0], held[1][1], int(len(laws) > 1)]
+    info += [held[1][0], held[1][1], int(len(laws) > 1), lab_hold]
     config_words = []
     for config in configs:
         for address, value in config.registers():

@@ -265,9 +265,11 @@ module mec_tb;
     endcase
   endfunction
 
-  // record stream held around a frame end
+  // record stream held around a frame end, and labeled echo stream from a frame's last beam
   localparam int HOLD_CYCLES = 1500;
   longint hold_start = 0;
+  longint lab_hold_start = 0;
+  int lab_hold_closes = 0;
 
   // output monitors: transfers are decided at the falling edge, where ready and valid are stable
   logic [255:0] lab_held_data = '0;
@@ -314,6 +316,20 @@ module mec_tb;
     if (hold_start != 0 && cycle - hold_start == HOLD_CYCLES) begin
       $display("NOTE %s: record stream released with %0d close records expected and not yet seen, rec_tvalid %b",
                test, open_expected, rec_tvalid);
+    end
+
+    if (lab_hold_start == 0 && info[25] != 32'hFFFF_FFFF && info[25] != 0 && lab_beats >= int'(info[25])) begin
+      lab_hold_start = cycle;
+      lab_hold_closes = close_records;
+      $display("NOTE %s: labeled echo stream held for %0d cycles from labeled beat %0d (cycle %0d)", test,
+               HOLD_CYCLES, lab_beats, cycle);
+    end
+    if (lab_hold_start != 0 && cycle - lab_hold_start < HOLD_CYCLES) begin
+      lab_tready = 1'b0;
+    end
+    if (lab_hold_start != 0 && cycle - lab_hold_start == HOLD_CYCLES) begin
+      $display("NOTE %s: labeled echo stream released after %0d close records, %0d expected and not yet seen",
+               test, close_records - lab_hold_closes, open_expected);
     end
 
     if (!rst_core_n) begin
