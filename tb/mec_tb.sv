@@ -1622,16 +1622,18 @@ module mec_tb;
     end while (status[0] !== 1'b0);
   endtask
 
-  task automatic mbist_status_after(input string what);
+  // the status is captured 23 tck cycles after the reset when the instruction is already loaded
+  task automatic mbist_status_after(input string what, input bit load_ir);
     logic [3:0] captured_ir;
     logic [31:0] status;
     bit unused;
     repeat (20) tap_step(1'b0, 1'b0, unused);
-    tap_ir(IR_MBIST_STATUS, captured_ir);
+    if (load_ir) begin
+      tap_ir(IR_MBIST_STATUS, captured_ir);
+    end
     tap_dr(32, 32'h0, status);
     if (status !== 32'h0) begin
-      fail($sformatf("%s: TAP MBIST_STATUS %08h 20 tck cycles after the core reset, expected 00000000", what,
-                     status));
+      fail($sformatf("%s: TAP MBIST_STATUS %08h after 20 idle tck cycles, expected 00000000", what, status));
     end
     poll(REG_STATUS, 32'h0000_0010, 32'h0, 4000, {what, ": core out of reset"});
     repeat (20) @(negedge clk_fabric);
@@ -1655,7 +1657,7 @@ module mec_tb;
     rst_core_n = 1'b0;
     #(10ns);
     rst_core_n = 1'b1;
-    mbist_status_after("10 ns core reset with tck running");
+    mbist_status_after("10 ns core reset with tck running", 1'b0);
 
     // tck stopped across the reset
     tap_mbist_start();
@@ -1669,7 +1671,7 @@ module mec_tb;
     rst_core_n = 1'b1;
     #(200ns);
     tck_stopped = 1'b0;
-    mbist_status_after("20 cycle core reset with tck stopped");
+    mbist_status_after("20 cycle core reset with tck stopped", 1'b0);
 
     // start caught in its crossing
     tap_mbist_start();
@@ -1678,7 +1680,7 @@ module mec_tb;
     rst_core_n = 1'b0;
     #(10ns);
     rst_core_n = 1'b1;
-    mbist_status_after("TAP start in its crossing at a core reset");
+    mbist_status_after("TAP start in its crossing at a core reset", 1'b1);
 
     poll(REG_STATUS, 32'h0000_0019, 32'h0000_0009, 20000, "enabled and configured after the core resets");
   endtask
