@@ -381,8 +381,8 @@ def run_frames():
 def run_backpressure():
     generator = random.Random(606)
     stream = Stream()
-    # the labeled echo stream held from the frame's last beam while the frame end closes 404 clusters;
-    # first after reset, so that the pairs take the smallest labels
+    # the labeled echo stream is held from the frame's last beam while the frame end closes 404 clusters.
+    # The frame comes first after the reset, so that the pairs take the smallest labels
     stream.frame(pairs_columns())
     stream.events["lab_hold"] = len(stream.beats) - 1
     stream.frame(scene(generator, 3), wait_idle=True)
@@ -502,8 +502,8 @@ def winner_columns(runs=64, columns=4):
 
 def run_misses():
     stream = Stream()
-    # a close right behind a union whose loser has a bank copy; first after reset, so that A and B take
-    # the smallest labels
+    # a close right behind a union whose loser has a bank copy, first after the reset so that A and B
+    # take the smallest labels
     stream.frame(joined_columns())
     stream.frame([stripes_column(column) for column in range(4)], wait_idle=True)
     # two evicting misses a beam and no union, then unions of two labels that both miss

@@ -1644,8 +1644,8 @@ module mec_tb;
     $display("NOTE resets: %s, memory test status read after it", what);
   endtask
 
-  // the pipeline is enabled, so each start is refused; no echo beat is in flight yet, so these resets
-  // keep the epoch
+  // each start is refused because the pipeline is enabled. No echo beat is in flight yet, so these
+  // resets keep the epoch
   task automatic mbist_core_resets();
     tap_reset();
 
