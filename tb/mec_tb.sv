@@ -188,11 +188,16 @@ module mec_tb;
     end
   end
 
+  // tck stops low while tck_stopped is set
+  bit tck_stopped = 1'b0;
+
   initial begin
     #(3.1ns);
     forever begin
       #(10.0ns);
-      tck = ~tck;
+      if (!tck_stopped || tck) begin
+        tck = ~tck;
+      end
     end
   end
 
@@ -260,9 +265,11 @@ module mec_tb;
     endcase
   endfunction
 
-  // record stream held around a frame end
+  // record stream held around a frame end, and labeled echo stream from a frame's last beam
   localparam int HOLD_CYCLES = 1500;
   longint hold_start = 0;
+  longint lab_hold_start = 0;
+  int lab_hold_closes = 0;
 
   // output monitors: transfers are decided at the falling edge, where ready and valid are stable
   logic [255:0] lab_held_data = '0;
@@ -309,6 +316,20 @@ module mec_tb;
     if (hold_start != 0 && cycle - hold_start == HOLD_CYCLES) begin
       $display("NOTE %s: record stream released with %0d close records expected and not yet seen, rec_tvalid %b",
                test, open_expected, rec_tvalid);
+    end
+
+    if (lab_hold_start == 0 && info[25] != 32'hFFFF_FFFF && info[25] != 0 && lab_beats >= int'(info[25])) begin
+      lab_hold_start = cycle;
+      lab_hold_closes = close_records;
+      $display("NOTE %s: labeled echo stream held for %0d cycles from labeled beat %0d (cycle %0d)", test,
+               HOLD_CYCLES, lab_beats, cycle);
+    end
+    if (lab_hold_start != 0 && cycle - lab_hold_start < HOLD_CYCLES) begin
+      lab_tready = 1'b0;
+    end
+    if (lab_hold_start != 0 && cycle - lab_hold_start == HOLD_CYCLES) begin
+      $display("NOTE %s: labeled echo stream released after %0d close records, %0d expected and not yet seen",
+               test, close_records - lab_hold_closes, open_expected);
     end
 
     if (!rst_core_n) begin
@@ -1577,11 +1598,99 @@ module mec_tb;
     end
   endtask
 
+  // memory test status across a core reset
+
+  task automatic tap_mbist_start();
+    logic [3:0] captured_ir;
+    logic [31:0] captured;
+    tap_ir(IR_MBIST_CTRL, captured_ir);
+    tap_dr(1, 32'h1, captured);
+  endtask
+
+  task automatic tap_mbist_wait(input string what);
+    logic [3:0] captured_ir;
+    logic [31:0] status;
+    longint start;
+    tap_ir(IR_MBIST_STATUS, captured_ir);
+    start = cycle;
+    do begin
+      tap_dr(32, 32'h0, status);
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: TAP MBIST_STATUS %08h, still busy before the core reset", what, status));
+        break;
+      end
+    end while (status[0] !== 1'b0);
+  endtask
+
+  // the status is captured 23 tck cycles after the reset when the instruction is already loaded
+  task automatic mbist_status_after(input string what, input bit load_ir);
+    logic [3:0] captured_ir;
+    logic [31:0] status;
+    bit unused;
+    repeat (20) tap_step(1'b0, 1'b0, unused);
+    if (load_ir) begin
+      tap_ir(IR_MBIST_STATUS, captured_ir);
+    end
+    tap_dr(32, 32'h0, status);
+    if (status !== 32'h0) begin
+      fail($sformatf("%s: TAP MBIST_STATUS %08h after 20 idle tck cycles, expected 00000000", what, status));
+    end
+    poll(REG_STATUS, 32'h0000_0010, 32'h0, 4000, {what, ": core out of reset"});
+    repeat (20) @(negedge clk_fabric);
+    ahb_read(REG_MBIST_STATUS, status);
+    if (status !== 32'h0) begin
+      fail($sformatf("%s: MBIST_STATUS %08h after the core reset, expected 00000000", what, status));
+    end
+    $display("NOTE resets: %s, memory test status read after it", what);
+  endtask
+
+  // each start is refused because the pipeline is enabled. No echo beat is in flight yet, so these
+  // resets keep the epoch
+  task automatic mbist_core_resets();
+    tap_reset();
+
+    // short pulse, tck running
+    tap_mbist_start();
+    tap_mbist_wait("10 ns core reset");
+    @(posedge tck);
+    #(2ns);
+    rst_core_n = 1'b0;
+    #(10ns);
+    rst_core_n = 1'b1;
+    mbist_status_after("10 ns core reset with tck running", 1'b0);
+
+    // tck stopped across the reset
+    tap_mbist_start();
+    tap_mbist_wait("core reset with tck stopped");
+    @(negedge tck);
+    tck_stopped = 1'b1;
+    #(50ns);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (20) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    #(200ns);
+    tck_stopped = 1'b0;
+    mbist_status_after("20 cycle core reset with tck stopped", 1'b0);
+
+    // start caught in its crossing
+    tap_mbist_start();
+    @(posedge tck);
+    #(0.1ns);
+    rst_core_n = 1'b0;
+    #(10ns);
+    rst_core_n = 1'b1;
+    mbist_status_after("TAP start in its crossing at a core reset", 1'b1);
+
+    poll(REG_STATUS, 32'h0000_0019, 32'h0000_0009, 20000, "enabled and configured after the core resets");
+  endtask
+
   // resets, each alone in the middle of traffic
 
   task automatic scenario_resets();
     bit unused;
 
+    mbist_core_resets();
     driver_go = 1'b1;
 
     // fabric
