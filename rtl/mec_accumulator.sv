@@ -106,6 +106,8 @@ module mec_accumulator
   logic [CLOSE_INDEX-1:0] close_tail;
   logic [CLOSE_INDEX:0] close_count;
   logic [1:0][CLOSE_INDEX-1:0] close_index;
+  record_t [CLOSES-1:0] close_parts;
+  logic [1:0][INDEX-1:0] read_head_index;
   logic close_empty;
 
   mec_accumulator_merge u_merge (
@@ -357,6 +359,8 @@ module mec_accumulator
       .read_address(read_address[b]),
       .read_index(read_index[b]),
       .fill_room(fill_room),
+      .close_part(close_parts[read_head_index[b][CLOSE_INDEX-1:0]]),
+      .read_head_index(read_head_index[b]),
       .write_count(write_count[b]),
       .read_count(read_count[b]),
       .ce(bank_ce[b]),
@@ -386,6 +390,7 @@ module mec_accumulator
     .push_need_read(close_need),
     .tail(close_tail),
     .count(close_count),
+    .parts(close_parts),
     .bank_done(close_done),
     .bank_index(close_index),
     .bank_data(done_data),

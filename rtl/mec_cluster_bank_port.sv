@@ -16,6 +16,8 @@ module mec_cluster_bank_port
   input  logic [2:0][7:0] read_address,
   input  logic [2:0][INDEX-1:0] read_index,
   input  logic fill_room,
+  input  record_t close_part,
+  output logic [INDEX-1:0] read_head_index,
   output logic [$clog2(WRITE_DEPTH):0] write_count,
   output logic [$clog2(READ_DEPTH):0] read_count,
   output logic ce,
@@ -47,7 +49,6 @@ module mec_cluster_bank_port
   record_t write_head_data;
   logic read_head_fill;
   logic [7:0] read_head_address;
-  logic [INDEX-1:0] read_head_index;
 
   // read, combine and write in progress
   logic pending_valid;
@@ -191,6 +192,9 @@ module mec_cluster_bank_port
     if (issue_merge_read) begin
       pending_update <= write_head_data;
     end
+    if (issue_read && !read_head_fill) begin
+      pending_update <= close_part;
+    end
     if (pending_valid && pending_merge) begin
       merge_result <= merged;
     end
@@ -199,7 +203,8 @@ module mec_cluster_bank_port
   assign fill_done = pending_valid && !pending_merge && pending_fill;
   assign close_done = pending_valid && !pending_merge && !pending_fill;
   assign done_index = pending_index;
-  assign done_data = bank_read_data;
+  // a close leaves with its cached part already combined, a fill with the bank word alone
+  assign done_data = pending_fill ? bank_read_data : merged;
 
   assign idle = !write_head_valid && !read_head_valid && !pending_valid && !merge_valid;
 

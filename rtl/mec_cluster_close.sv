@@ -11,6 +11,7 @@ module mec_cluster_close
   input  logic push_need_read,
   output logic [$clog2(DEPTH)-1:0] tail,
   output logic [$clog2(DEPTH):0] count,
+  output record_t [DEPTH-1:0] parts,
   input  logic [1:0] bank_done,
   input  logic [1:0][$clog2(DEPTH)-1:0] bank_index,
   input  record_t [1:0] bank_data,
@@ -26,11 +27,9 @@ module mec_cluster_close
   logic [DEPTH-1:0] valid;
   label_t [DEPTH-1:0] label;
   record_t [DEPTH-1:0] cached;
-  record_t [DEPTH-1:0] banked;
   logic [DEPTH-1:0] need_read;
   logic [DEPTH-1:0] arrived;
   logic [POINTER-1:0] head;
-  record_t merged;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -62,26 +61,23 @@ module mec_cluster_close
     end
   end
 
+  // a bank read returns the cached part combined with the bank word, so it replaces the entry
   always_ff @(posedge clk) begin
     if (push) begin
       cached[tail] <= push_record;
     end
     for (int b = 0; b < 2; b++) begin
       if (bank_done[b]) begin
-        banked[bank_index[b]] <= bank_data[b];
+        cached[bank_index[b]] <= bank_data[b];
       end
     end
   end
 
-  mec_record_combine u_combine (
-    .a(cached[head]),
-    .b(banked[head]),
-    .y(merged)
-  );
+  assign parts = cached;
 
   assign head_ready = valid[head] && (!need_read[head] || arrived[head]);
   assign head_label = label[head];
-  assign head_record = need_read[head] ? merged : cached[head];
+  assign head_record = cached[head];
   assign empty = valid == '0;
 
 endmodule
