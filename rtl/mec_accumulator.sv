@@ -11,6 +11,10 @@ module mec_accumulator
   input  labeled_t beam,
   input  logic [1:0] union_valid,
   input  union_t [1:0] union_pair,
+  input  logic offer_valid,
+  input  label_t [PLANES-1:0] offer_label,
+  input  logic [1:0] offer_union_valid,
+  input  union_t [1:0] offer_union,
   input  logic close_valid,
   input  label_t close_label,
   output logic close_ready,
@@ -40,9 +44,10 @@ module mec_accumulator
   record_t [PLANES-1:0] slot_update;
   logic [1:0][PLANES-1:0] union_slot;
 
-  // close in hand
+  // closes in hand
   logic hold_valid;
   label_t hold_label;
+  logic [1:0] hold_count;
   logic hold_waits;
   logic close_take;
 
@@ -53,6 +58,7 @@ module mec_accumulator
   label_t [1:0] evict_label;
   record_t [1:0] evict_data;
   record_t close_data;
+  logic cache_settled;
 
   // stage 2
   logic stage2_valid;
@@ -100,6 +106,8 @@ module mec_accumulator
   logic [CLOSE_INDEX-1:0] close_tail;
   logic [CLOSE_INDEX:0] close_count;
   logic [1:0][CLOSE_INDEX-1:0] close_index;
+  record_t [CLOSES-1:0] close_parts;
+  logic [1:0][INDEX-1:0] read_head_index;
   logic close_empty;
 
   mec_accumulator_merge u_merge (
@@ -113,7 +121,9 @@ module mec_accumulator
     .union_slot(union_slot)
   );
 
-  // a close waits while a fill still brings a part of its cluster
+  // a close waits while a fill still brings a part of its cluster, also one that stage 2 starts or renames
+  // now, and at a frame end, where a label closes right after its last beam, while that beam is in stage 1
+  // or still offered by the labeler
   always_comb begin
     hold_waits = 1'b0;
     for (int i = 0; i < TRANSFERS; i++) begin
@@ -121,23 +131,40 @@ module mec_accumulator
         hold_waits = 1'b1;
       end
     end
-  end
-
-  assign close_take = hold_valid && !hold_waits && 32'(close_count) + 32'(close2_valid) < CLOSES
-                      && 32'(read_count[hold_label[0]]) <= 6;
-  assign close_ready = !hold_valid;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      hold_valid <= 1'b0;
-      hold_label <= '0;
-    end else if (!hold_valid) begin
-      hold_valid <= close_valid;
-      hold_label <= close_label;
-    end else if (close_take) begin
-      hold_valid <= 1'b0;
+    for (int p = 0; p < PLANES; p++) begin
+      if ((beam_valid && beam.label[p] == hold_label) || (offer_valid && offer_label[p] == hold_label)) begin
+        hold_waits = 1'b1;
+      end
+    end
+    for (int u = 0; u < 2; u++) begin
+      if ((union_valid[u] && union_pair[u].winner == hold_label)
+          || (union2_valid[u] && union2_pair[u].winner == hold_label)
+          || (offer_union_valid[u] && offer_union[u].winner == hold_label)) begin
+        hold_waits = 1'b1;
+      end
     end
   end
+
+  // a close shares the read port of the second loser, so it waits for a cycle without a second union
+  assign close_take = hold_valid && !hold_waits && !union_valid[1] && 32'(close_count) + 32'(close2_valid) < CLOSES
+                      && 32'(read_count[hold_label[0]]) <= 6;
+  assign close_ready = hold_count != 2'd2;
+
+  mec_stream_fifo #(
+    .WIDTH(LABEL_WIDTH),
+    .DEPTH(2)
+  ) u_closes (
+    .clk(clk),
+    .reset_n(reset_n),
+    .push_first(close_valid && close_ready),
+    .data_first(close_label),
+    .push_second(1'b0),
+    .data_second('0),
+    .pop(close_take),
+    .head(hold_label),
+    .head_valid(hold_valid),
+    .count(hold_count)
+  );
 
   // writes queued or on their way, per bank; returning fills are counted against both banks
   always_comb begin
@@ -169,7 +196,8 @@ module mec_accumulator
     .evict_valid(evict_valid),
     .evict_label(evict_label),
     .evict_data(evict_data),
-    .close_data(close_data)
+    .close_data(close_data),
+    .settled(cache_settled)
   );
 
   always_ff @(posedge clk) begin
@@ -331,6 +359,8 @@ module mec_accumulator
       .read_address(read_address[b]),
       .read_index(read_index[b]),
       .fill_room(fill_room),
+      .close_part(close_parts[read_head_index[b][CLOSE_INDEX-1:0]]),
+      .read_head_index(read_head_index[b]),
       .write_count(write_count[b]),
       .read_count(read_count[b]),
       .ce(bank_ce[b]),
@@ -360,6 +390,7 @@ module mec_accumulator
     .push_need_read(close_need),
     .tail(close_tail),
     .count(close_count),
+    .parts(close_parts),
     .bank_done(close_done),
     .bank_index(close_index),
     .bank_data(done_data),
@@ -385,6 +416,6 @@ module mec_accumulator
                 && 32'(read_count[0]) <= 6 && 32'(read_count[1]) <= 6;
 
   assign idle = !beam_valid && union_valid == '0 && !stage2_valid && !close2_valid && !hold_valid
-                && transfer_valid == '0 && port_idle == '1 && close_empty;
+                && transfer_valid == '0 && port_idle == '1 && close_empty && cache_settled;
 
 endmodule

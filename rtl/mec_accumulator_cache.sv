@@ -19,7 +19,8 @@ module mec_accumulator_cache
   output logic [1:0] evict_valid,
   output label_t [1:0] evict_label,
   output record_t [1:0] evict_data,
-  output record_t close_data
+  output record_t close_data,
+  output logic settled
 );
 
   localparam int COUNT = $clog2(ENTRIES) + 1;
@@ -60,6 +61,9 @@ module mec_accumulator_cache
   logic [1:0] step_take;
   logic [ENTRIES-1:0] stepped;
   logic [1:0] step_moved;
+  logic [PLANES-1:0][1:0] slot_under_step;
+  logic [1:0] window;
+  logic [ENTRIES-1:0] moved;
   logic [1:0] steps;
 
   // allocation at the tail
@@ -78,9 +82,11 @@ module mec_accumulator_cache
   logic [1:0][PLANES-1:0] union2_slot;
   logic [1:0] loser2_hit;
   logic [1:0][ENTRIES-1:0] loser2_read;
-  logic [1:0][ENTRIES-1:0] evict2_read;
+  logic head_odd;
+  logic [1:0] parity_step;
+  logic [1:0][ENTRIES/2-1:0] evict2_read;
   logic close2_hit;
-  logic [ENTRIES-1:0] close2_read;
+  record_t shared_part;
   record_t [PLANES-1:0] slot2_old;
   record_t [1:0] loser2_part;
   record_t [PLANES-1:0][3:0] slot2_parts;
@@ -127,15 +133,32 @@ module mec_accumulator_cache
   assign stepped = (step_take[0] ? step_select[0] : '0) | (step_take[1] ? step_select[1] : '0);
   assign steps = {1'b0, step_take[0]} + {1'b0, step_take[1]};
 
+  // a hit on an entry that the head may step over moves it to the tail, whether or not the step waits,
+  // so that the allocation does not hang on the step decision
+  assign window[0] = budget != 2'd0;
+  assign window[1] = budget == 2'd2;
+  assign moved = (step_moved[0] && window[0] ? step_select[0] : '0) | (step_moved[1] && window[1] ? step_select[1] : '0);
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       step_moved[k] = 1'b0;
       for (int s = 0; s < PLANES; s++) begin
-        if ((slot_hit[s] & step_select[k]) != '0) begin
+        slot_under_step[s][k] = (slot_hit[s] & step_select[k]) != '0;
+        if (slot_under_step[s][k]) begin
           step_moved[k] = 1'b1;
         end
       end
     end
+  end
+
+  // the two steps fall on an even and an odd entry, so each eviction read covers half the entries
+  always_comb begin
+    head_odd = 1'b0;
+    for (int e = 1; e < ENTRIES; e += 2) begin
+      head_odd = head_odd | head[e];
+    end
+    parity_step[0] = head_odd;
+    parity_step[1] = !head_odd;
   end
 
   // misses and hits under the head take tail entries in slot order
@@ -146,7 +169,7 @@ module mec_accumulator_cache
   always_comb begin
     allocations = '0;
     for (int s = 0; s < PLANES; s++) begin
-      move[s] = (slot_hit[s] & stepped) != '0;
+      move[s] = (slot_under_step[s][0] && window[0]) || (slot_under_step[s][1] && window[1]);
       allocate[s] = slot_valid[s] && (slot_hit[s] == '0 || move[s]);
       allocate_select[s] = tail_ahead[allocations];
       allocations = allocations + 2'(allocate[s]);
@@ -154,6 +177,9 @@ module mec_accumulator_cache
   end
 
   assign free_next = free - COUNT'(allocations) + COUNT'(steps);
+
+  // the head still steps with no beam coming, so the cache is at rest only when no step is due or reading
+  assign settled = budget == 2'd0 && evict_valid == '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -163,7 +189,7 @@ module mec_accumulator_cache
       tail <= ENTRIES'(1);
       count <= '0;
     end else begin
-      valid <= valid & ~leaving & ~stepped;
+      valid <= valid & ~leaving & ~stepped & ~moved;
       for (int s = 0; s < PLANES; s++) begin
         for (int e = 0; e < ENTRIES; e++) begin
           if (allocate[s] && allocate_select[s][e]) begin
@@ -198,7 +224,6 @@ module mec_accumulator_cache
       evict2_read <= '0;
       evict_valid <= '0;
       close2_hit <= 1'b0;
-      close2_read <= '0;
     end else begin
       slot2_valid <= slot_valid;
       for (int s = 0; s < PLANES; s++) begin
@@ -207,14 +232,16 @@ module mec_accumulator_cache
       end
       for (int u = 0; u < 2; u++) begin
         loser2_hit[u] <= loser_hit[u] != '0;
-        loser2_read[u] <= loser_hit[u];
       end
-      for (int k = 0; k < 2; k++) begin
-        evict_valid[k] <= step_take[k] && step_valid[k] && !step_moved[k];
-        evict2_read[k] <= step_select[k];
+      loser2_read[0] <= loser_hit[0];
+      loser2_read[1] <= loser_hit[1] | close_hit;
+      for (int j = 0; j < 2; j++) begin
+        evict_valid[j] <= step_take[parity_step[j]] && step_valid[parity_step[j]] && !step_moved[parity_step[j]];
+        for (int i = 0; i < ENTRIES / 2; i++) begin
+          evict2_read[j][i] <= step_select[parity_step[j]][2 * i + j];
+        end
       end
       close2_hit <= close_hit != '0;
-      close2_read <= close_hit;
     end
   end
 
@@ -224,7 +251,9 @@ module mec_accumulator_cache
     end
     slot2_update <= slot_update;
     union2_slot <= union_slot;
-    evict_label <= step_label;
+    for (int j = 0; j < 2; j++) begin
+      evict_label[j] <= step_label[parity_step[j]];
+    end
   end
 
   // stage 2 reads through the registered selects
@@ -238,25 +267,25 @@ module mec_accumulator_cache
         slot2_old[s] = EMPTY;
       end
     end
+    loser2_part[0] = '0;
+    shared_part = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      loser2_part[0] = loser2_part[0] | (data[e] & {$bits(record_t){loser2_read[0][e]}});
+      shared_part = shared_part | (data[e] & {$bits(record_t){loser2_read[1][e]}});
+    end
+    loser2_part[1] = shared_part;
     for (int u = 0; u < 2; u++) begin
-      loser2_part[u] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        loser2_part[u] = loser2_part[u] | (data[e] & {$bits(record_t){loser2_read[u][e]}});
-      end
       if (!loser2_hit[u]) begin
         loser2_part[u] = EMPTY;
       end
     end
     for (int k = 0; k < 2; k++) begin
       evict_data[k] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        evict_data[k] = evict_data[k] | (data[e] & {$bits(record_t){evict2_read[k][e]}});
+      for (int i = 0; i < ENTRIES / 2; i++) begin
+        evict_data[k] = evict_data[k] | (data[2 * i + k] & {$bits(record_t){evict2_read[k][i]}});
       end
     end
-    close_data = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      close_data = close_data | (data[e] & {$bits(record_t){close2_read[e]}});
-    end
+    close_data = shared_part;
     if (!close2_hit) begin
       close_data = EMPTY;
     end

@@ -16,6 +16,8 @@ module mec_cluster_bank_port
   input  logic [2:0][7:0] read_address,
   input  logic [2:0][INDEX-1:0] read_index,
   input  logic fill_room,
+  input  record_t close_part,
+  output logic [INDEX-1:0] read_head_index,
   output logic [$clog2(WRITE_DEPTH):0] write_count,
   output logic [$clog2(READ_DEPTH):0] read_count,
   output logic ce,
@@ -47,7 +49,6 @@ module mec_cluster_bank_port
   record_t write_head_data;
   logic read_head_fill;
   logic [7:0] read_head_address;
-  logic [INDEX-1:0] read_head_index;
 
   // read, combine and write in progress
   logic pending_valid;
@@ -58,8 +59,7 @@ module mec_cluster_bank_port
   record_t pending_update;
   logic merge_valid;
   logic [7:0] merge_address;
-  record_t merge_update;
-  record_t captured;
+  record_t merge_result;
   record_t merged;
 
   logic read_blocked;
@@ -143,7 +143,7 @@ module mec_cluster_bank_port
       ce = 1'b1;
       we = 1'b1;
       address = merge_address;
-      bank_write_data = merged;
+      bank_write_data = merge_result;
     end else if (issue_read) begin
       ce = 1'b1;
       address = read_head_address;
@@ -155,9 +155,10 @@ module mec_cluster_bank_port
     end
   end
 
+  // the part combines with the word as it is read, and the result waits one cycle for the port
   mec_record_combine u_combine (
-    .a(captured),
-    .b(merge_update),
+    .a(bank_read_data),
+    .b(pending_update),
     .y(merged)
   );
 
@@ -191,16 +192,19 @@ module mec_cluster_bank_port
     if (issue_merge_read) begin
       pending_update <= write_head_data;
     end
+    if (issue_read && !read_head_fill) begin
+      pending_update <= close_part;
+    end
     if (pending_valid && pending_merge) begin
-      captured <= bank_read_data;
-      merge_update <= pending_update;
+      merge_result <= merged;
     end
   end
 
   assign fill_done = pending_valid && !pending_merge && pending_fill;
   assign close_done = pending_valid && !pending_merge && !pending_fill;
   assign done_index = pending_index;
-  assign done_data = bank_read_data;
+  // a close leaves with its cached part already combined, a fill with the bank word alone
+  assign done_data = pending_fill ? bank_read_data : merged;
 
   assign idle = !write_head_valid && !read_head_valid && !pending_valid && !merge_valid;
 
