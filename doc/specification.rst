@@ -247,11 +247,30 @@ three times with a label that the resolve reads again, and then two with a label
 holds. The resolve's words ahead of the compare absorb the extra reads, so the column meets the rule only
 while that entry of the list is used.
 
-The accumulator of this revision performs one operation a cycle: an update for each plane whose label
-changes, each union and each close, with a miss holding the operation while its bank works. Its queues
-take bursts, and beyond them the labeler is held and the cycles count in ``STALLS``. This misses the
-rule above, which allows these without a stall beyond A and K, and the testbench fails the columns where
-it shows (three new clusters a beam stall once, two misses in a beam stall once).
+The accumulator takes a whole beam a cycle but misses the rule in four patterns, which the testbench
+fails where they show. The runs of the integrated design and their figures are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Pattern
+     - Cause
+     - Run
+   * - three new labels a beam, sustained
+     - the cache's head evicts at most two entries a cycle, so the free entries fall by one a beam and the
+       labeler waits once they are spent; new labels are not misses, so the rule allows no stall
+     - ``+test=exhaustion``, ``+test=unions``
+   * - two evicting misses of stored labels a beam, sustained
+     - evictions leave in ring order, so while one bank's write queue is full the head waits and the other
+       bank idles; the ideal of `Bank credit`_ keeps both banks busy
+     - ``+test=misses``
+   * - unions whose losers have a bank word, in several beams running
+     - a fill takes three bank cycles (the loser's read and the winner's read, combine and write)
+     - ``+test=chains``, ``+test=unions``
+   * - union winners that miss the cache every second to fourth beam
+     - the same bank limits delay the labeler, and the latency reaches 290 cycles against 272
+     - ``+test=misses``
 
 The testbench sees only the ports. A cycle that is held by the outputs is taken from the column's time
 even where the labeler worked or stalled in it, for example while a FIFO still has room. Under frequent
@@ -463,7 +482,7 @@ Freeing
      - the accumulator has read its close record out of the cache or bank and returned the label
    * - loser
      - the second centre column after the column of its union has been labeled, when no slot can name it
-       any more, or at the end of the frame if that comes first
+       any more (also across a frame end)
 
 A freed label is set in the free map and removed from the redirect list. A union never meets a close on
 one label, because a closing root has no member in the column just labeled, and closes follow the
