@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it. Findings R1 to R12 come from that review and were fixed in the plan. Cases 1 to 6 come from a
-second reading of the fixed plan and were settled before the RTL. The fixes are part of
-:doc:`specification`. Bench runs are named by their ``+test`` argument, the Murphi models run with
+second reading of the fixed plan and were settled before the RTL. The accumulator was changed after
+the first freeze to take a whole beam a cycle. Findings A1 to A5 come from the review of that change in
+the plan, and B1 to B9 from a reading of the accumulator's specification as written, with the
+requirements alone. The fixes are part of :doc:`specification`. Bench runs are named by their ``+test`` argument, the Murphi models run with
 ``make model``, and the flow runs are the first full pass and the trial placement.
 
 .. list-table::
@@ -139,3 +141,105 @@ second reading of the fixed plan and were settled before the RTL. The fixes are 
      - low
      - surface and vegetation counts stored, the total is their sum
      - ``+test=exhaustion``, whose long cluster saturates the surface count
+   * - A1
+     - 400 clusters one beam tall and several columns long, on two planes over beams 0 to 199, bring two
+       labels a beam and no union. At most 32 stay cached, so 368 miss each column, each with a fill and
+       a write-back, 736 accesses of two single-port banks.
+     - high
+     - bank credit (K) stays a stated limit, computed by the reference model for each column as the
+       cycles that an ideal accumulator with these banks cannot avoid; the testbench holds every column
+       to 256 cycles, the allowance and K
+     - ``+test=misses``, which the design still misses by up to 106 cycles a column (see B1)
+   * - A2
+     - A frame ends with 200 open clusters and the next frame's beam 0 takes label 0 while the old label
+       0's close waits. Beam 255 updates a label whose close then reads the bank before the update
+       arrives.
+     - high
+     - a label is freed only after its close record has left, and a close waits until no update, union or
+       fill names its label, including the beam that the labeler still offers
+     - ``+test=backpressure`` (200 open clusters at a frame end with the record stream held 1,500 cycles,
+       and the labeled stream held while a frame's clusters close), ``make model``
+   * - A3
+     - Loser X and winner Y both miss and the union renames X's miss entry to Y, so X's fill matches
+       nothing, or both entries match Y's fill and count it twice.
+     - high
+     - a fill is keyed by the bank word it reads and carries a destination label that later unions
+       rename, and a destination cannot close while a fill names it
+     - ``make model`` (a fill left unrenamed fails it), ``+test=misses`` (two missing labels united with
+       the winner's fill in flight, and a close right behind a union whose loser has a bank word)
+   * - A4
+     - The added read ports, write sources and combine units need about 1,900 um2 of logic before
+       placement against 2,000 um2 in the outline.
+     - high
+     - the outline follows the routed area of the re-frozen design at 54% within one point, and the die
+       stays within 68,400 um2
+     - own floorplan check (54 +- 1), sign-off goal ``die_area_um2``
+   * - A5
+     - A cluster updated on every beam, with two unions to one winner, needs a lookup, a 32-way read, a
+       combine and a write in one cycle, about 28 gate levels.
+     - medium
+     - stage 1 looks up every label and registers one-hot selects, stage 2 reads, combines four parts and
+       writes in one cycle, so an entry updated by successive beams is read after its write and needs no
+       bypass
+     - routed timing of run r5 at SS
+   * - B1
+     - The A1 pattern makes about 792 bank accesses a column through evictions in ring order, and the
+       cache's bank credit comes to about 186 cycles a column where the ideal needs 144.
+     - high
+     - none in this revision: the two evictions of a cycle read an even and an odd entry, but while one
+       bank's write queue is full the head waits and the other bank idles. Listed as a miss with its
+       figures
+     - ``+test=misses``, failing
+   * - B2
+     - The stage in which a rename, a loser's fill decision and a stored bit change was not stated, so a
+       fill could write a word that nothing reads again, or a plain write could overwrite a returned
+       fill.
+     - high
+     - every job of a transfer takes its queue entry and the stored map in stage 2, in the order
+       evictions, returned fills, fills, close, and renames act in the same cycle
+     - the testbench runs; ``make model`` checks the same order of jobs but
+       takes them a stage earlier than the RTL
+   * - B3
+     - With every fill in the transfer table counted against the write queues, eight fills not yet read
+       keep both queues above the fill-read limit, so no fill is ever read.
+     - high
+     - only queued jobs, the evictions entering the cycle and fills whose data returns in it count
+       against a queue, which bounds it at 4 + 2 + 2 = 8
+     - ``make model`` (every state drains), every testbench run drains
+   * - B4
+     - A loser freed at a frame end is reused while its fill still waits behind a younger write to its
+       word.
+     - medium
+     - none needed: a loser is freed at the second column end after its union, at least 256 beams later,
+       and the longest fill seen took 19 cycles
+     - not covered by a check; the specification gives the argument
+   * - B5
+     - Four beams of two fills and a close on top of seven queued reads would fill 19 of the 16 read-
+       queue entries.
+     - medium
+     - none needed: the room is registered and counted so that the worst case comes to exactly 16
+     - not covered by a test; the model does not reach the read-queue hold
+   * - B6
+     - Clusters that recur every 14 to 16 beams hit a 32-entry least recently used cache, but the ring
+       frees holes late and misses two a beam, with K of 124 to 258 a column.
+     - medium
+     - none: the reference model keeps the ideal cache, so such a scene fails the testbench
+     - not covered, no run has that period
+   * - B7
+     - 256 isolated returns a column give 256 closes, and any merge beat then takes the record stream
+       past one beat a cycle with ``rec_tready`` high.
+     - low
+     - none: the labeler is then held by a full record FIFO, which the ports cannot tell from a stall
+     - not covered by a run
+   * - B8
+     - A hit moved from under the head read literally as starting empty, steps over holes waiting for
+       write room, and a full ring not told from an empty one.
+     - low
+     - the ring keeps a count beside its pointers, a moved hit combines its old part, and a step over a
+       hole never waits
+     - ``make model``, all testbench runs
+   * - B9
+     - Sentences left from the one-operation accumulator contradicted the new structure.
+     - low
+     - rewritten
+     - reading
