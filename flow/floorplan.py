@@ -16,9 +16,11 @@ CORE_MARGIN = 1.08
 
 # outline: 3:2 with long west and east sides, at the utilization target of the routed area of cells, taps
 # and macros (fill left out); the area is that of the last routed run of the frozen RTL
-UTILIZATION = 0.54
+# the target is taken at the top of its one point, because at 54.0% the accumulator's growth would put the
+# die over its limit
+UTILIZATION = 0.549
 ASPECT = 1.5
-ROUTED_AREA = 33300.0
+ROUTED_AREA = 36907.0
 LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "mec.limits.toml"
 
 # keep-outs
