@@ -307,6 +307,40 @@ Replacement in the list is round robin over the entries. Inserting a key that is
 overwrites that entry. An entry is removed when its label is freed. No entry is needed for correctness,
 because the table holds every parent. Finds of one label in one beam are made once.
 
+The finds run ahead of the compare. The resolve takes the left column's words in beam order, one a cycle,
+through five stages (slot read, root map and redirect lookup, table read, parent, check) into a feed, and
+from there into a queue of six words in front of the compare. The feed and the five stages hold at most 12
+words. The compare takes beam b only when words b+2 to b+4 are resolved, so that the unions of beam b
+rename the words that the next three beams take into their window. Every resolved word beyond these three
+is a word of lead, and the lead is at most 15 words.
+
+The lead at the start of a column is set by the label slot. The compare writes beams 0 to 239 of the
+column into the slot two cycles after it takes them (beams 240 to 255 go to flops), and the resolve reads
+word 0 of that column for the next centre column in the first cycle without a slot write. That word
+reaches the compare's queue seven cycles after its read. When the compare takes a beam every cycle from
+beam 239 on, the next centre column therefore starts with three words of lead, or with the lead left at
+beam 239 if that is less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Lead
+   * - a cycle in which the compare takes no beam (empty skid FIFO, union emission, Q, K or output
+       back-pressure)
+     - one word more, up to 15
+   * - a cycle in which the check stage delivers no word (the third table read of a word, a table walk
+       hop, a read that waits for a port held by a walk)
+     - one word less
+   * - a beam that would find fewer than three resolved words ahead
+     - none left, so the compare waits, and the cycle counts as F or R
+
+A design must give the lead in this table. A column therefore absorbs as many lost cycles of the resolve
+as it has words of lead, and the F and R terms of the stall rule count only the cycles beyond them. The
+``chains`` run tests the rule in the first column that it holds to the goal, which starts with three
+words of lead and spends all three on third table reads.
+
 Winner rule
 ~~~~~~~~~~~
 
