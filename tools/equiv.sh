@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# eqcheck of the placed netlist against the RTL; exit 0 only when eqcheck proves them equal
+# eqcheck of the placed netlist against the RTL, register by register; exit 0 only when eqcheck proves them equal
 # with EQUIV_FAULT (a sed script) the netlist is changed first, and exit 0 means that eqcheck found the change
 set -euo pipefail
 
-: "${EQUIV_WORK:?}" "${EQUIV_DB:?}" "${EQUIV_STAGES:?}" "${EQUIV_RTL:?}" "${EQUIV_LIBS:?}" "${EQUIV_REF_LIBS:?}"
+: "${EQUIV_WORK:?}" "${EQUIV_DB:?}" "${EQUIV_RTL:?}" "${EQUIV_LIBS:?}" "${EQUIV_SYNTH_LIBS:?}"
 : "${EQUIV_CLOCKS:?}" "${EQUIV_WALL_S:?}" "${EQUIV_THREADS:?}" "${PNR_TOOL:?}"
 fault="${EQUIV_FAULT:-}"
 
@@ -12,25 +12,26 @@ rm -rf "$EQUIV_WORK"
 mkdir -p "$EQUIV_WORK/in"
 work=$(realpath "$EQUIV_WORK")
 
-# reference: the RTL as word-level cells, macros as boxes, without the scan outputs that the RTL ties low
-gatesyn ref --top mec --threads "$EQUIV_THREADS" $(printf -- '--lib %s ' $EQUIV_REF_LIBS) --remove-port scan_out \
-  --findings "$work/ref.findings" -o "$work/in/ref.v" $EQUIV_RTL > "$work/ref.log" 2>&1
-if grep -Eq '^(z|stop) ' "$work/ref.findings"; then
-  echo "equiv: the reference has three-state nets or was not written, see $work/ref.findings" >&2
+# reference: the RTL in word-level cells, each register bit a flop named as in the netlist, without scan outputs
+EQUIV_SOURCES="$EQUIV_RTL" EQUIV_LIBS="$EQUIV_SYNTH_LIBS" EQUIV_WORDS="$work/in/ref.v" EQUIV_REMOVED="$work/removed.txt" \
+  gatesyn tools/equiv_words.tcl > "$work/ref.log" 2>&1
+if [[ ! -s "$work/in/ref.v" ]]; then
+  echo "equiv: no reference written, see $work/ref.log" >&2
   exit 1
 fi
 
-# an x of the RTL (a read past the end of an array, say) may take any value in the netlist, as in synthesis
-golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/ref.findings"; then
-  golden_x=dont_care
-  echo "equiv: golden_x dont_care for these findings of the reference:"
-  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/ref.findings"
-  grep -E '^warning .*gives x' "$work/ref.findings" || true
+# register bits without a flop: unread ones need no partner, any other is taken on trust by the reference
+awk '/^#/ { next } $2 != "kept" { count[$2]++ } END { for (c in count) printf "equiv: %d register bits %s in the reference\n", count[c], c }' \
+  "$work/removed.txt"
+if awk '/^#/ { next } $2 != "kept" && $2 != "plain" { found = 1 } END { exit !found }' "$work/removed.txt"; then
+  echo "equiv: register bits joined or fixed by proof, which the reference would take on trust:" >&2
+  awk '!/^#/ && $2 != "kept" && $2 != "plain"' "$work/removed.txt" | head -n 20 >&2
+  exit 1
 fi
 
-# candidate: the placed netlist, scan outputs removed
+# candidate: the placed netlist, scan outputs removed and lockup latches bridged
 EQUIV_DB="$EQUIV_DB" EQUIV_NETLIST="$work/in/net.v" "$PNR_TOOL" -exit -no_init tools/equiv_netlist.tcl > "$work/netlist.log" 2>&1
+grep '^equiv:' "$work/netlist.log"
 if [[ -n "$fault" ]]; then
   cp "$work/in/net.v" "$work/net.clean.v"
   sed -i -f "$fault" "$work/in/net.v"
@@ -42,45 +43,42 @@ if [[ -n "$fault" ]]; then
   rm "$work/net.clean.v"
 fi
 
-# synthesis stages guide the search
-cp -rl "$EQUIV_STAGES" "$work/in/stages" 2>/dev/null || cp -r "$EQUIV_STAGES" "$work/in/stages"
-
 # job
-# the clocks are asynchronous, so control_rule is off and glitches and crossings are left to the timer and the bench;
-# scan_en is held low because scan is compared in functional mode only
+# registers are paired by name, so each register's next state and each port is compared as logic between them;
+# the clocks are asynchronous, so control_rule is off and glitches and crossings are left to the timer and the
+# bench; scan_en is held low because scan is compared in functional mode only
 quote() { printf "'%s', " "$@" | sed 's/, $//'; }
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/ref.v']
+  - ['in/net.v']
 verilog_design1_top: 'mec'
 verilog_design2_top: 'mec'
 liberty_files: [$(quote $EQUIV_LIBS)]
-mode: replace
-golden_x: $golden_x
-coarse_cells: true
+registers: paired
+coarse_cells: words
+golden_x: free
 clock: [$(quote $EQUIV_CLOCKS)]
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
 threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_WALL_S
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 
-# with a planted change the search needs the resets to pair registers, or it ends without an answer
-if [[ -n "$fault" ]]; then
-  cat >> "$work/job.yaml" <<EOF
-reset: {rst_core_n: 0, rst_fabric_n: 0, trst_n: 0}
-reset_cycles: 4
-EOF
-fi
-
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -n 5 run.log
+grep -v 'the search is at work' run.log | tail -n 8
+python3 -c "
+import json
+report = json.load(open('report.json'))
+stores = report['counted']['stores']
+unmatched = report.get('diagnosis', {}).get('unmatched', [])
+print(f'equiv: {stores[0]} reference and {stores[1]} netlist register bits, {len(unmatched)} without a partner,',
+      f'{report[\"resources\"][\"wall_s\"]:.0f} s')
+" || true
 
 if [[ -n "$fault" ]]; then
   if [[ $status -eq 1 ]]; then
