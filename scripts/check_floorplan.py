@@ -9,9 +9,9 @@ from pathlib import Path
 
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
-# the clock tree and the hold and ECO buffers added 1.8% to the placed area in run r2, so a placed design is
-# held to the target with that share added
-ROUTE_GROWTH = 0.018
+# the clock tree and the hold and ECO buffers added 1.39% to the placed area in run r5 (1.8% in run r2), so
+# a placed design is held to the target with that share added
+ROUTE_GROWTH = 0.0139
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 HALO_UM = 2.0
