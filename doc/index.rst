@@ -11,4 +11,5 @@ sends labeled returns and cluster records on two output streams. It is one flat 
    specification
    interface
    integration
+   handoff_files
    design_review

@@ -5,7 +5,8 @@ The consolidator is one hard block with three asynchronous clocks, three resets,
 extractor, two output streams, an AHB-Lite slave, a TAP and 16 scan chains. It contains no clock
 generation, no power switch and no level shifter, and runs from one supply (``VDD``, ``VSS``). The ports,
 registers and test procedures are specified in :doc:`interface`, and the design in :doc:`specification`.
-Figures of the layout are those of run r3 and its sign-off run f4 (see runs/).
+Figures of the layout come from run r5 and its sign-off run f5, or from the first frozen design (runs r3
+and f4) where they name it (see runs/).
 
 Clocks
 ------
@@ -344,8 +345,10 @@ the ``func`` model in ``mbist``, whose constraints equal those of ``func``.
 Known limits
 ------------
 
-The block is signed off (run f4, ``SIGNOFF PASS``). The following misses of targets that the sign-off
-command does not judge stand in ``signoff/pending`` with their figures.
+The design of this revision is not signed off. Its accumulator takes a whole beam a cycle, and four
+testbench runs still miss the requirement's stall rule in the patterns that the specification lists
+under its known limits. They stand in ``signoff/pending`` with their figures, and the coverage and
+mutant checks are not judged while they fail.
 
 .. list-table::
    :header-rows: 1
@@ -354,74 +357,29 @@ command does not judge stand in ``signoff/pending`` with their figures.
    * - Limit
      - Figure
      - Run
-   * - placed size
-     - 164,232 instances against about 50,000 planned
-     - r2
-   * - stall rule outside the workload
-     - STALLS 267, 326 and 31 cycles against allowances of 0, 0 and 1, all in the accumulator, which
-       takes one operation a cycle
-     - bench runs random, exhaustion and backpressure
-   * - union winners that miss the cache
-     - 26 stall cycles and a latency of 296 cycles against 272 in a trial frame
-     - trial frame, not in the bench
-   * - reach of the equivalence proof in CI
-     - an inverted port driver is found, a changed gate deep in the logic ends without an answer after
-       1,800 s
-     - ``make equiv-fault``
+   * - three new labels a beam, sustained
+     - STALLS 91 against an allowance of 0, one column 80 cycles over
+     - ``+test=exhaustion``
+   * - unions with losers in the banks, and new labels
+     - STALLS 1,037 against 392, 8 of 11 judged columns over, the worst by 111 cycles
+     - ``+test=unions``
+   * - two evicting misses a beam, sustained
+     - STALLS 1,166 against 918, the worst column 106 cycles over, latency 290 cycles against 272 where
+       union winners miss the cache
+     - ``+test=misses``
+   * - unions with stored losers over several beams
+     - 2 of 20 judged columns over, by 9 cycles and 1
+     - ``+test=chains``
 
 The workload meets the throughput goal (256.12 cycles a column against 256 plus 0.12 of allowed stalls)
-and the latency goal (270 cycles). The specification's known limits give the stall patterns. The macros'
-views are typical only, so every timing figure through a macro, the power and the drop are estimates.
+and the latency goal (270 cycles). The macros' views are typical only, so every timing figure through a
+macro, the power and the drop are estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the layout to GDS from a clean checkout, the views from it, and the reports of
-the sign-off command, and collects them in ``build/handoff``. Views marked as estimates rest on the
-macros' typical-only models.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 45 35
-
-   * - View
-     - Built by
-     - Note
-   * - routed database
-     - ``make final``: the router's database after the ECO round and fill, and its DEF
-     -
-   * - GDS
-     - ``make final``: the flow's stream merged with the cells and macros, pin shapes copied to the drawn
-       datatype (``flow/gds_pins.py``)
-     -
-   * - scan netlist and chains
-     - the final netlist written from the routed database, with the chain definition file
-       (``scan_chains.txt``, a text table of every chain from ``scan_in`` to ``scan_out`` with clock,
-       edge, parity and lockup latches) and the same chains as a DEF SCANCHAINS section
-     - chains as in :doc:`interface`
-   * - LEF
-     - ``flow/views.tcl``: abstract of the routed block with the signal pins, the M9 supply straps as
-       ``VDD`` and ``VSS`` pins, and obstructions on M1 to M9
-     -
-   * - Liberty, SS and FF
-     - ``flow/views.tcl``: timing model of ``func`` at each corner, with parasitics extracted at that
-       corner and constraints without ``set_driving_cell``
-     - estimate for arcs through the macros; see `Timing exceptions`_
-   * - SPEF, SS and FF
-     - ``flow/views.tcl``: extracted parasitics of each corner
-     -
-   * - SDC, ``func``, ``shift``, ``capture``, ``mbist``
-     - ``flow/views.tcl``: each mode's constraints read onto the routed database and written with the
-       clock tree's pins resolved
-     -
-   * - timing reports
-     - the sign-off command's slack check: setup and hold in every mode at SS and FF on the routed
-       netlist and SPEF (run f4: setup +25.1 ps in ``func``, ``capture`` and ``mbist`` and +38.2 ps in
-       ``shift`` at SS, hold +8.7 ps at FF)
-     - estimate where a path passes a macro
-   * - drop report
-     - the sign-off command's drop check, fed at the bump points of ``make bumps``
-     - estimate
-   * - register and TAP maps
-     - :doc:`interface`
-     -
+``make handoff`` collects the routed database, the GDS, the scan netlist with the chain definitions (a
+text table and a DEF SCANCHAINS section), LEF, Liberty and SPEF at SS and FF, the SDC of each mode, timing
+reports of each mode at SS and FF, and the drop report with its picture in ``build/handoff``. The layout
+stages run only where their stamps no longer match. :doc:`handoff_files` lists every file, how it is built
+and which rest on the macros' typical-only models. The register and TAP maps are in :doc:`interface`.

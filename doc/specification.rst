@@ -912,7 +912,7 @@ Scan
 ~~~~
 
 Scan is full scan in 16 chains of equal length within 10 flops, ordered by placement. The layout of run
-r3 has 28,958 scan elements in chains of 1,809 and 1,810, so one load takes about 18.1 us at 100 MHz. A lockup
+r5 has 26,930 scan elements in chains of 1,683 and 1,684, so one load takes about 16.8 us at 100 MHz. A lockup
 latch (DLLx1_ASAP7_75t_R) is inserted wherever a chain passes between the core, fabric and TCK domains.
 The two falling-edge flops of ``tdo`` and ``tdo_en`` head their chain, where they need no latch. Clock
 gates (ICGx1_ASAP7_75t_R behind ``mec_clock_gate``) take ``scan_en`` as their test enable. The reset
@@ -1179,24 +1179,23 @@ Outline
 ^^^^^^^
 
 The outline is derived from one figure, the routed area of cells, taps and macros (fill left out), which
-is 33,300 um2 for the frozen RTL in run r3. At 54% the core needs 33,300 / 0.54 = 61,667 um2, which as a
-3:2 rectangle with the long sides west and east is 202.76 um wide. Rounded down to the 0.054 um site and
-the 0.27 um row, the core is 202.716 x 304.020 um (61,629.7 um2), and with the 1.08 um margin on every
-side the die is 204.876 x 306.180 um (62,728.9 um2). The routed area of r3 fills that core to 54.1%.
-Run r3 itself had a core of 205.85 x 308.61 um, sized from an estimate of the placed area, where it
-routed at 52.4%, outside one point of the target.
+is 36,907 um2 for the design with the rebuilt accumulator in run r5 (33,300 um2 for the first frozen RTL
+in run r3). The die may not exceed 68,400 um2, which at 54.0% admits a routed area of 36,300 um2 only.
+At 54.0% the core would be 213.41 x 319.95 um and the die 69,437 um2. The target is therefore taken at
+54.9%, inside its one point. The core needs 36,907 / 0.549 = 67,226 um2, which as a 3:2 rectangle with the
+long sides west and east is 211.70 um wide. Rounded down to the 0.054 um site and the 0.27 um row, the
+core is 211.680 x 317.520 um (67,212.6 um2), and with the 1.08 um margin on every side the die is
+213.840 x 319.680 um (68,360.4 um2). Run r5 routed at 54.9% on that core.
 
-The limit of 68,400 um2 on the die admits a 3:2 core of up to 211.74 x 317.61 um, or a routed area of
-36,300 um2 at 54%. That is 3,000 um2 more than r3, which holds the accumulator's rewrite and its growth
-in placement. The figure is set again from the first routed run of the re-frozen RTL, and nothing else
-needs an edit. Macros and pins are found by query and placed relative to the core and the die, the
-grid's straps are laid from the core by pitch and offset, and the bump array is taken from the die.
+Macros and pins are found by query and placed relative to the core and the die, the grid's straps are
+laid from the core by pitch and offset, and the bump array is taken from the die, so a new figure needs
+no other edit. The floorplan refuses an outline whose die exceeds the limit.
 
 Utilization must be 54% within one point once routed. A placed design lacks the clock tree and the hold
-and ECO buffers, which added 1.8% to the placed area in run r2 (32,882 to 33,479 um2), so the floorplan
-check adds that share to a placed design before it holds it to the same window. CI runs the check on
-the placed design, and it fails once the placed area no longer matches the routed area that the outline
-was derived from.
+and ECO buffers, which added 1.39% to the placed area in run r5 (36,401 to 36,907 um2; 1.8% in run r2),
+so the floorplan check adds that share to a placed design before it holds it to the same window. CI runs
+the check on the placed design, and it fails once the placed area no longer matches the routed area that
+the outline was derived from.
 
 .. list-table::
    :header-rows: 1
@@ -1204,23 +1203,23 @@ was derived from.
 
    * - Design
      - Placed
-     - Routed, or placed with 1.8%
+     - Routed, or placed with 1.39%
      - Check
    * - run r3, core of 205.85 x 308.61 um
      -
      - 52.4%
      - fails
-   * - ``CONNECTIVITY`` 4, commit 394fbda, derived core
-     - 52.8%
-     - 53.8%
-     - passes
-   * - the same with every tenth unnamed logic cell removed (``make fault-floorplan``)
-     - 51.1%
-     - 52.0%
-     - fails
-   * - run r3 with every tenth unnamed logic cell removed (``make fault-netlist-floorplan``)
+   * - run r5a, outline for 36,800 um2
      -
-     - 50.7%
+     - 55.1%
+     - fails
+   * - run r5, outline for 36,907 um2
+     - 54.2%
+     - 54.9%
+     - passes
+   * - placed r5 with every tenth unnamed logic cell removed (``make fault-floorplan``)
+     - 51.9%
+     - 52.6%
      - fails
 
 Regions
