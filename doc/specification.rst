@@ -1021,120 +1021,103 @@ Area and outline
 Planned size
 ^^^^^^^^^^^^
 
-The requirements estimate about 50,000 placed instances. The design holds about three times that,
-because the labeler's maps and the accumulator's cache and miss queues are flops, each bit with its own
-update logic, and every flop becomes a scan flop in the layout. The planned size is therefore about
-150,000 synthesized cells and 165,000 placed instances, against the limit of 200,000 synthesized cells.
+The requirements estimate about 50,000 placed instances. The design holds more than three times that,
+because the labeler's maps and the accumulator's cache and bank queues are flops, each bit with its own
+update logic, and every flop becomes a scan flop in the layout. The planned size was corrected after the
+first synthesis to about 150,000 synthesized cells and 165,000 placed instances. The accumulator that
+takes a whole beam a cycle adds about 30,000 cells, so the design now counts 170,980 synthesized cells and
+196,870 placed instances, against the limit of 200,000 synthesized cells.
 
-The counts below come from synthesis with every module kept (``make synth-units``) of commit 1d2cd56
-with ``CONNECTIVITY`` set to 4, and with it at 8 for comparison. Its totals equal those of the flat
-synthesis that the layout reads. Areas are those of the cells' LEF views. The accumulator's figures will
-change with its rewrite to take a whole beam a cycle, which adds about 1,900 um2 of logic before
-placement.
+The counts below come from synthesis with every module kept (``make synth-units``) of commit 6a12de2, the
+RTL of run r5, at ``CONNECTIVITY`` 4. Its totals equal those of the flat synthesis that the layout reads.
+Areas are those of the cells' LEF views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 52 16 16 16
 
    * - Unit
      - Cells
      - Registers
      - Area (um2)
-     - Cells at ``CONNECTIVITY`` 8
    * - ingest and bypass FIFO
-     - 2,145
-     - 1,230
-     - 461.1
-     - 2,149
+     - 1,697
+     - 1,227
+     - 418.0
    * - window
-     - 6,434
+     - 6,661
      - 1,076
-     - 970.5
-     - 6,379
+     - 997.6
    * - link array
-     - 3,969
+     - 4,042
      - 1,007
-     - 601.6
-     - 5,593
-   * - classifier
-     - 5,358
-     - 1,005
-     - 788.5
-     - 5,375
+     - 609.1
+   * - classifier and the rest of the front
+     - 5,865
+     - 1,008
+     - 837.7
    * - labeler root map (with the free map)
-     - 17,836
+     - 17,077
      - 2,048
-     - 2,105.7
-     - 17,832
-   * - labeler redirect list, write queue and free list
-     - 9,276
+     - 2,034.8
+   * - labeler free list, redirect list and write queue
+     - 8,325
      - 1,752
-     - 1,302.8
-     - 9,073
+     - 1,239.0
    * - labeler finds, closes and labels of beams 252 to 255
-     - 9,167
-     - 1,074
-     - 1,246.1
-     - 9,087
+     - 9,186
+     - 1,073
+     - 1,254.8
    * - labeler pipeline and unions
-     - 31,366
-     - 4,413
-     - 4,046.8
-     - 31,466
+     - 32,821
+     - 4,424
+     - 4,198.5
    * - accumulator cache
-     - 10,957
-     - 5,524
-     - 2,226.4
-     - 10,947
-   * - accumulator miss queues
-     - 10,725
-     - 3,318
-     - 1,630.1
-     - 9,544
-   * - accumulator update slots, bank ports, union and close queues, closes
-     - 15,278
-     - 2,945
-     - 2,291.0
-     - 16,732
+     - 32,120
+     - 5,193
+     - 4,818.8
+   * - accumulator bank ports
+     - 14,405
+     - 3,262
+     - 2,263.7
+   * - accumulator merge, fills, closes and queues
+     - 17,057
+     - 1,325
+     - 2,266.2
    * - output streams and record packer
-     - 9,299
+     - 13,721
      - 2,158
-     - 1,333.5
-     - 9,222
+     - 1,879.7
    * - control, registers, TAP and memory test
-     - 4,127
-     - 1,216
-     - 616.4
-     - 4,174
+     - 4,071
+     - 1,203
+     - 609.5
    * - memory wrappers and BIST collars
-     - 3,705
+     - 2,993
      - 190
-     - 394.5
-     - 3,724
+     - 324.5
    * - top level (port buffers)
-     - 926
+     - 929
      - 0
-     - 60.0
-     - 931
+     - 61.5
    * - logic in all
-     - 140,568
-     - 28,956
-     - 20,075.1
-     - 142,228
+     - 170,970
+     - 26,946
+     - 23,813.4
    * - macros
      - 10
-     -
+     - 
      - 9,738.8
-     - 10
 
 The root map keeps four bits for each of the 512 labels (root, two state bits and the column member bit),
 2,048 flops, and each label has its own logic for three marks, two losers, frees, closes, offers and
-five queries, which makes it the largest unit after the labeler's pipeline. The cache holds 32 entries of a
-128-bit record, a 9-bit tag and two flags (4,448 flops) and a 512-bit map of the labels held in the banks,
-4,960 of its 5,524 flops. The three miss queues hold eight records with their labels each, 3,288 of their
-3,318 flops. Registers take 8,453 um2 of the synthesized logic, and about a quarter more once they are
-scan flops. ``CONNECTIVITY`` 4 halves the link array's comparisons, which saves 1,624 cells there and
-1,660 (1.2%) in all, so the parameter moves the size by about one percent.
+five queries. The cache holds 32 entries of a 128-bit record with its tag and flags and the 512-bit map of
+the labels whose bank word holds a part, and it reads, combines and writes up to three slots, two losers
+and two evictions a cycle, which makes it the largest unit. Each bank port holds a write queue of eight
+128-bit parts and a read queue of sixteen jobs. At the first synthesis (commit 1d2cd56, the accumulator
+that took one operation a cycle) the design counted 140,578 cells at ``CONNECTIVITY`` 4 and 142,238 at 8.
+``CONNECTIVITY`` 4 halves the link array's comparisons and saves 1,660 cells (1.2%), so the parameter
+moves the size by about one percent.
 
 The layout reads the flat netlist, whose logic cells carry no unit path. ``scripts/count_units.py``
 therefore counts a placed or routed design by unit only for its registers and other named cells, and
@@ -1145,16 +1128,16 @@ those counts equal the ones of synthesis.
    :widths: 50 25 25
 
    * - Instances
-     - Placed, ``CONNECTIVITY`` 4, commit 394fbda
-     - Routed, run r3 (c4994f1, ``CONNECTIVITY`` 8)
+     - Placed, run r5
+     - Routed, run r3 (first frozen RTL)
    * - registers and other cells named by unit
-     - 29,128
+     - 27,229
      - 29,110
-   * - synthesized logic without a unit path
-     - 108,801
+   * - synthesized logic without a unit path, and top level
+     - 139,687
      - 110,419
    * - timing and hold repair
-     - 13,403
+     - 19,603
      - 18,404
    * - clock tree
      - none yet
@@ -1163,16 +1146,16 @@ those counts equal the ones of synthesis.
      - 19
      - 19
    * - taps and end caps
-     - 9,966
+     - 10,322
      - 10,069
    * - macros
      - 10
      - 10
    * - instances in all
-     - 161,327
+     - 196,870
      - 168,938
    * - area of cells, taps and macros (um2)
-     - 32,551.3
+     - 36,401.0
      - 33,318.7
 
 Outline
