@@ -130,3 +130,33 @@ command's ``--record``, against which later whole runs are compared.
      - 0 beyond stock rules
      - as r3
      - :doc:`f4_whole_signoff_pass`
+   * - r4
+     - 60db510 (in 376a14a)
+     - GDS, trial outline for 35,300 um2
+     - +32.9
+     - 0
+     - +8.3 (FF)
+     - 69 edges, none short
+     - 0 (router)
+     - 37,357 routed (57.2% of the core)
+     - :doc:`r4_accumulator_trial`
+   * - r5
+     - 6a12de2
+     - GDS in the derived outline, with the ECO round
+     - +29.0
+     - 0
+     - +9.4 (FF)
+     - 159 edges, none short
+     - 0 (router)
+     - 36,907 routed (54.9% of the core)
+     - :doc:`r5_accumulator_outline`
+   * - f5
+     - 6a12de2
+     - partial sign-off of the layout of r5, without DRC, LVS and netlist simulations
+     - +40.1
+     - 0
+     - +8.0 (FF, shift)
+     - n/a
+     - not run
+     - as r5
+     - :doc:`f5_partial_signoff`
