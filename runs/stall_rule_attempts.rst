@@ -1,0 +1,162 @@
+Attempts at the stall rule
+==========================
+
+The requirement allows a 256-beam column 256 cycles, plus one stall for each union or accumulator miss
+beyond the second in a cycle. The specification adds the bank credit K, the cycles that an ideal
+accumulator with the two single-port banks cannot avoid (specification, Throughput and the stall rule,
+and Bank credit), and the bench judges every centre column of every run against it. Three different
+changes of the accumulator were made for the rule. Each was judged by the bench of the sign-off command
+(``make bench``, 12 runs); none closes a failing run, so the rule stays listed in ``signoff/pending``
+with the best figures of the design as built and the causes below, and the hand-off and the release go
+on from the routed design of the first attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 14 24
+
+   * - design
+     - exhaustion STALLS (allowed 0)
+     - unions STALLS (allowed 392)
+     - misses STALLS (allowed 918), latency
+     - chains, columns over
+     - where it stands
+   * - one operation a cycle (first frozen RTL, c4994f1)
+     - 326
+     - not judged by column then
+     - not judged by column then; latency 296
+     - 0 of 2 held columns
+     - replaced; run f4
+   * - 1: a whole beam a cycle (RTL of 0e348c5, main)
+     - 91; column 0 by 80
+     - 1,037; 8 of 11 columns, worst by 111
+     - 1,166; 6 of 15, worst by 106; 290
+     - 2 of 20, worst by 9
+     - built, laid out (r5) and signed off in f6
+   * - 2: the head's entry moved to the tail when its bank's write queue is full
+     - 91
+     - 967
+     - 1,149; column 12 by 93; 286
+     - 4 of 20
+     - not kept; figures from its bench run
+   * - 3: returned fills combined into the cache, bank by label parity
+     - 91; column 0 by 80
+     - 599; 6 of 11, worst by 74
+     - 1,084; 4 of 15, worst by 49; 270
+     - 3 of 20, worst by 3
+     - ``stall_rule/fill_into_cache_parity.patch``, not laid out
+
+Attempt 1
+---------
+
+The accumulator takes a whole beam a cycle (specification, Accumulator): the beam's updates merged by
+label into three slots, two stages with registered selects, a ring of 32 entries, fills keyed by the
+bank word with renamed destinations, a close queue and a write and a read queue for each bank. It cut the
+random run from 267 stall cycles to none and the backpressure run from 31 to within its bound, and left
+the four runs above. Runs r4, r5 and f6 hold its layout and sign-off.
+
+Attempt 2
+---------
+
+A head step that would wait for room in its entry's bank moved the entry to the tail through the beam's
+third slot, so that the other bank's evictions could go on. It helped unions and misses by 70 and 17
+cycles, but it took slots that the labeler's returns needed, and two more chains columns went over, so it
+was not kept. Its change is not in the repository; the figures above are those of its bench run on the
+RTL of attempt 1.
+
+Attempt 3
+---------
+
+``runs/stall_rule/fill_into_cache.patch`` (first step) and ``runs/stall_rule/fill_into_cache_parity.patch``
+(both steps) apply to the RTL of attempt 1 with ``git apply``. In the first step, a fill whose destination
+is held in a cache entry in use when its data returns combines into that entry in stage 2, through the
+slot that writes the entry or a spare slot, so such a fill costs one bank cycle instead of three; it falls
+back to the write job when the entry loses, closes or lies under the head. The second step selects the
+bank by the parity of the label's nine bits instead of bit 0, because after the first step bank 1 of the
+unions run carried 432 port cycles of evictions against 222 in bank 0 (324 and 330 with parity). The
+returned part is held in the bank port's merge register, so both steps add 6 flops and, by estimate,
+2,500 to 3,000 cells for the tag compares and parity trees.
+
+Bench figures (``make bench``) of each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - attempt 1
+     - first step
+     - both steps
+   * - unions, STALLS against 392
+     - 1,037
+     - 837
+     - 599
+   * - unions, judged columns over, worst
+     - 8 of 11, column 1 523 against 412
+     - 6 of 11, column 1 523 against 412
+     - 6 of 11, column 6 330 against 256
+   * - misses, STALLS against 918
+     - 1,166
+     - 1,094
+     - 1,084
+   * - misses, judged columns over, worst
+     - 6 of 15, column 12 494 against 388
+     - 4 of 15, column 12 442 against 388
+     - 4 of 15, column 10 433 against 384
+   * - misses, latency of the frame whose union winners miss the cache (at most 272)
+     - 290
+     - 270
+     - 270
+   * - chains, judged columns over
+     - 2 of 20: column 1 by 9, column 14 by 1
+     - 3 of 20: columns 8, 9 and 14 by 2, 3 and 1
+     - as the first step
+   * - exhaustion, STALLS against 0
+     - 91
+     - 91
+     - 91
+   * - runs passing
+     - 8 of 12
+     - 8 of 12
+     - 8 of 12
+
+The bank parity alone, without the first step, gave unions 769 and misses 1,147 with a latency of 306,
+so it pays only on top of the first step. The design of attempt 1 was kept for the layout and the
+release: attempt 3 closes no run, makes one more chains column fail, adds cells where the die stands at
+68,360 of its 68,400 um2 and the utilization at 54.9% of its 54 +- 1, and was neither synthesized nor
+timed. Its fallback for an entry under the head is never reached in the bench, so its correctness there
+rests on an argument alone.
+
+What still stalls
+-----------------
+
+From the accumulator's and labeler's events in the failing columns, with both steps of attempt 3:
+
+* exhaustion: column 0 has 171 beams with three new labels each and 491 evictions, all plain writes,
+  246 and 245 in the two banks, so bank cycles do not limit it. The head steps over at most two entries a
+  cycle, so the free entries fall by one a beam and the labeler waits 80 cycles. The bank credit of this
+  column is 0, because the model lets any number of accesses wait inside a column and only 32 past its
+  end. A design that holds waiting parts only in its 32 entries and its 16 write queue jobs cannot meet
+  that: after t beams without a stall it holds 3t parts and has written at most 2t, so from about the
+  48th beam each further beam of three new labels needs one and a half bank cycles, at least about 60
+  stall cycles over the 123 beams that remain. The K of the specification is therefore not reachable here
+  by any design with this storage, which is a weakness of the bench's ideal, listed with the row.
+* unions: columns 0 and 6 (74 and 70 over) are the exhaustion pattern. In columns 1 and 7 (9 and 14
+  over) 317 of 337 evictions are read, combine and write jobs, and the head waits for write queue room in
+  its entry's bank in 222 cycles while the other bank has room, because evictions leave in ring order. In
+  columns 3 and 9 (42 and 41 over, K 0) about 234 close reads of records that left the cache arrive one a
+  cycle at the column start on top of two-miss beams; reads go before writes, so the write queues fill
+  and the head waits, where the model spreads those reads over the column.
+* misses: in columns 2, 10, 11 and 12 (43 to 49 over) two stored misses a beam cost two read, combine and
+  write jobs, two port cycles of each bank a beam, and the banks are idle only on the column's unlabeled
+  beams (55 at the start of column 2, about 43 in the others). The model counts all 256 + K cycles of the
+  column as bank time and lets 32 accesses wait into the next column, where the design can run ahead of
+  the banks only by its free cache entries.
+* chains: the accumulator never withholds room; every excess cycle is the labeler's resolve waiting for
+  table reads of lost labels. With attempt 3 the closes end earlier, the free list returns labels in
+  another order, and the losers of columns 8 and 9 fall in other table words, for which the model gives
+  F and R of 0.
+
+The backpressure run passes with the bench's seed 1 (STALLS 69), but with the output stalls of seeds 6
+and 8, which are not in the bench, the RTL of attempt 1 counts 170 and 176 STALLS against the run's 134
+cycles of allowance and K, and with seed 8 one of 23 judged columns is 16 cycles over (``+test=backpressure
++seed=N`` on the bench's simulation model); attempt 3 gives the same figures. This is listed as a weakness
+of the bench's single seed, not as a bench run.
