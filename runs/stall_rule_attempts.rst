@@ -43,7 +43,7 @@ on from the routed design of the first attempt.
      - 599; 6 of 11, worst by 74
      - 1,084; 4 of 15, worst by 49; 270
      - 3 of 20, worst by 3
-     - ``stall_rule/fill_into_cache_parity.patch``, not laid out
+     - patch in ``runs/stall_rule``; synthesized, clock missed by the estimate
 
 Attempt 1
 ---------
@@ -73,8 +73,8 @@ slot that writes the entry or a spare slot, so such a fill costs one bank cycle 
 back to the write job when the entry loses, closes or lies under the head. The second step selects the
 bank by the parity of the label's nine bits instead of bit 0, because after the first step bank 1 of the
 unions run carried 432 port cycles of evictions against 222 in bank 0 (324 and 330 with parity). The
-returned part is held in the bank port's merge register, so both steps add 6 flops and, by estimate,
-2,500 to 3,000 cells for the tag compares and parity trees.
+returned part is held in the bank port's merge register, so both steps add 6 flops, with the tag
+compares of the returned fills' destinations and the parity trees.
 
 Bench figures (``make bench``) of each step:
 
@@ -119,10 +119,14 @@ Bench figures (``make bench``) of each step:
      - 8 of 12
 
 The bank parity alone, without the first step, gave unions 769 and misses 1,147 with a latency of 306,
-so it pays only on top of the first step. The design of attempt 1 was kept for the layout and the
-release: attempt 3 closes no run, makes one more chains column fail, adds cells where the die stands at
-68,360 of its 68,400 um2 and the utilization at 54.9% of its 54 +- 1, and was neither synthesized nor
-timed. Its fallback for an entry under the head is never reached in the bench, so its correctness there
+so it pays only on top of the first step. Synthesis of both steps (``make synth`` with the patch applied, the
+flow's settings unchanged) gave 173,093 cells and 33,590.0 um2 against 170,980 and 33,350.4 for attempt 1,
+and its estimate of the layout misses the clock by 573 ps with ideal clocks and by 169 ps with their
+trees, against 176 and 7 ps for attempt 1, whose layout met it with +29.0 ps (r5). Its latest path runs
+from bank port 0's pending index register to an entry of bank port 1's read queue. The
+design of attempt 1 was kept for the layout and the release: attempt 3 closes no run, makes one more
+chains column fail, misses the clock by its synthesis estimate, and adds 240 um2 of cells where the die
+stands at 68,360 of its 68,400 um2 and the utilization at 54.9% of its 54 +- 1. It was not laid out. Its fallback for an entry under the head is never reached in the bench, so its correctness there
 rests on an argument alone.
 
 What still stalls
