@@ -31,7 +31,7 @@ on from the routed design of the first attempt.
      - 1,037; 8 of 11 columns, worst by 111
      - 1,166; 6 of 15, worst by 106; 290
      - 2 of 20, worst by 9
-     - built, laid out (r5) and signed off in f6
+     - laid out in r5 and run through the whole sign-off run f6, not signed off
    * - 2: the head's entry moved to the tail when its bank's write queue is full
      - 91
      - 967
@@ -50,9 +50,10 @@ Attempt 1
 
 The accumulator takes a whole beam a cycle (specification, Accumulator): the beam's updates merged by
 label into three slots, two stages with registered selects, a ring of 32 entries, fills keyed by the
-bank word with renamed destinations, a close queue and a write and a read queue for each bank. It cut the
-random run from 267 stall cycles to none and the backpressure run from 31 to within its bound, and left
-the four runs above. Runs r4, r5 and f6 hold its layout and sign-off.
+bank word with renamed destinations, a close queue and a write and a read queue for each bank. With the
+bench of its own commit (60db510) it cut the random run's STALLS from 691 to none, exhaustion's from 326
+to 80 and backpressure's from 31 to none, and left the four runs above once the bench judged every
+column. Run r4 laid out an earlier state of it; r5 and the whole sign-off run f6 hold the final one.
 
 Attempt 2
 ---------
@@ -72,7 +73,8 @@ is held in a cache entry in use when its data returns combines into that entry i
 slot that writes the entry or a spare slot, so such a fill costs one bank cycle instead of three; it falls
 back to the write job when the entry loses, closes or lies under the head. The second step selects the
 bank by the parity of the label's nine bits instead of bit 0, because after the first step bank 1 of the
-unions run carried 432 port cycles of evictions against 222 in bank 0 (324 and 330 with parity). The
+unions run's columns 1 and 7 carried 432 port cycles of evictions against 222 in bank 0 (324 and 330
+with parity), by the event traces described below. The
 returned part is held in the bank port's merge register, so both steps add 6 flops, with the tag
 compares of the returned fills' destinations and the parity trees.
 
@@ -118,7 +120,8 @@ Bench figures (``make bench``) of each step:
      - 8 of 12
      - 8 of 12
 
-The bank parity alone, without the first step, gave unions 769 and misses 1,147 with a latency of 306,
+The bank parity alone, without the first step, gave unions 769 and misses 1,147 with a latency of 306
+(probe runs of the bench's simulation model, not ``make bench``),
 so it pays only on top of the first step. Synthesis of both steps (``make synth`` with the patch applied, the
 flow's settings unchanged) gave 173,093 cells and 33,590.0 um2 against 170,980 and 33,350.4 for attempt 1,
 and its estimate of the layout misses the clock by 573 ps with ideal clocks and by 169 ps with their
@@ -132,7 +135,10 @@ rests on an argument alone.
 What still stalls
 -----------------
 
-From the accumulator's and labeler's events in the failing columns, with both steps of attempt 3:
+From the accumulator's and labeler's events in the failing columns, with both steps of attempt 3. The
+events come from probe runs of the bench's simulation model with the accumulator's and the labeler's
+events written out; the traces were read and summed there and not kept, so these counts name those
+probe runs and cannot be read again from the repository:
 
 * exhaustion: column 0 has 171 beams with three new labels each and 491 evictions, all plain writes,
   246 and 245 in the two banks, so bank cycles do not limit it. The head steps over at most two entries a
@@ -143,7 +149,7 @@ From the accumulator's and labeler's events in the failing columns, with both st
   48th beam each further beam of three new labels needs one and a half bank cycles, at least about 60
   stall cycles over the 123 beams that remain. The K of the specification is therefore not reachable here
   by any design with this storage, which is a weakness of the bench's ideal, listed with the row.
-* unions: columns 0 and 6 (74 and 70 over) are the exhaustion pattern. In columns 1 and 7 (9 and 14
+* unions: columns 0 and 6 (70 and 74 over) are the exhaustion pattern. In columns 1 and 7 (9 and 14
   over) 317 of 337 evictions are read, combine and write jobs, and the head waits for write queue room in
   its entry's bank in 222 cycles while the other bank has room, because evictions leave in ring order. In
   columns 3 and 9 (42 and 41 over, K 0) about 234 close reads of records that left the cache arrive one a
