@@ -5,8 +5,8 @@ The consolidator is one hard block with three asynchronous clocks, three resets,
 extractor, two output streams, an AHB-Lite slave, a TAP and 16 scan chains. It contains no clock
 generation, no power switch and no level shifter, and runs from one supply (``VDD``, ``VSS``). The ports,
 registers and test procedures are specified in :doc:`interface`, and the design in :doc:`specification`.
-Figures of the layout come from run r5 and its sign-off run f5, or from the first frozen design (runs r3
-and f4) where they name it (see runs/).
+Figures of the layout come from run r5 and its whole sign-off run f6, or from the first frozen design
+(runs r3 and f4) where they name it (see runs/).
 
 Clocks
 ------
@@ -36,8 +36,8 @@ In ``func``, ``capture`` and ``mbist`` the three clocks are asynchronous to each
 come from one source with one phase and are timed as related clocks, because chain 0 passes through all
 three domains. The echo port has 650 ps budgets each way, so the extractor and this block must take the
 same divided clock, or its phase, at the partition boundary, balanced to the block's port registers. The
-clock tree of run r3 places every port register within 9.1 ps of its clock's mean arrival for
-``clk_core`` (FF), 1.9 ps for ``clk_fabric`` and 21.5 ps for ``tck`` (run f4).
+clock tree of run r5 places every port register within 13.6 ps of its clock's mean arrival for
+``clk_core`` at SS (9.9 ps at FF), 1.6 ps for ``clk_fabric`` and 30.2 ps for ``tck`` (run f6).
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,8 @@ same array as the feed points of the sign-off drop analysis (``make bumps``).
 
 The block's share of the static drop is 3% per rail at 1.25 times the workload power, measured from the
 bump pads to the cell rails with the bumps taken as ideal sources, which is 2.4% at the workload power.
-Run f4 measured 1.22% on ``VDD`` and 1.36% on ``VSS`` at 93.04 mW (workload run, SS). The drop in the
+Run f6 measured 1.25% on ``VDD`` and 1.31% on ``VSS`` at 92.82 mW (workload run, SS) on the layout of r5
+(run f4: 1.22% and 1.36% at 93.04 mW on r3). The drop in the
 package, the bumps and any redistribution layer above them belongs to the chip and adds to the block's,
 so the chip's budget for those levels is its supply tolerance less 3% at 1.25 times the block's power.
 The macro powers used (3 mW for each 256x128 macro and 1.2 mW for each other macro, 22.8 mW in all) are

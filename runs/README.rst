@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the specification's uncertainties unless the row says otherwise. Clocks are ideal before the clock tree.
 WNS and TNS are for ``clk_core``; hold is the worst hold slack over all clocks. The records beside this file give
-the cause and fix of each. ``runs/signoff.csv`` holds the main figures of run f4, written by the sign-off
-command's ``--record``, against which later whole runs are compared.
+the cause and fix of each. ``runs/signoff.csv`` holds the main figures of the last whole run, written by the
+sign-off command's ``--record``, against which later whole runs are compared.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,17 @@ command's ``--record``, against which later whole runs are compared.
      - not run
      - as r5
      - :doc:`f5_partial_signoff`
+   * - f6
+     - 1e73ab7 (RTL of 0e348c5)
+     - whole sign-off from a clean checkout, layout of r5 rebuilt
+     - +40.1
+     - 0
+     - +8.0 (FF, shift)
+     - as r5
+     - none beyond stock rules (141 of 704 windows)
+     - as r5
+     - :doc:`f6_whole_signoff_r5`
+
+Other records: :doc:`stall_rule_attempts` (the three accumulator designs judged against the stall rule,
+with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
+(the hand-off folders of the layouts of r3 and r5).
