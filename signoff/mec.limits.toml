@@ -105,6 +105,12 @@ max = 256.0
 figure = "bench_max_latency_cycles"
 max = 272
 
+# stall rule: every judged column within 256 cycles, the requirement's allowance and the bank credit,
+# and each run's STALLS within its bound; a run's excess is 0 when the rule holds
+[[goal]]
+figure = "bench_max_stall_excess_cycles"
+max = 0
+
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 20000
