@@ -120,6 +120,12 @@ from = ["rst_core_n", "rst_fabric_n", "trst_n"]
 reason = "reset assertion is asynchronous by design: the synchronizer's asynchronous clear passes assertion to the synchronous-reset logic at once, which is held for at least two edges, and the TAP takes trst_n as an asynchronous reset as IEEE 1149.1 requires; release is synchronized, or for trst_n comes with TCK stopped"
 
 # faults of the own checks: each must make its check fail
+# one stall cycle more than the frozen RTL shows, in a column that meets the stall rule: the bench's
+# regression bars must fail the runs that reach it
+[[fault]]
+patch = "tests/faults/bench_added_stall.patch"
+fails = "bench"
+
 [[fault]]
 name = "scan_out_swap"
 build = "sed -i -f tests/faults/scan_out_swap.sed build/final/mec.v"
