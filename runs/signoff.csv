@@ -3,6 +3,7 @@ mec,bench_column_cycles,256.12
 mec,bench_column_stall_allowance,0.12
 mec,bench_latency_cycles,270
 mec,bench_mbist_cycles,5382
+mec,bench_stall_excess_cycles,0
 mec,cell_area_um2,26861
 mec,column_cycles_net,256
 mec,core_area_um2,67212.6
