@@ -160,13 +160,27 @@ probe runs and cannot be read again from the repository:
   beams (55 at the start of column 2, about 43 in the others). The model counts all 256 + K cycles of the
   column as bank time and lets 32 accesses wait into the next column, where the design can run ahead of
   the banks only by its free cache entries.
-* chains: the accumulator never withholds room; every excess cycle is the labeler's resolve waiting for
-  table reads of lost labels. With attempt 3 the closes end earlier, the free list returns labels in
-  another order, and the losers of columns 8 and 9 fall in other table words, for which the model gives
-  F and R of 0.
+* chains: a waveform of column 1 on the frozen RTL (cycles 806 to 1070 of ``+test=chains``, 265 cycles
+  against 256) shows all 9 excess cycles as accumulator stalls (``miss_stall``); the labeler's own stall
+  terms are never high in the column and its resolve never waits. From beam 120 to beam 169 every third
+  beam joins two labels whose records are already in the cluster banks with two more such labels, so
+  both the losers and the winners are stored. Each such union costs its bank a fill read of the loser and
+  a read, combine and write at the winner, and both bank ports are busy in every cycle from 929 to 994.
+  The evictions of stored winners then wait in the write queues: bank 0 has more than four writes
+  queued or in flight from cycle 967, so the cache head (label 40, in bank 0) cannot step for 16
+  cycles, new entries take the free cache entries down to 5 against the 6 that room needs, and the
+  accumulator withholds room in cycles 974 to 982. This paragraph earlier said, from the probe runs
+  of attempt 3, that the accumulator never withholds room in chains and that the labeler's resolve
+  waits for table reads of lost labels; the trace of the frozen RTL does not bear that out for attempt 1,
+  and attempt 3's probe runs were not kept, so that statement stands for nothing that can be read
+  again. Column 14 (one cycle over) was not traced. The trace was taken with the design's signals only
+  (the simulator would not build with the bench's own variables traced), between 804.5 and 1070 ns of
+  the run, and printed the same bench lines as the run without it.
 
-The backpressure run passes with the bench's seed 1 (STALLS 69), but with the output stalls of seeds 6
-and 8, which are not in the bench, the RTL of attempt 1 counts 170 and 176 STALLS against the run's 134
-cycles of allowance and K, and with seed 8 one of 23 judged columns is 16 cycles over (``+test=backpressure
-+seed=N`` on the bench's simulation model); attempt 3 gives the same figures. This is listed as a weakness
-of the bench's single seed, not as a bench run.
+The backpressure run passes the rule with the bench's seed 1 (STALLS 69). Probe runs with the output
+stalls of seeds 6 and 8 (``+test=backpressure +seed=N`` on the bench's simulation model) counted 170 and
+176 STALLS against the run's 134 cycles of allowance and K on the RTL of attempt 1, with seed 8's column
+2 sixteen cycles over, and the same on attempt 3. The backpressure run now repeats its stimulus from a
+reset of every domain under those two patterns after its own (commit 1948d9f): on the frozen RTL the
+passes count 171 and 176 STALLS, and seed 8's column 2 takes 405 cycles against 390; the pattern starts
+a few cycles apart from the probe runs' after the reset, hence the one-cycle differences.
