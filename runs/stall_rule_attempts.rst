@@ -182,5 +182,6 @@ stalls of seeds 6 and 8 (``+test=backpressure +seed=N`` on the bench's simulatio
 176 STALLS against the run's 134 cycles of allowance and K on the RTL of attempt 1, with seed 8's column
 2 sixteen cycles over, and the same on attempt 3. The backpressure run now repeats its stimulus from a
 reset of every domain under those two patterns after its own (commit 1948d9f): on the frozen RTL the
-passes count 171 and 176 STALLS, and seed 8's column 2 takes 405 cycles against 390; the pattern starts
-a few cycles apart from the probe runs' after the reset, hence the one-cycle differences.
+passes count 171 and 176 STALLS, and seed 8's column 2 takes 405 cycles against 390. After a pass's
+reset the pattern need not meet the stimulus at the same cycle as in a fresh run, which may explain the
+one-cycle differences; that was not traced.
