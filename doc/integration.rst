@@ -346,10 +346,11 @@ the ``func`` model in ``mbist``, whose constraints equal those of ``func``.
 Known limits
 ------------
 
-The design of this revision is not signed off. Its accumulator takes a whole beam a cycle, and four
-testbench runs still miss the requirement's stall rule in the patterns that the specification lists
-under its known limits. They stand in ``signoff/pending`` with their figures, and the coverage and
-mutant checks are not judged while they fail.
+The design of this revision is not signed off. Its accumulator takes a whole beam a cycle. In the
+patterns that the specification lists under its known limits, it misses the requirement's stall rule, and
+in one frame of the misses run the latency limit. Release 1.0 goes out with both open. The testbench
+reports them as figures, which the sign-off goals judge, and every run passes on function. They stand in
+``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +372,9 @@ mutant checks are not judged while they fail.
    * - unions with stored losers over several beams
      - 2 of 20 judged columns over, by 9 cycles and 1
      - ``+test=chains``
+   * - random output ready (two of the three patterns of the run)
+     - STALLS 171 and 176 against 134, one column 15 cycles over
+     - ``+test=backpressure``
 
 The workload meets the throughput goal (256.12 cycles a column against 256 plus 0.12 of allowed stalls)
 and the latency goal (270 cycles). The macros' views are typical only, so every timing figure through a
