@@ -211,14 +211,17 @@ def isolated_column():
     return column_of(f)
 
 
-def redirect_columns(early=14, late=43):
+def redirect_columns(early=14, late=43, shared=None):
     """Losers of column 1 that column 2 reads back after the redirect list has moved on, so that
     their roots come from the union-find table. Each loser runs down column 1 and then meets column
     0, where a run of plane 1 holds the winning cluster. Ranges step by 20 from that run to the
     returns that reach it and on to column 1, so column 1 links only where it is meant to, and
     column 2 links back to column 1 alone. One union every fourth beam gives each union its own
     write queue entry, and the 32 entries of the redirect list have turned over before column 2
-    reads the first losers."""
+    reads the first losers. shared maps the index of a late loser to more planes that run beside
+    its plane 2 over three beams and join it in the second, so that column 2 reads that lost label
+    two or three times in a word."""
+    shared = shared or {}
     columns = [[list(m.EMPTY_BEAM) for _ in range(m.BEAMS)] for _ in range(3)]
     # two labels ahead of the winner's, so that the winner's label (2) has bit 1 set
     columns[0][0][0] = m.make_return(8000, 900, 40)
@@ -248,7 +251,14 @@ def redirect_columns(early=14, late=43):
     last = 18 + 4 * early
     loser(1, 8, last, far=True)
     for index in range(late):
-        loser(2 * (index % 2), last + 4 + 4 * index, last + 5 + 4 * index)
+        if index in shared:
+            loser(2, last + 4 + 4 * index, last + 6 + 4 * index)
+            for beam in range(last + 4 + 4 * index, last + 6 + 4 * index):
+                for plane in shared[index]:
+                    columns[1][beam][plane] = m.make_return(1040, 900, 40)
+                    columns[2][beam][plane] = m.make_return(1045, 900, 40)
+        else:
+            loser(2 * (index % 2), last + 4 + 4 * index, last + 5 + 4 * index)
     return [[tuple(beam) for beam in column] for column in columns]
 
 
@@ -271,8 +281,82 @@ def lone_columns():
     return [column_of(f(column)) for column in range(2)]
 
 
-def road_column(column):
+def order_columns(blocks=8):
+    """Plane 0 runs alone while planes 1 and 2 join, in blocks of 16 beams. Either side starts first in
+    turn, so that the lone cluster takes the smaller label in some blocks and the larger in others, and
+    the joined pair must never take the lone cluster's root."""
+    def f(column):
+        def g(beam, plane):
+            block = beam // 16
+            offset = beam % 16
+            if block >= blocks or offset >= 12:
+                return 0
+            lone_first = block % 2 == 0
+            if plane == 0:
+                if offset < 2 and not lone_first:
+                    return 0
+                return m.make_return(5000, 700, 40)
+            if offset < 2 and lone_first:
+                return 0
+            return m.make_return(1000 + 4 * plane, 700, 40)
+        return g
+    return [column_of(f(column)) for column in range(2)]
+
+
+def relay_columns(columns=3, teeth=7, row_beams=60, planes=(0, 2)):
+    """Fills whose destination loses while they are in flight. Z, one beam tall at beam 255 of planes 0
+    and 2, starts in column 0 and so takes smaller labels than the rest. From column 1 come the teeth, one
+    beam tall in the same planes at the beams just above Z, a spacer in plane 1 beside each tooth, and rows
+    in plane 2 over the 60 beams above the teeth, which evict the teeth and Z to their banks. A run in
+    planes 0 and 2 of the last column meets tooth after tooth, two unions a beam that each fetch the
+    loser's bank word with a fill, and then meets Z, whose unions rename the destination of every fill
+    still in flight. The spacers and the number of rows set the teeth's labels and the bank traffic: on the
+    RTL eight fills are in flight at the peak, the renames reach the seventh transfer entry, and no cycle
+    stalls. Other sizes either stall or let the fills finish before Z."""
+    first = 255 - teeth
+    rows = first - row_beams
+    centre = {planes[0]: 5000, planes[1]: 7000}
+
+    def f(column):
+        def g(beam, plane):
+            if beam >= first:
+                if column == 0 and beam < 255:
+                    return 0
+                if plane not in planes:
+                    return m.make_return(3000, 800, 40) if beam < 255 else 0
+                if column == columns - 1:
+                    return m.make_return(centre[plane] + 80, 800, 40)
+                if beam == 255:
+                    return m.make_return(centre[plane], 800, 40)
+                return m.make_return(centre[plane] + (0 if (beam - first) % 2 == 0 else 160), 800, 40)
+            if plane == 2 and column > 0 and rows <= beam:
+                return m.make_return(1000 if beam % 2 == 0 else 2000, 800, 40)
+            return 0
+        return g
+    return [column_of(f(column)) for column in range(columns)]
+
+
+def wall_columns(columns=8, rows=64):
+    """A wall in every plane over beams 0 to 191 at full intensity, one cluster, and rows one beam tall in
+    plane 2 over the beams below it, which evict the wall to its bank in every column. Each later column's
+    part of the wall is added to the bank word, and in the eighth column that sum passes the 24 bits of
+    the intensity sum, which saturates in the bank."""
+    first = m.BEAMS - rows
+
     def f(beam, plane):
+        if beam < first:
+            return m.make_return(5000, 4095, 40)
+        if plane == 2 and beam >= first:
+            return m.make_return(1000 if beam % 2 == 0 else 2000, 800, 40)
+        return 0
+    return [column_of(f) for _ in range(columns)]
+
+
+def road_column(column, rows=0):
+    """The road over the whole column, or with rows one beam tall in plane 2 below it."""
+    def f(beam, plane):
+        if beam >= m.BEAMS - rows:
+            return m.make_return(3000 if beam % 2 == 0 else 4000, 800, 40) if plane == 2 else 0
         pulse = 200 if beam >= 240 else 50
         return m.make_return(1000 + 8 * plane, 250, pulse)
     return column_of(f)
@@ -317,6 +401,9 @@ def run_latency():
     stream = Stream()
     # first after reset, so that the labels of column 0 are the smaller
     stream.frame(redirect_columns())
+    # one lost label read in all three planes of a word, then in planes 1 and 2 alone
+    stream.frame(redirect_columns(shared={8: (0, 1)}), wait_idle=True)
+    stream.frame(redirect_columns(shared={8: (1,)}), wait_idle=True)
     stream.frame(scene(generator, 3, objects=6, noise=0.0))
     stream.frame(scene(generator, 3, objects=6, noise=0.0))
     # no frame follows, so the last frame's clusters must close without one
@@ -643,6 +730,8 @@ def run_config():
     # once for each set held by the running frame
     mid_frame_commits(stream, generator, 0, 1, 2)
     mid_frame_commits(stream, generator, 2, 0, 1)
+    stream.frame(order_columns(), config=2)
+    stream.frame(relay_columns(), config=2, wait_idle=True)
     return dict(stream=stream, configs=[default_config(), alternate_config(), structure_config()])
 
 
@@ -665,7 +754,20 @@ def run_random():
         else:
             stream.frame(foliage(generator, generator.randrange(2, 4), density=0.7, patch=0.1,
                                  pulse=(4, 40)))
-    return dict(stream=stream, configs=[default_config()])
+    # the labeled echo stream is held from the last beam of a one-column frame. Meanwhile a frame of two
+    # columns is cut short in its second by a misplaced sof, and pads it against a full fifo, and after two
+    # more one-column frames the second column of a frame of two waits for the first frame's slot
+    stream.frame(scene(generator, 1, objects=8))
+    stream.events["lab_hold"] = len(stream.beats) - 1
+    stream.frame(scene(generator, 2, objects=8), beats=30)
+    for _ in range(2):
+        stream.frame(scene(generator, 1, objects=8))
+    stream.frame(scene(generator, 2, objects=8))
+    stream.frame(wall_columns())
+    # 66,048 vegetation returns in one cluster, so that the vegetation count saturates in the cache; then
+    # rows below the road evict it, so that the saturated count meets a part in the bank
+    stream.frame([road_column(column) for column in range(86)] + [road_column(86, rows=64)] * 3)
+    return dict(stream=stream, configs=[default_config()], compress=True)
 
 
 RUNS = [
