@@ -174,4 +174,5 @@ sign-off command's ``--record``, against which later whole runs are compared.
 Other records: :doc:`stall_rule_attempts` (the three accumulator designs judged against the stall rule,
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
 (the hand-off folders of the layouts of r3 and r5), :doc:`constraint_audit_time` (where the whole run's
-time goes in the sign-off command's constraint audits).
+time goes in the sign-off command's constraint audits), :doc:`coverage_mutants` (coverage and mutants judged
+with every bench run passing, and the scenes added for survivors).
