@@ -170,6 +170,16 @@ sign-off command's ``--record``, against which later whole runs are compared.
      - none beyond stock rules (141 of 704 windows)
      - as r5
      - :doc:`f6_whole_signoff_r5`
+   * - rel1
+     - 580a536 (RTL of 0e348c5)
+     - release run from a clean checkout beside the locked limits, layout of r5 rebuilt
+     - +40.1
+     - 0
+     - +8.0 (FF, shift)
+     - as r5
+     - none beyond stock rules (141 of 704 windows)
+     - as r5
+     - :doc:`rel1_release_run`
 
 Other records: :doc:`stall_rule_attempts` (the three accumulator designs judged against the stall rule,
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
