@@ -115,8 +115,8 @@ max = 0
 figure = "bench_max_mbist_cycles"
 max = 20000
 
-# outline: 3:2 at 54% utilization of the frozen RTL's routed area (33,300 um2 with macros and taps)
-# and 3,000 um2 for the accumulator's added read and write ports, with the 1.08 um core margin
+# outline: 3:2 at 54% utilization with the 1.08 um core margin; 1.0 routed 36,907 um2 in a die of
+# 68,360 um2, and 1.1 adds the combining of returned fills, about 690 um2 of routed area at most
 [[goal]]
 figure = "die_area_um2"
-max = 68400
+max = 70800
