@@ -27,6 +27,30 @@ ALL_4 = [(-1, 0), (0, -1), (0, 1), (1, 0)]
 CAUSAL_4 = [(-1, 0), (0, -1)]
 
 
+def parity(label):
+    return bin(label).count("1") & 1
+
+
+def count_access(accesses, label):
+    """One access of a label's bank under both mappings: label bit 0, which the specification's K uses,
+    and the parity of the label's nine bits, which release 1.1 of the design uses."""
+    bit0, by_parity = accesses
+    bit0[label & 1] += 1
+    by_parity[parity(label)] += 1
+
+
+def bank_credit(waiting, accesses, allowance):
+    """Cycles that an ideal accumulator with two single-port banks must add to the column: each bank
+    serves one access a cycle, and at most one access for each cache entry may wait past the column.
+    Gives the credit and the accesses still waiting."""
+    cycles = BEAMS + allowance
+    excess = [waiting[bank] + accesses[bank] - cycles for bank in range(BANKS)]
+    credit = 0
+    while sum(max(0, value - credit) for value in excess) > CACHE_ENTRIES:
+        credit += 1
+    return credit, [max(0, value - credit) for value in excess]
+
+
 def make_return(range_, intensity, pulse, valid=True, saturated=False):
     if not valid:
         return 0
@@ -205,6 +229,8 @@ class ColumnStats:
     three_lost_beams: int = 0
     bank_accesses: list = field(default_factory=lambda: [0] * BANKS)
     bank_credit: int = 0
+    parity_accesses: list = field(default_factory=lambda: [0] * BANKS)
+    parity_credit: int = 0
     queue_full: int = 0
     third_reads: int = 0
     walk_hops: int = 0
@@ -231,7 +257,8 @@ class Labeler:
         self.beam_stats = []            # (sequence, beam, unions, misses, lost labels read)
         self.exhausted = 0
         self.bank_waiting = [0] * BANKS
-        self.close_reads = [0] * BANKS
+        self.parity_waiting = [0] * BANKS
+        self.close_reads = ([0] * BANKS, [0] * BANKS)
         self.redirect = {}              # lost label -> winner label
         self.redirect_order = []        # keys in replacement order
         self.table_parent = {}          # lost label -> label it lost to
@@ -288,17 +315,6 @@ class Labeler:
         self.resolved_ahead = set(reads)
         return max(0, len(reads) - 2), hops
 
-    def _bank_credit(self, stats):
-        """Cycles that an ideal accumulator with two single-port banks must add to the column: each bank
-        serves one access a cycle, and at most one access for each cache entry may wait past the column."""
-        cycles = BEAMS + stats.allowance
-        excess = [self.bank_waiting[bank] + stats.bank_accesses[bank] - cycles for bank in range(BANKS)]
-        credit = 0
-        while sum(max(0, value - credit) for value in excess) > CACHE_ENTRIES:
-            credit += 1
-        self.bank_waiting = [max(0, value - credit) for value in excess]
-        return credit
-
     def _allocate(self):
         if not self.free:
             return None
@@ -312,12 +328,11 @@ class Labeler:
             self.cache.remove(label)
         elif not new:
             miss = 1
-            accesses[label & 1] += 1
+            count_access(accesses, label)
         self.cache.append(label)
         if len(self.cache) > CACHE_ENTRIES:
             # every cached record has been updated, so each victim is written back
-            victim = self.cache.pop(0)
-            accesses[victim & 1] += 1
+            count_access(accesses, self.cache.pop(0))
         return miss
 
     def idle(self):
@@ -326,7 +341,8 @@ class Labeler:
             self._free(label)
         self.pending_free = []
         self.bank_waiting = [0] * BANKS
-        self.close_reads = [0] * BANKS
+        self.parity_waiting = [0] * BANKS
+        self.close_reads = ([0] * BANKS, [0] * BANKS)
         self.write_queue = []
         self.resolved_ahead = set()
 
@@ -373,8 +389,9 @@ class Labeler:
             self._release()
             stats = ColumnStats()
             # the closes found after the column before are made in this column's time
-            stats.bank_accesses = list(self.close_reads)
-            close_reads = [0] * BANKS
+            stats.bank_accesses = list(self.close_reads[0])
+            stats.parity_accesses = list(self.close_reads[1])
+            close_reads = ([0] * BANKS, [0] * BANKS)
             for beam in range(BEAMS):
                 centre = at(column, beam)
                 support = []
@@ -453,7 +470,7 @@ class Labeler:
                 unions = 0
                 touched = []
                 losers = []
-                accesses = stats.bank_accesses
+                accesses = (stats.bank_accesses, stats.parity_accesses)
                 live_labels = set(label_of.values())
                 third, hops = self._resolve_reads(
                     [label for _, label in sorted(set(lost_order))], live_labels)
@@ -488,7 +505,7 @@ class Labeler:
                                 if loser in self.cache:
                                     self.cache.remove(loser)
                                 else:
-                                    accesses[loser & 1] += 1
+                                    count_access(accesses, loser)
                                 self.pending_free.append((self.sequence + 2, loser))
                                 self.table_parent[loser] = winner_label
                                 for key, value in self.redirect.items():
@@ -545,9 +562,12 @@ class Labeler:
                 if label in self.cache:
                     self.cache.remove(label)
                 else:
-                    close_reads[label & 1] += 1
+                    count_access(close_reads, label)
                 self.pending_free.append((self.sequence + 2, label))
-            stats.bank_credit = self._bank_credit(stats)
+            stats.bank_credit, self.bank_waiting = bank_credit(
+                self.bank_waiting, stats.bank_accesses, stats.allowance)
+            stats.parity_credit, self.parity_waiting = bank_credit(
+                self.parity_waiting, stats.parity_accesses, stats.allowance)
             self.close_reads = close_reads
             self.column_stats.append(stats)
             self.sequence += 1
