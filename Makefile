@@ -20,7 +20,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS = $(BUILD)/checks
 FAULTS = $(BUILD)/faults
 
-.PHONY: help ci bench front cases early signoff
+.PHONY: help ci bench front cases bank-mapping early signoff
 .PHONY: reset-x reset-x-synth scan-shift design-figures floorplan-check
 .PHONY: check-faults fault-reset-x fault-scan-chains fault-scan-shift fault-design-figures fault-floorplan
 .PHONY: netlist-checks netlist-scan-shift netlist-reset-x netlist-mbist netlist-figures netlist-floorplan
@@ -35,6 +35,7 @@ help:
 	@echo "make bench     testbench on the RTL through the sign-off command"
 	@echo "make front     testbench, coverage and mutants through the sign-off command"
 	@echo "make cases     regenerate tests/cases from the reference model"
+	@echo "make bank-mapping  the cases and runs/bank_mapping.txt, bank accesses and credit by label bit 0 and parity"
 	@echo "make model     model-check the labeler and accumulator protocols"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make final     the layout to GDS, with the ECO stage"
@@ -56,6 +57,9 @@ front:
 
 cases:
 	python3 model/generate.py
+
+bank-mapping:
+	python3 model/generate.py --banks
 
 # four-state reset simulation
 reset-x:
