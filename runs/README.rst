@@ -185,4 +185,5 @@ Other records: :doc:`stall_rule_attempts` (the three accumulator designs judged 
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
 (the hand-off folders of the layouts of r3 and r5), :doc:`constraint_audit_time` (where the whole run's
 time goes in the sign-off command's constraint audits), :doc:`coverage_mutants` (coverage and mutants judged
-with every bench run passing, and the scenes added for survivors).
+with every bench run passing, and the scenes added for survivors), :doc:`bank_mapping` (the reference
+model's bank accesses and bank credit of every judged column with the bank by label bit 0 and by parity).
