@@ -262,6 +262,17 @@ def redirect_columns(early=14, late=43, shared=None):
     return [[tuple(beam) for beam in column] for column in columns]
 
 
+def shared_losers_columns(losers=(8, 16, 24, 32)):
+    """The frame of redirect_columns with four late losers that take planes 0 and 1 (losers 8 and 24) or
+    plane 1 alone (16 and 32) beside their plane 2 over the first two of their three beams. Each plane
+    starts a label of its own in the first beam, the labels join in the second, and the one left loses to
+    column 0 in the third. Column 2 therefore reads two or three lost labels in column 1's words at beams
+    110, 142, 174 and 206, and one lost label two or three times in the word after each. Every beam of
+    column 2 is timed, and its allowance is 0 as in every frame of the run."""
+    shared = {index: (0, 1) if order % 2 == 0 else (1,) for order, index in enumerate(losers)}
+    return redirect_columns(shared=shared)
+
+
 def lone_columns():
     """Two returns of a beam in one cluster and the third apart. In beams 0 to 63 planes 0 and 2 join
     and plane 1 links to nothing. In beams 128 to 191 planes 1 and 2 join and plane 0 runs as a
@@ -404,6 +415,8 @@ def run_latency():
     # one lost label read in all three planes of a word, then in planes 1 and 2 alone
     stream.frame(redirect_columns(shared={8: (0, 1)}), wait_idle=True)
     stream.frame(redirect_columns(shared={8: (1,)}), wait_idle=True)
+    # four such losers in one frame
+    stream.frame(shared_losers_columns(), wait_idle=True)
     stream.frame(scene(generator, 3, objects=6, noise=0.0))
     stream.frame(scene(generator, 3, objects=6, noise=0.0))
     # no frame follows, so the last frame's clusters must close without one

@@ -1341,7 +1341,12 @@ module mec_tb;
         stalls = 91;
         excess = 80;
       end
-      "latency": latency = 270;
+      "latency": begin
+        missing[14] = 1'b1;
+        stalls = 6;
+        excess = 6;
+        latency = 276;
+      end
       "backpressure": begin
         case (output_seed)
           6: stalls = 171;
