@@ -185,3 +185,71 @@ reset of every domain under those two patterns after its own (commit 1948d9f): o
 passes count 171 and 176 STALLS, and seed 8's column 2 takes 405 cycles against 390. After a pass's
 reset the pattern need not meet the stimulus at the same cycle as in a fresh run, which may explain the
 one-cycle differences; that was not traced.
+
+Four shared losers in the latency run
+-------------------------------------
+
+The latency run's fourth frame (``shared_losers_columns`` in ``model/generate.py``, commit d4c1ef0) has
+four losers whose planes start labels of their own in the first beam, join in the second and lose to
+column 0 in the third. On the frozen RTL its column 2 (centre column 14) takes 262 cycles against 256,
+with 6 ``STALLS`` and a latency of 276. The trace below comes from ``+test=latency`` on a direct build of
+the bench's simulation model with monitors bound into ``mec``, ``mec_labeler`` and
+``mec_labeler_resolve`` that print their signals at each rising ``clk_core`` edge. The monitors sit
+outside the committed files, the RTL is unchanged, and the run printed the same figures as ``make
+bench``. Edges are counted as the bench counts core cycles, and a line gives the state held before
+its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loser
+     - column 1 word
+     - labels of the word
+     - resolve held
+     - compare waits
+     - ``stall_cycle`` high
+   * - 8
+     - 110
+     - 20, 21, 22
+     - edges 5322 and 5323
+     - none
+     - none
+   * - 16
+     - 142
+     - 34, 35
+     - edges 5356 and 5357
+     - edges 5358 and 5359
+     - edges 5359 and 5360
+   * - 24
+     - 174
+     - 39, 64, 65
+     - edges 5390 and 5391
+     - edges 5392 and 5393
+     - edges 5393 and 5394
+   * - 32
+     - 206
+     - 25, 26
+     - edges 5424 and 5425
+     - edges 5426 and 5427
+     - edges 5427 and 5428
+
+All six stall cycles are the labeler's ``stall_cycle`` through its compare term: ``a_valid`` is high,
+``feed_ok`` is low and ``label_wait`` is low. ``miss_stall`` stays low for the whole run, so the
+accumulator withholds no room. Each wait starts in ``mec_labeler_resolve`` at the word of a loser's first
+beam, which holds two or three different labels that have left the redirect list. In word 142 the
+table parent of label 35 is 34, which is neither a root nor listed, so ``p5_state`` of plane 2 goes from
+``CHECK`` to ``WAIT`` for one more table read, and ``p5_done`` and ``advance`` are low for two edges.
+In words 110 and 174 the third label's read finds both table ports taken and is issued a cycle late
+from ``p4_defer``, and the parent of the second label (20 and 39) needs one more read as in word 142.
+The two overlap, so the hold is again two edges. The word after each, with one label in two
+or three planes, takes the word ahead's result through ``repeat_hit`` and costs nothing. These are the
+third reads and walk hops of the specification's known limits, and the model counts F 2 and R 6 for
+this column, which the latency run does not add to its bound.
+
+The compare starts the column with six resolved words (``near_count`` 3 and ``feed_count`` 3 at edge
+5220), three more than it needs. The resolve issues one word a cycle, as the compare takes them, so its
+lead grows only while the compare waits. The hold of loser 8 spends two of the spare words and leaves
+a lead of four. At each later hold the feed runs empty (``feed_count`` 0 and ``near_count`` 2), and the
+word pushed after the hold reaches ``near`` one edge later, so the compare waits two cycles and the
+lead returns to four. Each loser after the first therefore costs two stall cycles, and the latency
+rises by two at each of them, to 276 from beam 202.
