@@ -267,6 +267,8 @@ of a frame's first column and ``echo_eof`` with beam 255 of its last column.
 ``echo_ready`` is low while the core is in reset, until the core holds a configuration, while the
 pipeline is disabled, while framing pads a column, while the bypass FIFO has two free entries or fewer,
 and while the next column's slot has not been released.
+When ``rst_core_n`` falls, ``echo_ready`` keeps its value up to the first rising ``clk_core`` edge of
+the reset, so a beat may still be transferred at that edge and is lost, and it is low from that edge on.
 
 Framing
 ~~~~~~~
