@@ -189,6 +189,12 @@ E_b = W_b(c-1) + N_b(c) - 256 - A(c). K(c) is the smallest integer K >= 0 for wh
 banks of max(0, E_b - K) is at most 32, and W_b(c) = max(0, E_b - K(c)). W starts at 0 after a core reset
 and when the pipeline has drained before a frame.
 
+K is defined with the banks by label bit 0, the ideal, and does not follow the design's own mapping by
+parity (Cache and banks), so the bound of a column never moves with the design. The reference model also
+gives each column's accesses and credit by parity (``make bank-mapping``). In columns 1 and 7 of
+``+test=unions`` the credit by bit 0 is 119 cycles and that by parity 28, so up to 91 stall cycles in each
+of them pass the bound although the design's banks do not cause them. No other column differs.
+
 The model's other terms follow the same ideal. Q counts the cycles that a beam waits for the 16-entry
 write queue, which takes the words (label[8:2]) of the beam's losers that are not already waiting behind
 its head and writes one word a cycle. F and R come from a 32-entry redirect list that takes each union's
@@ -402,8 +408,10 @@ current root in this order:
 #. Otherwise the union-find table gives its parent. There are two identical copies, each with one read a
    cycle, so a beam's finds take two table reads without a stall. The parent is checked against the root
    map and the redirect list.
-#. A parent that is neither walks the table, one read and one stall cycle a hop. The walk ends because
-   every parent is in the table.
+#. A parent that is another lost label of the same word takes that label's root in the cycle in which
+   that label's own check succeeds, so a label that lost to its neighbour in the word costs no read.
+#. A parent that is none of these walks the table, one read and one stall cycle a hop. The walk ends
+   because every parent is in the table.
 
 A table read searches the write queue first, and the youngest queued write to the entry wins. A label
 resolved by a table read is inserted into the redirect list, so that a lost label read again hits. The
@@ -544,8 +552,10 @@ is treated like any other miss.
 Cache and banks
 ~~~~~~~~~~~~~~~
 
-The records live in two cluster banks, bank label[0] at address label[8:1], behind a 32-entry cache in
-flops that is searched fully associatively. A stored map of 512 bits marks the labels whose bank word
+The records live in two cluster banks behind a 32-entry cache in flops that is searched fully
+associatively. A label's bank is the parity of its nine bits and its address is label[8:1], so the two
+labels of an address lie in different banks. The parity spreads runs of labels that share bit 0 over both
+banks; the figures that chose it are kept in the run record of the bank mapping. A stored map of 512 bits marks the labels whose bank word
 holds a part. Its bit is set when a write to the word is queued and cleared when a fill or close read
 of the word is queued, so whether a job must read the word is decided in queue order.
 
@@ -606,12 +616,37 @@ Combine and rename
 On every union the loser's cache part is combined into the winner's slot in stage 2, and the loser's
 entry becomes a hole. When the loser's stored bit is set, its bank word is fetched by a fill. A fill is
 keyed by the bank word that it reads, which never changes, and carries a destination label, set to the
-winner. A later union whose loser is the destination renames it to that union's winner. When the fill's
-data returns it is queued as a write to the destination's bank word (read, combine and write when the
-destination's stored bit is set), and the fill is complete. The fills from their decision to the return
-of their data are held in a 16-entry transfer table. A destination with a fill in the table cannot close.
-Because the fill never lands in the cache, its destination can still be evicted or renamed, and a union
-of two missing labels takes each bank word once.
+winner. A later union whose loser is the destination renames it to that union's winner. The fills from
+their decision to the return of their data are held in a 16-entry transfer table. A destination with a
+fill in the table cannot close. Until its data returns a fill holds no cache entry, so its destination
+can still be evicted or renamed, and a union of two missing labels takes each bank word once.
+
+When the data returns in cycle T, the fill's destination is the one that stood before T's renames. The
+fill joins the destination's cache entry (it is absorbed) when all of the following hold in stage 1 of T:
+
+* the destination is held in an entry in use, and that entry does not lose a union in T;
+* the slot that hits the entry carries it, or, when no slot hits the entry and the entry does not lie in
+  the head's step window of T (rule 3 above), a slot without a label of its own in the transfer, the
+  highest such slot for bank port 0 and the lowest for bank port 1;
+* the loser input of that slot for the fill's port is free, because the port's union of the transfer is
+  in another slot or its loser is not cached;
+* two fills of one destination in T are absorbed together through one slot, or neither is, and fills of
+  two destinations are both absorbed only through different slots.
+
+An absorbed fill's word is combined in stage 2 of T + 1 on the slot's loser input (port 0 on the first,
+port 1 on the second) and written with the slot's result, to the tail entry when the slot's hit moves.
+The word waits in its port's merge register, which no merge write needs in that cycle. The fill leaves
+the table in T and queues no bank job, and the stored map is unchanged. A close of the destination can
+be taken in T + 1 at the earliest, and its stage 2 in T + 2 reads the entry after the absorbed write. An
+entry in the step window is not chosen through a spare slot, because its eviction would read the entry in
+T + 1, before the write lands.
+
+A fill that is not absorbed is queued as a write to the destination's bank word (read, combine and write
+when the destination's stored bit is set), as before. The need-read terms do not wait for the absorb. A
+union in stage 2 of T whose loser is a returning fill's destination treats that fill as queued, which is
+exact, because the loser's entry left the cache in T - 1 and no later return carries a lost label, so
+that fill is never absorbed. A close of a label with a fill in the table never enters stage 1, so an
+entry never closes under a returning fill. The testbench asserts both.
 
 Every job of a transfer takes its queue entry, and reads and writes the stored map, in stage 2 of the
 cycle that carries it. That cycle queues the evictions that stage 1 decided in the cycle before, with
@@ -688,7 +723,8 @@ their word, so the queues cannot deadlock.
        stage 1
    * - transfer table
      - 16
-     - at most 8 fills for the labeler to send
+     - at most 8 fills for the labeler to send, not counting fills whose data returns in the cycle,
+       which leave the table at its end
    * - close queue
      - 4
      - a free entry, counting the close in stage 2, for a close to enter stage 1
@@ -759,7 +795,7 @@ about 240 ps with the 10% derate (estimate), so read data is registered after at
    * - 8, 9
      - ``u_back_end.u_bank_0``, ``_1``
      - fakeram_256x128 (1RW)
-     - one 128-bit record for each label, banked by label bit 0
+     - one 128-bit record for each label, banked by the parity of the label
      - one fill, write-back or close read on each
 
 Inside each wrapper the macro instance is ``u_macro``. The index is the bit of the macro in the memory
