@@ -43,6 +43,7 @@ module mec_accumulator
   label_t [PLANES-1:0] slot_label;
   record_t [PLANES-1:0] slot_update;
   logic [1:0][PLANES-1:0] union_slot;
+  logic [PLANES-1:0] slot_spare;
 
   // closes in hand
   logic hold_valid;
@@ -93,9 +94,12 @@ module mec_accumulator
   logic [1:0][$clog2(WRITE_DEPTH):0] write_count;
   logic [1:0][$clog2(READ_DEPTH):0] read_count;
   logic [1:0] fill_done;
+  logic [1:0] fill_absorb;
+  logic [1:0] fill_write;
   logic [1:0] close_done;
   logic [1:0][INDEX-1:0] done_index;
   record_t [1:0] done_data;
+  record_t [1:0] fill_part;
   logic [1:0] port_idle;
   label_t [1:0] returned_destination;
   logic [1:0] returned_need_read;
@@ -118,7 +122,8 @@ module mec_accumulator
     .slot_valid(slot_valid),
     .slot_label(slot_label),
     .slot_update(slot_update),
-    .union_slot(union_slot)
+    .union_slot(union_slot),
+    .slot_spare(slot_spare)
   );
 
   // a close waits while a fill still brings a part of its cluster, also one that stage 2 starts or renames
@@ -147,7 +152,7 @@ module mec_accumulator
 
   // a close shares the read port of the second loser, so it waits for a cycle without a second union
   assign close_take = hold_valid && !hold_waits && !union_valid[1] && 32'(close_count) + 32'(close2_valid) < CLOSES
-                      && 32'(read_count[hold_label[0]]) <= 6;
+                      && 32'(read_count[label_bank(hold_label)]) <= 6;
   assign close_ready = hold_count != 2'd2;
 
   mec_stream_fifo #(
@@ -171,7 +176,7 @@ module mec_accumulator
     for (int b = 0; b < 2; b++) begin
       write_in_flight[b] = 4'(write_count[b]) + 4'(fill_done[0]) + 4'(fill_done[1]);
       for (int k = 0; k < 2; k++) begin
-        write_in_flight[b] = write_in_flight[b] + 4'(evict_valid[k] && evict_label[k][0] == 1'(b));
+        write_in_flight[b] = write_in_flight[b] + 4'(evict_valid[k] && label_bank(evict_label[k]) == 1'(b));
       end
       step_room[b] = write_in_flight[b] <= 4'd4;
     end
@@ -189,9 +194,14 @@ module mec_accumulator
     .union_valid(union_valid),
     .union_pair(union_pair),
     .union_slot(union_slot),
+    .slot_spare(slot_spare),
     .close_valid(close_take),
     .close_label(hold_label),
     .step_room(step_room),
+    .fill_valid(fill_done),
+    .fill_label(returned_destination),
+    .fill_part(fill_part),
+    .fill_absorb(fill_absorb),
     .free_next(free_next),
     .evict_valid(evict_valid),
     .evict_label(evict_label),
@@ -217,11 +227,19 @@ module mec_accumulator
     close2_label <= hold_label;
   end
 
+  // a returned fill that the cache does not take is queued as a write to its destination's word
+  assign fill_write = fill_done & ~fill_absorb;
+
+  // the destination of a fill is taken when its read issues, renamed as the table is, so that the
+  // return does not wait for a lookup in the transfer table
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      returned_destination[p] <= transfer_renamed[read_head_index[p]];
+    end
+  end
+
   // jobs of a cycle take the stored map in order: evictions, returned fills, fills, the close
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      returned_destination[p] = transfer_destination[done_index[p]];
-    end
     returned_need_read[0] = stored[returned_destination[0]]
                             || (evict_valid[0] && evict_label[0] == returned_destination[0])
                             || (evict_valid[1] && evict_label[1] == returned_destination[0]);
@@ -232,7 +250,8 @@ module mec_accumulator
   end
 
   // a loser or closing label leaves the cache in stage 1, which holds the head off its entry, so no
-  // eviction of the same cycle names it
+  // eviction of the same cycle names it. A loser in stage 2 has no entry, so a fill of it that returns
+  // now is always queued as a write and the term needs no absorb decision.
   always_comb begin
     for (int u = 0; u < 2; u++) begin
       fill_need[u] = union2_valid[u]
@@ -293,24 +312,24 @@ module mec_accumulator
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int k = 0; k < 2; k++) begin
-        write_push[b][k] = evict_valid[k] && evict_label[k][0] == 1'(b);
+        write_push[b][k] = evict_valid[k] && label_bank(evict_label[k]) == 1'(b);
         write_address[b][k] = evict_label[k][8:1];
         write_need_read[b][k] = stored[evict_label[k]];
         write_data[b][k] = evict_data[k];
       end
       for (int p = 0; p < 2; p++) begin
-        write_push[b][2 + p] = fill_done[p] && returned_destination[p][0] == 1'(b);
+        write_push[b][2 + p] = fill_write[p] && label_bank(returned_destination[p]) == 1'(b);
         write_address[b][2 + p] = returned_destination[p][8:1];
         write_need_read[b][2 + p] = returned_need_read[p];
         write_data[b][2 + p] = done_data[p];
       end
       for (int u = 0; u < 2; u++) begin
-        read_push[b][u] = fill_need[u] && union2_pair[u].loser[0] == 1'(b);
+        read_push[b][u] = fill_need[u] && label_bank(union2_pair[u].loser) == 1'(b);
         read_fill[b][u] = 1'b1;
         read_address[b][u] = union2_pair[u].loser[8:1];
         read_index[b][u] = fill_index[u];
       end
-      read_push[b][2] = close_need && close2_label[0] == 1'(b);
+      read_push[b][2] = close_need && label_bank(close2_label) == 1'(b);
       read_fill[b][2] = 1'b0;
       read_address[b][2] = close2_label[8:1];
       read_index[b][2] = INDEX'(close_tail);
@@ -327,7 +346,7 @@ module mec_accumulator
         end
       end
       for (int p = 0; p < 2; p++) begin
-        if (fill_done[p]) begin
+        if (fill_write[p]) begin
           stored[returned_destination[p]] <= 1'b1;
         end
       end
@@ -372,6 +391,7 @@ module mec_accumulator
       .close_done(close_done[b]),
       .done_index(done_index[b]),
       .done_data(done_data[b]),
+      .fill_part(fill_part[b]),
       .idle(port_idle[b])
     );
 
@@ -411,8 +431,10 @@ module mec_accumulator
     end
   end
 
-  // room for the beams that may still arrive after the labeler is held
-  assign room = free_next >= 6'd6 && 32'(transfer_count) <= TRANSFERS / 2
+  // room for the beams that may still arrive after the labeler is held; a fill whose data returns
+  // now leaves the table at this edge, as it would before any later allocation
+  assign room = free_next >= 6'd6
+                && 32'(transfer_count) - 32'(fill_done[0]) - 32'(fill_done[1]) <= TRANSFERS / 2
                 && 32'(read_count[0]) <= 6 && 32'(read_count[1]) <= 6;
 
   assign idle = !beam_valid && union_valid == '0 && !stage2_valid && !close2_valid && !hold_valid

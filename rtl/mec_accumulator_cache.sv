@@ -12,9 +12,14 @@ module mec_accumulator_cache
   input  logic [1:0] union_valid,
   input  union_t [1:0] union_pair,
   input  logic [1:0][PLANES-1:0] union_slot,
+  input  logic [PLANES-1:0] slot_spare,
   input  logic close_valid,
   input  label_t close_label,
   input  logic [1:0] step_room,
+  input  logic [1:0] fill_valid,
+  input  label_t [1:0] fill_label,
+  input  record_t [1:0] fill_part,
+  output logic [1:0] fill_absorb,
   output logic [$clog2(ENTRIES):0] free_next,
   output logic [1:0] evict_valid,
   output label_t [1:0] evict_label,
@@ -65,6 +70,20 @@ module mec_accumulator_cache
   logic [1:0] window;
   logic [ENTRIES-1:0] moved;
   logic [1:0] steps;
+  logic [ENTRIES-1:0] near_head;
+
+  // returned fills
+  logic [1:0][ENTRIES-1:0] fill_hit;
+  logic [1:0] fill_found;
+  logic [1:0][PLANES-1:0] fill_slot;
+  logic [1:0] fill_leaves;
+  logic [1:0] fill_near;
+  logic [1:0][PLANES-1:0] fill_spare;
+  logic [1:0][PLANES-1:0] fill_target;
+  logic [1:0] fill_open;
+  logic fill_shared;
+  logic [PLANES-1:0][1:0] slot_fill;
+  logic [PLANES-1:0][ENTRIES-1:0] slot_read;
 
   // allocation at the tail
   logic [PLANES-1:0] move;
@@ -80,6 +99,7 @@ module mec_accumulator_cache
   logic [PLANES-1:0][ENTRIES-1:0] slot2_write;
   record_t [PLANES-1:0] slot2_update;
   logic [1:0][PLANES-1:0] union2_slot;
+  logic [PLANES-1:0][1:0] slot2_fill;
   logic [1:0] loser2_hit;
   logic [1:0][ENTRIES-1:0] loser2_read;
   logic head_odd;
@@ -127,9 +147,9 @@ module mec_accumulator_cache
 
   // a step over an entry that loses or closes now is left for a later cycle
   assign step_take[0] = budget != 2'd0 && (leaving & step_select[0]) == '0
-                        && (!step_valid[0] || step_room[step_label[0][0]]);
+                        && (!step_valid[0] || step_room[label_bank(step_label[0])]);
   assign step_take[1] = step_take[0] && budget == 2'd2 && (leaving & step_select[1]) == '0
-                        && (!step_valid[1] || step_room[step_label[1][0]]);
+                        && (!step_valid[1] || step_room[label_bank(step_label[1])]);
   assign stepped = (step_take[0] ? step_select[0] : '0) | (step_take[1] ? step_select[1] : '0);
   assign steps = {1'b0, step_take[0]} + {1'b0, step_take[1]};
 
@@ -138,6 +158,7 @@ module mec_accumulator_cache
   assign window[0] = budget != 2'd0;
   assign window[1] = budget == 2'd2;
   assign moved = (step_moved[0] && window[0] ? step_select[0] : '0) | (step_moved[1] && window[1] ? step_select[1] : '0);
+  assign near_head = (window[0] ? step_select[0] : '0) | (window[1] ? step_select[1] : '0);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -178,8 +199,62 @@ module mec_accumulator_cache
 
   assign free_next = free - COUNT'(allocations) + COUNT'(steps);
 
+  // a returned fill whose destination is held in an entry in use joins that entry in stage 2, on the
+  // combine input of its port's union, through the slot that writes the entry or else through a spare
+  // slot; the entry must not leave now, nor lie under the head unless a slot moves it
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        fill_hit[p][e] = fill_valid[p] && valid[e] && tag[e] == fill_label[p];
+      end
+      fill_found[p] = fill_hit[p] != '0;
+      fill_leaves[p] = (fill_hit[p] & (loser_hit[0] | loser_hit[1])) != '0;
+      fill_near[p] = (fill_hit[p] & near_head) != '0;
+      for (int s = 0; s < PLANES; s++) begin
+        fill_slot[p][s] = (slot_hit[s] & fill_hit[p]) != '0;
+      end
+    end
+  end
+
+  // port 0 takes the highest spare slot and port 1 the lowest, or port 0's slot for the same destination
+  always_comb begin
+    fill_spare = '0;
+    for (int s = 0; s < PLANES; s++) begin
+      if (slot_spare[s]) begin
+        fill_spare[0] = PLANES'(1) << s;
+      end
+    end
+    for (int s = PLANES - 1; s >= 0; s--) begin
+      if (slot_spare[s]) begin
+        fill_spare[1] = PLANES'(1) << s;
+      end
+    end
+    fill_shared = fill_valid[0] && fill_valid[1] && fill_label[1] == fill_label[0];
+    for (int p = 0; p < 2; p++) begin
+      fill_target[p] = (fill_slot[p] != '0) ? fill_slot[p] : (fill_near[p] ? '0 : fill_spare[p]);
+    end
+    if (fill_shared) begin
+      fill_target[1] = fill_target[0];
+    end
+    // the combine input of union p is free unless it carries a cached loser part
+    for (int p = 0; p < 2; p++) begin
+      fill_open[p] = fill_found[p] && !fill_leaves[p] && fill_target[p] != '0
+                     && ((fill_target[p] & union_slot[p]) == '0 || loser_hit[p] == '0);
+    end
+    // two fills of one destination join together or not at all, so that the second one's write never
+    // needs the first one's absorb to know whether the word is read
+    fill_absorb[0] = fill_open[0] && (!fill_shared || fill_open[1]);
+    fill_absorb[1] = fill_shared ? fill_absorb[0] : fill_open[1] && (!fill_absorb[0] || fill_target[1] != fill_target[0]);
+    for (int s = 0; s < PLANES; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        slot_fill[s][p] = fill_absorb[p] && fill_target[p][s];
+      end
+      slot_read[s] = slot_hit[s] | (slot_fill[s][0] ? fill_hit[0] : '0) | (slot_fill[s][1] ? fill_hit[1] : '0);
+    end
+  end
+
   // the head still steps with no beam coming, so the cache is at rest only when no step is due or reading
-  assign settled = budget == 2'd0 && evict_valid == '0;
+  assign settled = budget == 2'd0 && evict_valid == '0 && slot2_fill == '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -219,16 +294,18 @@ module mec_accumulator_cache
       slot2_valid <= '0;
       slot2_read <= '0;
       slot2_write <= '0;
+      slot2_fill <= '0;
       loser2_hit <= '0;
       loser2_read <= '0;
       evict2_read <= '0;
       evict_valid <= '0;
       close2_hit <= 1'b0;
     end else begin
-      slot2_valid <= slot_valid;
+      slot2_fill <= slot_fill;
       for (int s = 0; s < PLANES; s++) begin
-        slot2_read[s] <= slot_hit[s];
-        slot2_write[s] <= allocate[s] ? allocate_select[s] : slot_hit[s];
+        slot2_valid[s] <= slot_valid[s] || slot_fill[s] != '0;
+        slot2_read[s] <= slot_read[s];
+        slot2_write[s] <= allocate[s] ? allocate_select[s] : slot_read[s];
       end
       for (int u = 0; u < 2; u++) begin
         loser2_hit[u] <= loser_hit[u] != '0;
@@ -247,7 +324,7 @@ module mec_accumulator_cache
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < PLANES; s++) begin
-      slot2_fresh[s] <= slot_hit[s] == '0;
+      slot2_fresh[s] <= slot_read[s] == '0;
     end
     slot2_update <= slot_update;
     union2_slot <= union_slot;
@@ -291,13 +368,13 @@ module mec_accumulator_cache
     end
   end
 
-  // old part, merged update and the parts of its losers in one combine
+  // old part, merged update and the parts of its losers or returned fills in one combine
   for (genvar s = 0; s < PLANES; s++) begin : g_slot
     always_comb begin
       slot2_parts[s][0] = slot2_old[s];
       slot2_parts[s][1] = slot2_update[s];
-      slot2_parts[s][2] = union2_slot[0][s] ? loser2_part[0] : EMPTY;
-      slot2_parts[s][3] = union2_slot[1][s] ? loser2_part[1] : EMPTY;
+      slot2_parts[s][2] = slot2_fill[s][0] ? fill_part[0] : union2_slot[0][s] ? loser2_part[0] : EMPTY;
+      slot2_parts[s][3] = slot2_fill[s][1] ? fill_part[1] : union2_slot[1][s] ? loser2_part[1] : EMPTY;
     end
 
     mec_accumulator_combine u_combine (

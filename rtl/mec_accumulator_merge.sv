@@ -8,7 +8,8 @@ module mec_accumulator_merge
   output logic [PLANES-1:0] slot_valid,
   output label_t [PLANES-1:0] slot_label,
   output record_t [PLANES-1:0] slot_update,
-  output logic [1:0][PLANES-1:0] union_slot
+  output logic [1:0][PLANES-1:0] union_slot,
+  output logic [PLANES-1:0] slot_spare
 );
 
   localparam record_t EMPTY = '{
@@ -86,6 +87,9 @@ module mec_accumulator_merge
       slot_update = {PLANES{EMPTY}};
     end
   end
+
+  // a slot without a label of its own carries the empty update, so a returned fill may use it
+  assign slot_spare = ~slot_valid & ~update_valid;
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin

@@ -164,7 +164,7 @@ module mec_back_end
     .idle(accumulator_idle)
   );
 
-  // cluster banks, label bit 0 selects the bank
+  // cluster banks, the parity of the label selects the bank
   mec_sram_1rw #(
     .BITS(128)
   ) u_bank_0 (

@@ -29,10 +29,23 @@ module mec_cluster_bank_port
   output logic close_done,
   output logic [INDEX-1:0] done_index,
   output record_t done_data,
+  output record_t fill_part,
   output logic idle
 );
 
   localparam int WRITE_WIDTH = 8 + 1 + $bits(record_t);
+
+  localparam record_t EMPTY = '{
+    intensity_sum: '0,
+    range_max: '0,
+    range_min: '1,
+    column_last: '0,
+    column_first: '1,
+    beam_max: '0,
+    beam_min: '1,
+    vegetation_count: '0,
+    surface_count: '0
+  };
   localparam int READ_WIDTH = 1 + 8 + INDEX;
 
   // queues
@@ -192,10 +205,10 @@ module mec_cluster_bank_port
     if (issue_merge_read) begin
       pending_update <= write_head_data;
     end
-    if (issue_read && !read_head_fill) begin
-      pending_update <= close_part;
+    if (issue_read) begin
+      pending_update <= read_head_fill ? EMPTY : close_part;
     end
-    if (pending_valid && pending_merge) begin
+    if (pending_valid) begin
       merge_result <= merged;
     end
   end
@@ -205,6 +218,10 @@ module mec_cluster_bank_port
   assign done_index = pending_index;
   // a close leaves with its cached part already combined, a fill with the bank word alone
   assign done_data = pending_fill ? bank_read_data : merged;
+
+  // a fill's word combined with the empty record is held in the merge register for the cycle after its
+  // return, in which no write of a merge is due
+  assign fill_part = merge_result;
 
   assign idle = !write_head_valid && !read_head_valid && !pending_valid && !merge_valid;
 

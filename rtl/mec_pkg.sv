@@ -29,6 +29,12 @@ package mec_pkg;
 
   typedef logic [LABEL_WIDTH-1:0] label_t;
 
+  // cluster bank of a label, the parity of its bits, at word label[8:1]; labels that differ only in bit 0
+  // share the word address and lie in different banks
+  function automatic logic label_bank(label_t label);
+    return ^label;
+  endfunction
+
   typedef struct packed {
     logic [3:0] flags;
     logic [7:0] pulse_width;
