@@ -25,6 +25,7 @@ module mec_free_list
   logic [6:0] search;
   logic search_found;
   logic candidate_valid;
+  logic candidate_offered;
   logic [6:0] candidate;
   logic [3:0] candidate_bits;
   label_t [3:0] push_label;
@@ -48,11 +49,16 @@ module mec_free_list
     return {|bits, !low_any, pair};
   endfunction
 
-  // first stage: lowest free word of each group of eight, leaving out the words picked
-  // and offered, whose labels are still free in the state
+  // the pick goes to the fifo only when the fifo has room for a whole word
+  assign candidate_offered = candidate_valid && candidate_bits != '0 && count + 5'(push_count) <= 5'(DEPTH - 4)
+                             && !(offer_valid && offer_word == candidate);
+
+  // first stage: lowest free word of each group of eight, leaving out the words being
+  // offered, whose labels are still free in the state. A pick that the full fifo turns
+  // away stays a candidate, so the lowest free word always goes first.
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
-      word_any[w] = |free[4 * w +: 4] && !(candidate_valid && candidate == 7'(w))
+      word_any[w] = |free[4 * w +: 4] && !(candidate_offered && candidate == 7'(w))
                     && !(offer_valid && offer_word == 7'(w));
     end
     for (int g = 0; g < GROUPS; g++) begin
@@ -64,7 +70,7 @@ module mec_free_list
   // free label and is skipped
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_open[g] = group_found[g] && !(candidate_valid && candidate == {4'(g), group_word[g]});
+      group_open[g] = group_found[g] && !(candidate_offered && candidate == {4'(g), group_word[g]});
     end
     search_found = |group_open;
     search = '0;
@@ -120,8 +126,7 @@ module mec_free_list
       group_word <= group_lowest;
       candidate_valid <= search_found;
       candidate <= search;
-      offer_valid <= candidate_valid && candidate_bits != '0 && count + 5'(push_count) <= 5'(DEPTH - 4)
-                     && !(offer_valid && offer_word == candidate);
+      offer_valid <= candidate_offered;
       offer_word <= candidate;
       offer_bits <= candidate_bits;
       for (int j = 0; j < 4; j++) begin
