@@ -130,6 +130,8 @@ module mec_labeler_resolve
 
   // p5 checks and walk reads
   logic [2:0] p5_ok;
+  logic [2:0] p5_checked;
+  label_t [2:0] p5_found;
   label_t [2:0] p5_result;
   label_t [2:0] p5_renamed;
   logic p5_holds;
@@ -297,23 +299,37 @@ module mec_labeler_resolve
   always_comb begin
     p5_holds = 1'b0;
     for (int i = 0; i < 3; i++) begin
-      p5_ok[i] = 1'b0;
+      p5_checked[i] = 1'b0;
       p5_renamed[i] = rename(p5_value[i], union_valid, union_loser, union_winner);
-      p5_result[i] = p5_renamed[i];
+      p5_found[i] = p5_renamed[i];
       case (p5_state[i])
-        RESOLVED: p5_ok[i] = 1'b1;
+        RESOLVED: p5_checked[i] = 1'b1;
         CHECK: begin
           if (root_hit[3 + int'(p5_port[i])]) begin
-            p5_ok[i] = 1'b1;
+            p5_checked[i] = 1'b1;
           end else if (redirect_hit[3 + int'(p5_port[i])]) begin
-            p5_ok[i] = 1'b1;
-            p5_result[i] = redirect_value[3 + int'(p5_port[i])];
+            p5_checked[i] = 1'b1;
+            p5_found[i] = redirect_value[3 + int'(p5_port[i])];
           end
         end
         default: p5_holds = 1'b1;
       endcase
     end
     p5_holds = p5_holds && p5_valid;
+
+    // a parent that is another lost label of the word takes that label's root once it is checked,
+    // so a label that lost to its neighbour costs no walk
+    for (int i = 0; i < 3; i++) begin
+      p5_ok[i] = p5_checked[i];
+      p5_result[i] = p5_found[i];
+      for (int j = 0; j < 3; j++) begin
+        if (j != i && !p5_checked[i] && p5_state[i] == CHECK && p5_checked[j]
+            && p5_value[i] == p5_orig[j]) begin
+          p5_ok[i] = 1'b1;
+          p5_result[i] = p5_found[j];
+        end
+      end
+    end
     p5_done = p5_valid && (&p5_ok);
     for (int i = 0; i < 3; i++) begin
       p5_request[i] = p5_valid && (p5_state[i] == READ || (p5_state[i] == CHECK && !p5_chase[i]));
