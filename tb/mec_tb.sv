@@ -1286,7 +1286,7 @@ module mec_tb;
       if (cycles - longint'(allowance) - longint'(BEAMS * (last - first)) > pass_excess) begin
         pass_excess = cycles - longint'(allowance) - longint'(BEAMS * (last - first));
       end
-      fail($sformatf("regression bar from the frozen RTL: columns %0d to %0d meet the stall rule there, and now took %0d cycles with a stall allowance of %0d",
+      fail($sformatf("regression bar: columns %0d to %0d meet the stall rule there, and now took %0d cycles with a stall allowance of %0d",
                      first + 1, last, cycles, allowance));
     end
   endtask
@@ -1302,13 +1302,14 @@ module mec_tb;
     return held_until[last] - held_until[first];
   endfunction
 
-  // Regression bars from the frozen RTL (commit 0e348c5). They are not the specification's limits, which the
+  // Regression bars from the RTL of release 1.1, each at most the figure of the frozen RTL of release 1.0
+  // (commit 0e348c5, given after it where 1.1 is lower). They are not the specification's limits, which the
   // goals bench_max_stall_excess_cycles and bench_max_latency_cycles judge: they fail a run on any stall or
-  // latency beyond what the frozen RTL shows. missing lists the columns that miss the stall rule there, each
+  // latency beyond what the RTL shows. missing lists the columns that miss the stall rule there, each
   // listed in signoff/pending under those goals; any other column over its bound fails the run. stalls is
-  // the frozen STALLS count where it is above the run's bound (-1: the bound itself), excess the missing
-  // columns' total excess, latency the largest timed latency (-1: the run times none).
-  function automatic void frozen_bars(input string name, input int output_seed, output bit missing [COLUMN_MAX],
+  // the STALLS count where it is above the run's bound (-1: the bound itself), excess the missing columns'
+  // total excess, latency the largest timed latency (-1: the run times none).
+  function automatic void regression_bars(input string name, input int output_seed, output bit missing [COLUMN_MAX],
                                       output longint stalls, output longint excess, output longint latency);
     missing = '{default: 1'b0};
     stalls = -1;
@@ -1317,35 +1318,30 @@ module mec_tb;
     case (name)
       "unions": begin
         foreach (missing[column]) begin
-          missing[column] = column inside {0, 1, 3, 4, 6, 7, 9, 10};
+          missing[column] = column inside {0, 1, 3, 6, 7, 9};
         end
-        stalls = 1037;
-        excess = 644;
+        stalls = 579;
+        excess = 240;
+        // 1.0: columns 0, 1, 3, 4, 6, 7, 9 and 10, STALLS 1037, excess 644
       end
       "misses": begin
         foreach (missing[column]) begin
-          missing[column] = column inside {2, 10, 11, 12, 15, 16};
+          missing[column] = column inside {2, 10, 11, 12};
         end
-        stalls = 1166;
-        excess = 265;
-        latency = 290;
+        stalls = 1083;
+        excess = 182;
+        latency = 270;
+        // 1.0: columns 2, 10, 11, 12, 15 and 16, STALLS 1166, excess 265, latency 290
       end
-      "chains": begin
-        foreach (missing[column]) begin
-          missing[column] = column inside {1, 14};
-        end
-        excess = 10;
-      end
+      // 1.0: columns 1 and 14, excess 10
       "exhaustion": begin
         missing[0] = 1'b1;
         stalls = 91;
         excess = 80;
       end
       "latency": begin
-        missing[14] = 1'b1;
-        stalls = 6;
-        excess = 6;
-        latency = 276;
+        latency = 270;
+        // 1.0: column 14, STALLS 6, excess 6, latency 276
       end
       "backpressure": begin
         case (output_seed)
@@ -1382,7 +1378,7 @@ module mec_tb;
     longint excess_bar;
     longint latency_bar;
     longint missing_excess;
-    frozen_bars(test, pass_seeds[pass_index], missing, stalls_bar, excess_bar, latency_bar);
+    regression_bars(test, pass_seeds[pass_index], missing, stalls_bar, excess_bar, latency_bar);
     missing_excess = 0;
     judged = 0;
     over = 0;
@@ -1465,7 +1461,7 @@ module mec_tb;
         if (missing[sequence_number]) begin
           missing_excess += cycles - budget;
         end else begin
-          fail($sformatf("regression bar from the frozen RTL: column %0d meets the stall rule there, and now %s, %0d over",
+          fail($sformatf("regression bar: column %0d meets the stall rule there, and now %s, %0d over",
                          sequence_number, text, cycles - budget));
         end
       end
@@ -1479,11 +1475,11 @@ module mec_tb;
       $display("NOTE %s: stall rule: terms added Q %0d, F %0d, R %0d cycles", test, sum_q, sum_f, sum_r);
     end
     if (over != 0) begin
-      $display("NOTE %s: stall rule: %0d of %0d judged centre columns over 256 cycles, allowance and K, worst by %0d, %0d in all over the columns that the frozen RTL misses (its bar %0d)",
+      $display("NOTE %s: stall rule: %0d of %0d judged centre columns over 256 cycles, allowance and K, worst by %0d, %0d in all over the columns that the bars let miss (their bar %0d)",
                test, over, judged, worst_excess, missing_excess, excess_bar);
     end
     if (missing_excess > excess_bar) begin
-      fail($sformatf("regression bar from the frozen RTL: the columns that miss the stall rule there are %0d cycles over in all, above its %0d",
+      fail($sformatf("regression bar: the columns that miss the stall rule there are %0d cycles over in all, above its %0d",
                      missing_excess, excess_bar));
     end
   endtask
@@ -1526,7 +1522,7 @@ module mec_tb;
       longint stalls_bar;
       longint excess_bar;
       longint latency_bar;
-      frozen_bars(test, pass_seeds[pass_index], missing, stalls_bar, excess_bar, latency_bar);
+      regression_bars(test, pass_seeds[pass_index], missing, stalls_bar, excess_bar, latency_bar);
       if (longint'(value) > stall_terms) begin
         $display("NOTE %s: stall rule: STALLS register %0d above the %0d cycles of allowance, K, Q, F and R of the run, %0d over",
                  test, value, stall_terms, longint'(value) - stall_terms);
@@ -1535,10 +1531,10 @@ module mec_tb;
         end
       end
       if (stalls_bar < 0 && longint'(value) > stall_terms) begin
-        fail($sformatf("regression bar from the frozen RTL: the run meets the stall rule there, and now the STALLS register reads %0d, above the %0d cycles of allowance, K, Q, F and R",
+        fail($sformatf("regression bar: the run meets the stall rule there, and now the STALLS register reads %0d, above the %0d cycles of allowance, K, Q, F and R",
                        value, stall_terms));
       end else if (stalls_bar >= 0 && longint'(value) > stalls_bar) begin
-        fail($sformatf("regression bar from the frozen RTL: STALLS register %0d, above its %0d", value, stalls_bar));
+        fail($sformatf("regression bar: STALLS register %0d, above its %0d", value, stalls_bar));
       end
     end
   endtask
@@ -1977,7 +1973,7 @@ module mec_tb;
       longint stalls_bar;
       longint excess_bar;
       longint latency_bar;
-      frozen_bars(test, pass_seeds[pass_index], missing, stalls_bar, excess_bar, latency_bar);
+      regression_bars(test, pass_seeds[pass_index], missing, stalls_bar, excess_bar, latency_bar);
       pass_latency = test == "latency" ? latency_max : timed_latency_max;
       where = test == "latency" ? latency_where : timed_latency_where;
       if (pass_latency != 0) begin
@@ -1986,10 +1982,10 @@ module mec_tb;
           $display("NOTE %s: latency %0d cycles at %s, above the limit of 272", test, pass_latency, where);
         end
         if (latency_bar < 0) begin
-          fail($sformatf("regression bar from the frozen RTL: latency %0d cycles at %s in a run that timed none there",
+          fail($sformatf("regression bar: latency %0d cycles at %s in a run that timed none there",
                          pass_latency, where));
         end else if (pass_latency > latency_bar) begin
-          fail($sformatf("regression bar from the frozen RTL: latency %0d cycles at %s, above its %0d", pass_latency,
+          fail($sformatf("regression bar: latency %0d cycles at %s, above its %0d", pass_latency,
                          where, latency_bar));
         end
         if (pass_latency > run_latency) begin
