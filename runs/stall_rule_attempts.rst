@@ -26,12 +26,12 @@ on from the routed design of the first attempt.
      - not judged by column then; latency 296
      - 0 of 2 held columns
      - replaced; run f4
-   * - 1: a whole beam a cycle (RTL of 0e348c5, main)
+   * - 1: a whole beam a cycle (RTL of 0e348c5, release 1.0)
      - 91; column 0 by 80
      - 1,037; 8 of 11 columns, worst by 111
      - 1,166; 6 of 15, worst by 106; 290
      - 2 of 20, worst by 9
-     - laid out in r5 and run through the whole sign-off run f6, not signed off
+     - laid out in r5 and run through the whole sign-off run f6, released as 1.0, not signed off
    * - 2: the head's entry moved to the tail when its bank's write queue is full
      - 91
      - 967
@@ -44,6 +44,13 @@ on from the routed design of the first attempt.
      - 1,084; 4 of 15, worst by 49; 270
      - 3 of 20, worst by 3
      - patch in ``runs/stall_rule``; synthesized, clock missed by the estimate
+   * - 4: attempt 3 with the destination registered at the read, need-read terms from the fill's end,
+       and the labeler fixes below (release 1.1)
+     - 91; column 0 by 80
+     - 579; 6 of 11, worst by 74
+     - 1,083; 4 of 15, worst by 49; 270
+     - 0 of 20
+     - the design of release 1.1, laid out
 
 Attempt 1
 ---------
@@ -253,3 +260,78 @@ a lead of four. At each later hold the feed runs empty (``feed_count`` 0 and ``n
 word pushed after the hold reaches ``near`` one edge later, so the compare waits two cycles and the
 lead returns to four. Each loser after the first therefore costs two stall cycles, and the latency
 rises by two at each of them, to 276 from beam 202.
+
+Release 1.1
+-----------
+
+The design of release 1.1 is attempt 3 with its long path cut and three findings of its bench fixed. The
+return protocol is written in the specification (Accumulator, Combine and rename). The fill's destination
+is registered when its read issues, so the return no longer looks it up in the transfer table, and the
+need-read terms of the fills and of a second returned fill come from the fill's end instead of the
+absorb. Two fills of one destination are absorbed together or not at all. Figures are from ``make bench``
+on commit e2de831.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.0 (0e348c5)
+     - release 1.1
+   * - unions, STALLS against 392
+     - 1,037
+     - 579
+   * - unions, judged columns over
+     - 8 of 11, worst column 1 by 111
+     - 6 of 11, worst column 6 by 74
+   * - misses, STALLS against 918
+     - 1,166
+     - 1,083
+   * - misses, judged columns over
+     - 6 of 15, worst column 12 by 106
+     - 4 of 15, worst column 10 by 49
+   * - largest timed latency (misses and latency runs, at most 272)
+     - 290
+     - 270
+   * - chains, judged columns over
+     - 2 of 20 (columns 1 and 14)
+     - none
+   * - latency, STALLS and columns over
+     - 6, column 14 by 6
+     - none
+   * - exhaustion, STALLS against 0
+     - 91
+     - 91
+   * - backpressure, STALLS of the passes with seeds 6 and 8 against 134
+     - 171 and 176
+     - 171 and 176
+
+With the accumulator change alone, chains columns 8 and 9, which meet the rule on release 1.0, took 298
+cycles against 296 and 259 against 256. A build of the bench's simulation model with monitors bound in
+(outside the repository, ``+test=chains``) showed that their stall cycles are the labeler's compare
+waiting for the resolve's feed, with the accumulator idle. The new accumulator removes chains column 1's
+nine stall cycles, so the run reaches its third frame nine cycles earlier. While the free FIFO was full,
+its pick rotated among the free words of the free map, one a cycle, and the word that went into the FIFO
+when room appeared followed the cycle count: word 1 (labels 4 to 7) instead of word 0. Labels 0 and 1
+then reached the seventh tooth of the frame's first column instead of the fourth, that tooth's label
+became the run's winner later, and the resolve of the next column walked one more parent at two words
+(words 5 and 17, two and three cycles). The specification asks for the FIFO to be refilled in ascending
+label order, so the free list now keeps a pick that the full FIFO turns away, and all 20 chains columns
+meet the rule, column 1 and 14 included.
+
+That changed the labels of the config run, where six transfers with two unions of stored losers each
+brought the transfer table to 9 fills and the accumulator withheld room for two cycles, above the run's
+bound of 1. Two of those 9 fills returned in the cycle, and a fill leaves the table at the end of the cycle
+in which its data returns, so the room now leaves those out. The worst case of the table is the same,
+because the count after the cycle is what the room bounds. The run counts no stall.
+
+The four shared losers of the latency run cost two stall cycles each on release 1.0 because the parent of
+one lost label of the word was another lost label of the same word. The check stage now takes that
+label's root in the cycle its own check succeeds (specification, Finds), and the run counts no stall and
+a largest latency of 270.
+
+The rest is as for attempt 3 above: exhaustion and the columns of unions and misses that still miss the
+rule have the causes given in "What still stalls". The bank mapping by parity is kept on the figures of
+the reference model in runs/bank_mapping.rst: over all runs the busier bank's accesses fall from 11,457
+to 11,013, nearly all in unions, and the credit by bit 0 exceeds that by parity only in unions columns 1
+and 7, by 91 cycles each.
+
