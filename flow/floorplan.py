@@ -15,12 +15,11 @@ ROW_HEIGHT = 0.27
 CORE_MARGIN = 1.08
 
 # outline: 3:2 with long west and east sides, at the utilization target of the routed area of cells, taps
-# and macros (fill left out); the area is that of the last routed run of the frozen RTL
-# the target is taken at the top of its one point, because at 54.0% the accumulator's growth would put the
-# die over its limit
-UTILIZATION = 0.549
+# and macros (fill left out); the area is that of the trial route of release 1.1's RTL (run r6a)
+# the target is taken 0.2 points above 54.0%, where the die would be 70,855 um2, over its limit
+UTILIZATION = 0.542
 ASPECT = 1.5
-ROUTED_AREA = 36907.0
+ROUTED_AREA = 37671.0
 LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "mec.limits.toml"
 
 # keep-outs
