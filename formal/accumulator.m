@@ -15,15 +15,17 @@ const
   MAX_COUNT: 2;
   ALONE: LABELS + 2;
   DRAIN_CYCLES: 24;
+  NO_SLOT: 3;
 
 type
   label_t: 0..LABELS;
   choice_t: 0..LABELS + 1;
   bank_t: 0..1;
   count_t: 0..MAX_COUNT;
-  sum_t: 0..4 * MAX_COUNT + 1;
+  sum_t: 0..6 * MAX_COUNT + 1;
   offset_t: 0..RING;
   slot_t: 0..2;
+  target_t: 0..NO_SLOT;
   union_t: 0..1;
   sequence_t: 0..CLOSE_DEPTH + 1;
 
@@ -88,6 +90,11 @@ type
     loser_source: array [union_t] of offset_t;
     loser_slot: array [union_t] of slot_t;
 
+    -- absorbed fills, combined on input 2 + port of their slot
+    absorb_label: array [bank_t] of label_t;
+    absorb_slot: array [bank_t] of slot_t;
+    absorb_data: array [bank_t] of count_t;
+
     -- banks
     stored: array [0..LABELS - 1] of boolean;
     word: array [0..LABELS - 1] of count_t;
@@ -112,9 +119,24 @@ type
 var
   s: state_t;
 
-function bank_of(l: label_t): bank_t;
+-- labels 0, 1 and 2 of the model stand for labels 0, 2 and 3, so that the
+-- two labels that can lose lie in different banks
+function label_number(l: label_t): 0..LABELS + 1;
 begin
-  return l % 2;
+  return (l = 0 ? 0 : l + 1);
+end;
+
+-- bank by the parity of the label's bits
+function bank_of(l: label_t): bank_t;
+var rest: 0..LABELS + 1; parity: bank_t;
+begin
+  rest := label_number(l);
+  parity := 0;
+  while rest > 0 do
+    parity := (parity + rest % 2) % 2;
+    rest := rest / 2;
+  end;
+  return parity;
 end;
 
 function find(l: label_t): offset_t;
@@ -175,6 +197,11 @@ begin
   return exists i: 0..READ_DEPTH - 1 do i < s.read_count[b] & s.reads[b][i].label = l end;
 end;
 
+function absorb_names(l: label_t): boolean;
+begin
+  return exists b: bank_t do s.absorb_label[b] = l end;
+end;
+
 function close_names(l: label_t): boolean;
 begin
   return s.hand = l |
@@ -185,7 +212,7 @@ end;
 function unheld(l: label_t): boolean;
 begin
   return find(l) = RING & !s.stored[l] & isundefined(s.word[l]) &
-    s.fill[l].state = IDLE & !fill_names(l) & !close_names(l) &
+    s.fill[l].state = IDLE & !fill_names(l) & !close_names(l) & !absorb_names(l) &
     !write_names(bank_of(l), l) & !read_names(bank_of(l), l) &
     !(s.return_valid[bank_of(l)] & s.return_job[bank_of(l)].label = l);
 end;
@@ -219,7 +246,7 @@ end;
 procedure stage_two();
 var
   value: array [slot_t] of sum_t;
-  part: count_t;
+  slot: slot_t;
 begin
   for p: slot_t do
     if s.slot_dest[p] != RING then
@@ -238,6 +265,23 @@ begin
           value[p] := value[p] + s.data[s.loser_source[u]];
         end;
       end;
+    end;
+  end;
+
+  -- absorbed fills
+  for b: bank_t do
+    if s.absorb_label[b] != LABELS then
+      slot := s.absorb_slot[b];
+      if s.slot_dest[slot] = RING then
+        error "absorbed part written nowhere";
+      end;
+      if s.tag[s.slot_dest[slot]] != s.absorb_label[b] then
+        error "absorbed part written to another label";
+      end;
+      if s.loser_source[b] != RING & s.loser_slot[b] = slot then
+        error "combine input taken by a loser and a fill";
+      end;
+      value[slot] := value[slot] + s.absorb_data[b];
     end;
   end;
 
@@ -471,7 +515,26 @@ var
   renamed: boolean;
   evictions: 0..2;
   cond: boolean;
+  staged: array [bank_t] of label_t;
+  returned: array [bank_t] of label_t;
+  destination: array [bank_t] of label_t;
+  entry: array [bank_t] of offset_t;
+  target: array [bank_t] of target_t;
+  open: array [bank_t] of boolean;
+  absorb: array [bank_t] of boolean;
+  need_read: array [bank_t] of boolean;
+  shared: boolean;
+  word: label_t;
+  loser_stored: array [union_t] of boolean;
 begin
+  -- absorbs just combined
+  for b: bank_t do
+    staged[b] := s.absorb_label[b];
+    s.absorb_label[b] := LABELS;
+    undefine s.absorb_slot[b];
+    undefine s.absorb_data[b];
+  end;
+
   for p: slot_t do
     if s.in_label[p] = LABELS then
       label[p] := LABELS;
@@ -546,16 +609,115 @@ begin
   end;
   cover "two evictions in one cycle" evictions = 2;
 
-  -- writes of returned fills
+  -- returned fills, destinations before the renames
+  for b: bank_t do
+    returned[b] := LABELS;
+    destination[b] := LABELS;
+    entry[b] := RING;
+    target[b] := NO_SLOT;
+  end;
   for l: 0..LABELS - 1 do
     if s.fill[l].state = RETURNED then
-      tag := s.fill[l].dest;
-      cover "returned fill combines with its destination word" s.stored[tag];
-      push_write(bank_of(tag), tag, s.stored[tag], RING, s.fill[l].data);
-      s.stored[tag] := true;
-      s.fill[l].state := IDLE;
-      undefine s.fill[l].dest;
-      undefine s.fill[l].data;
+      if returned[bank_of(l)] != LABELS then
+        error "two fills returned on one bank port";
+      end;
+      returned[bank_of(l)] := l;
+      destination[bank_of(l)] := s.fill[l].dest;
+      entry[bank_of(l)] := find(s.fill[l].dest);
+    end;
+  end;
+  shared := returned[0] != LABELS & returned[1] != LABELS & destination[0] = destination[1];
+
+  -- slot that hits the entry, else a spare slot outside the step window
+  for b: bank_t do
+    if entry[b] != RING & destination[b] != loser[0] & destination[b] != loser[1] then
+      for p: slot_t do
+        if hit[p] = entry[b] then
+          target[b] := p;
+        end;
+      end;
+      if target[b] = NO_SLOT & entry[b] >= want then
+        for p: slot_t do
+          if label[p] = LABELS & (b = 0 | target[b] = NO_SLOT) then
+            target[b] := p;
+          end;
+        end;
+      end;
+    end;
+  end;
+  if shared then
+    target[1] := target[0];
+  end;
+
+  -- free combine input
+  for b: bank_t do
+    open[b] := target[b] != NO_SLOT &
+      !(loser[b] != LABELS & s.in_winner[b] = target[b] & loser_hit[b] != RING);
+  end;
+
+  -- one destination both or neither
+  absorb[0] := open[0] & (!shared | open[1]);
+  if shared then
+    absorb[1] := open[1] & open[0];
+  else
+    absorb[1] := open[1] & (!absorb[0] | target[1] != target[0]);
+  end;
+
+  -- the need-read terms see every fill that ends, absorbed or not, which
+  -- keeps the absorb off the read queue's path
+  need_read[0] := returned[0] != LABELS & s.stored[destination[0]];
+  need_read[1] := returned[1] != LABELS & (s.stored[destination[1]] | shared);
+  for u: union_t do
+    loser_stored[u] := loser[u] != LABELS &
+      (s.stored[loser[u]] |
+       exists b: bank_t do returned[b] != LABELS & destination[b] = loser[u] end);
+  end;
+
+  cover "two fills of one destination absorbed together" shared & absorb[0] & absorb[1];
+  for b: bank_t do
+    if returned[b] != LABELS then
+      cover "fill absorbed through the slot that hits its entry"
+        absorb[b] & label[target[b]] != LABELS;
+      cover "fill absorbed through a spare slot" absorb[b] & label[target[b]] = LABELS;
+      cover "fill absorbed into an entry that its slot moves to the tail"
+        absorb[b] & entry[b] < steps;
+      cover "fill falls back, its entry in the step window"
+        !absorb[b] & entry[b] != RING & entry[b] < want &
+        destination[b] != loser[0] & destination[b] != loser[1] &
+        !(exists p: slot_t do hit[p] = entry[b] end);
+      cover "fill falls back, its entry loses"
+        entry[b] != RING & (destination[b] = loser[0] | destination[b] = loser[1]);
+    end;
+  end;
+
+  -- absorb or fall back
+  for b: bank_t do
+    if returned[b] != LABELS then
+      word := returned[b];
+      tag := destination[b];
+      if absorb[b] then
+        if s.status[tag] = LOST then
+          error "fill absorbed into a label that has lost a union";
+        end;
+        if label[target[b]] = LABELS then
+          if s.slot_dest[target[b]] != RING & s.slot_dest[target[b]] != entry[b] then
+            error "slot carries two entries";
+          end;
+          s.slot_dest[target[b]] := entry[b];
+          s.slot_source[target[b]] := entry[b];
+          s.slot_weight[target[b]] := 0;
+        end;
+        s.absorb_label[b] := tag;
+        s.absorb_slot[b] := target[b];
+        s.absorb_data[b] := s.fill[word].data;
+      else
+        cover "returned fill combines with its destination word" need_read[b];
+        push_write(bank_of(tag), tag, need_read[b], RING, s.fill[word].data);
+        s.stored[tag] := true;
+      end;
+      s.fill[word].state := IDLE;
+      undefine s.fill[word].dest;
+      undefine s.fill[word].data;
     end;
   end;
 
@@ -571,7 +733,7 @@ begin
           end;
         end;
       end;
-      if s.stored[loser[u]] then
+      if loser_stored[u] then
         if s.fill[loser[u]].state != IDLE then
           error "two fills of one bank word";
         end;
@@ -592,6 +754,11 @@ begin
 
   -- close
   if close != LABELS then
+    if fill_names(close) | destination[0] = close | destination[1] = close then
+      error "close while a fill names its label";
+    end;
+    cover "close taken while its absorbed part is in stage 2"
+      staged[0] = close | staged[1] = close;
     s.closes[s.close_count].label := close;
     s.closes[s.close_count].sequence := s.hand_sequence;
     s.closes[s.close_count].entry := close_hit;
@@ -791,6 +958,7 @@ begin
     s.loser_source[u] := RING;
   end;
   for b: bank_t do
+    s.absorb_label[b] := LABELS;
     s.write_count[b] := 0;
     s.read_count[b] := 0;
     s.rmw_phase[b] := false;
