@@ -684,7 +684,8 @@ begin
       cover "fill falls back, its entry in the step window"
         !absorb[b] & entry[b] != RING & entry[b] < want &
         destination[b] != loser[0] & destination[b] != loser[1] &
-        !(exists p: slot_t do hit[p] = entry[b] end);
+        !(exists p: slot_t do hit[p] = entry[b] end) &
+        (exists p: slot_t do label[p] = LABELS end);
       cover "fill falls back, its entry loses"
         entry[b] != RING & (destination[b] = loser[0] | destination[b] = loser[1]);
     end;
