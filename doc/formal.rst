@@ -124,10 +124,11 @@ A cycle is one firing of the rule ``unions and cycle``, after ``slots`` (and
 each cycle the model takes these steps in order:
 
 #. Stage 2 reads every entry through the selects registered in the cycle
-   before, combines each slot's old part, its update and its losers' parts,
-   and writes the result. It also reads the parts of evicted entries into
-   their queued write jobs and the parts of closed entries into the close
-   queue. The entries that the head stepped over then leave the ring.
+   before, combines each slot's old part, its update, its losers' parts and
+   the fills absorbed into it, and writes the result. It also reads the
+   parts of evicted entries into their queued write jobs and the parts of
+   closed entries into the close queue. The entries that the head stepped
+   over then leave the ring.
 #. Data read from a bank in the cycle before reaches its fill or its close
    queue entry.
 #. Each bank makes one access: the write of a read, combine and write in
@@ -135,8 +136,9 @@ each cycle the model takes these steps in order:
    write names its word (a fill only while both write queues have room),
    else the head of the write queue.
 #. Stage 1 looks up the three slots, the two losers and the close in hand,
-   takes the head steps, queues the jobs in stored map order (writes of
-   evicted entries, writes of returned fills, fills, the close read),
+   takes the head steps, absorbs returned fills into the cache, queues the
+   jobs in stored map order (writes of evicted entries, writes of returned
+   fills that are not absorbed, fills, the close read),
    renames fill destinations, makes holes of losers' and closes' entries,
    allocates tail entries and registers the selects. It then computes the
    labeler hold.
@@ -147,6 +149,31 @@ The ring is held with the head at offset 0, so that states that differ only
 in the head position are one state. Tags are written in stage 1 and parts
 in stage 2, so a part is always read one cycle after the lookup that
 selected it.
+
+The bank of a label is the parity of its bits. The model's labels 0, 1 and
+2 stand for the design's labels 0, 2 and 3, so model labels 0 and 2 are in
+bank 0 and model label 1 is in bank 1. A winner is always smaller than its
+loser, so only model labels 1 and 2 can lose and have their words read by
+fills. Being in different banks, their fills can return in the same cycle,
+which two fills of one destination need. Model labels 1 and 2 also share a
+word address, as the two labels of one address do in the design.
+
+A fill whose data came back in the cycle before returns in stage 1 and is
+absorbed into the cache when its destination, as it stood before the
+cycle's renames, is held in an entry that does not lose in the cycle, and
+a slot can carry it. That is the slot whose label hits the entry, or else,
+when the entry lies outside the head's step window, a spare slot, the
+highest for bank port 0 and the lowest for port 1. The combine input of
+the port's union in that slot must be free, which it is unless the union's
+loser is cached. Two fills of one destination are absorbed together or
+both fall back, and two fills of different destinations are both absorbed
+only through different slots, else port 1's falls back. An absorbed fill
+leaves the transfer table in that cycle and its part waits in a register
+of its port. Stage 2 of the next cycle adds the part to the slot's result
+and writes the slot's entry, which is the tail entry when the slot's hit
+moved. A fill that is not absorbed queues its write as in release 1.0. The
+need-read terms of port 1's write and of a union's fill count every fill
+that returns in the cycle, absorbed or not.
 
 The labeler sends beams of up to three slots, each an open label, a new
 label or nothing, with up to two unions. The winner of a union is a slot
@@ -172,7 +199,7 @@ it is the watched one, and the checker tries every choice of that update.
      - model
    * - labels
      - 511
-     - 3 (2 in bank 0)
+     - 3, standing for 0, 2 and 3 (2 in bank 0)
    * - cache entries
      - 32
      - 12
@@ -221,14 +248,22 @@ The model checks:
   bank word or write job read with no part, a plain write over a bank word
   that holds a part, a read, combine and write of an empty word, an entry
   written over a part, two fills of one bank word, and fill or close data
-  that no job waits for are errors. A label that is freed or handed out as
-  a new label is named by no entry, stored bit, bank word, job, fill or
+  that no job waits for are errors. So are an absorbed part that no slot
+  writes or that goes to an entry of another label, a combine input that
+  carries both a cached loser's part and an absorbed part, and a slot
+  given two entries. A label that is freed or handed out as a new label is
+  named by no entry, stored bit, bank word, job, fill, absorbed part or
   close, so no label is reused while its close is queued.
 * Data. A close record holds the watched update exactly once when its
   cluster holds it, and never otherwise. A part that would hold it twice
   is an error at once.
 * Order. Close records leave in the order in which the labeler sent the
   closes.
+* Protocol. A close taken while a fill names its label, counting the fills
+  that return, are renamed or start in the same cycle, is an error, and so
+  is a fill absorbed into a label that has lost a union. The second holds
+  for the loser of a union in stage 2 and for every other label that has
+  lost. The protocol holds both unreachable, and the checker found neither.
 * Overflow. The cache, the write queues and the read queues never overflow.
 * Deadlock. From every state, with no further beams, the accumulator
   drains within 24 cycles: no job, fill, close or hold remains. This is
@@ -240,7 +275,13 @@ step waiting for write room, two evictions in one cycle, an eviction and a
 returned fill merging with their bank words, a read waiting for a write to
 its word, a union of two missing labels, a fill destination renamed, a
 close waiting for a fill, a close combining cached and bank parts, and the
-labeler held by the close queue.
+labeler held by the close queue. For returned fills they show an absorb
+through the slot that hits the entry, an absorb through a spare slot, a
+fallback because the entry lies in the step window, a fallback because the
+entry loses, two fills of one destination absorbed in one cycle, a close
+taken in the cycle after an absorb of its label while the absorbed part is
+in stage 2, and an absorb into an entry that its slot's hit moves to the
+tail in a cycle in which the head steps over it.
 
 The smallest size at which three slots, two unions, a close and two misses
 meet in one cycle while a fill is in flight for a label that loses has 7
@@ -265,6 +306,18 @@ bank word. The design frees it two columns after its union, at least 512
 cycles, which the queues drain far within, so this is assumed rather than
 checked.
 
+Two of the absorb's refusals never decide the outcome at this size. A head
+step evicts only while its bank has no write queued and no fill has been
+read without its write being queued, and a returning fill is such a fill, so
+the head never evicts in a cycle in which a fill returns. The step window
+refusal guards against exactly that eviction of the entry that a spare slot
+writes. A fill also never returns to a losing entry while more than two
+entries are in use, so such an entry always lies in the step window, where
+no spare slot may take it anyway. Copies of the model with one refusal
+removed confirm both (see Results), so both refusals need directed testbench
+cases. Reaching an eviction in a return cycle needs a step room of 1, and no
+such model finished within five minutes.
+
 Rules fixed by the accumulator model, where the specification leaves the
 choice open:
 
@@ -282,9 +335,9 @@ choice open:
 #. Every job is queued in stage 1, in stored map order. The part of an
    eviction joins its job in stage 2 of the next cycle, ahead of that
    cycle's bank access.
-#. Data read in a cycle returns in the next, and a returned fill queues its
-   write in stage 1 of that cycle. Two fills returning together queue
-   their writes in bank order.
+#. Data read in a cycle returns in the next, and a returned fill is
+   absorbed or queues its write in stage 1 of that cycle. Two fills
+   returning together queue their writes in bank order.
 #. The transfer table holds at most one fill a bank word, since the stored
    bit is cleared when the fill is queued.
 
@@ -293,10 +346,13 @@ Results
 
 Both models were run with ``make model`` on two threads, with other work
 running on the machine and a limit of five minutes each. The labeler's runs
-took 161 to 190 s, depending on the load. The accumulator rows below the
-first two are runs of the current model at the sizes named, made while it
-was cut down. Each row that did not finish had found no error when it was
-stopped.
+took 144 to 190 s, depending on the load. The accumulator rows from the
+third to the tenth are runs of the release 1.0 model at the sizes named,
+made while it was cut down. The rows below them are of the model with
+returned fills absorbed. Its runs at a step room of 1 were made on copies
+with the constants changed, built and run as ``make model`` does, while
+other checker runs shared the machine. Each row that did not finish had
+found no error when it was stopped.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -345,9 +401,65 @@ stopped.
      - 2.80 million
      - 208 s
      - no error
+   * - accumulator with absorbs, write queue 5, limits 1 and 3
+     - 3.64 million
+     - 362 s
+     - not finished
+   * - accumulator with absorbs, write queue 4, limits 1 and 2
+     - 3.24 million
+     - 311 s
+     - not finished
+   * - accumulator with absorbs, write queue 4, limits 0 and 2
+     - 2.77 million
+     - 241 s
+     - no error
 
-The last row is ``make model`` on the committed model: 2,797,735 states and
-5,651,501 rules fired in 208 s, with every cover point hit.
+The last row is ``make model`` on the committed model, with nothing else
+running: 2,770,155 states and 5,592,530 rules fired in 241 s, with every
+cover point hit. The same run checked the labeler model in 144 s, with
+1,472,997 states and 15,647,322 rules fired.
+
+.. list-table:: Accumulator cover points for returned fills, ``make model``
+   :header-rows: 1
+
+   * - cover point
+     - hits
+   * - fill absorbed through the slot that hits its entry
+     - 30,154
+   * - fill absorbed through a spare slot
+     - 2,522
+   * - fill falls back, its entry in the step window
+     - 612,071
+   * - fill falls back, its entry loses
+     - 4,788
+   * - two fills of one destination absorbed together
+     - 218
+   * - close taken while its absorbed part is in stage 2
+     - 4,503
+   * - fill absorbed into an entry that its slot moves to the tail
+     - 25,443
+
+The step window cover counts fallbacks in which a spare slot was free, so
+the window alone refused the absorb. The loser cover counts every fallback
+of a fill whose entry loses. On a copy with added cover points, run as
+``make model`` runs it, no such fallback had its entry outside the step
+window or more than two entries in use.
+
+Two copies of the model, each with one refusal removed and run on two
+threads as ``make model`` runs it, found no error:
+
+.. list-table:: Refusals removed
+   :header-rows: 1
+
+   * - refusal removed
+     - states
+     - result
+   * - spare slot for an entry in the step window
+     - 2,634,866
+     - no error, only the step window fallback cover unreached
+   * - entry that loses in the cycle
+     - 2,770,155
+     - no error, every cover hit
 
 ``make model-faults`` applies each patch in ``tests/faults`` whose name
 begins with ``model_`` to a copy of the models and passes only when the
@@ -361,17 +473,23 @@ checker reports the error named on the patch's ``expect:`` line.
      - error reported
    * - ``model_labeler_rename_dropped``
      - the compare stage passes no renames to the beam in the find stage
-     - find gives a label that is not the root (2,138 states)
-   * - ``model_accumulator_transfer_not_renamed``
-     - a union does not rename the transfer slot of the earlier model
-     - does not apply to the current model
+     - find gives a label that is not the root (1,076 states)
+   * - ``model_accumulator_fill_not_renamed``
+     - a union does not rename the destination of a fill in flight
+     - close record is not the sum of its updates (279,550 states)
+   * - ``model_accumulator_close_during_fill``
+     - the close in hand is taken while a fill names its label
+     - close while a fill names its label (13,321 states)
+   * - ``model_accumulator_fill_need_read_dropped``
+     - port 1's fallback write does not read its word for port 0's fill of
+       the same destination
+     - bank part overwritten (15,202 states)
+   * - ``model_accumulator_combine_input_shared``
+     - a fill is absorbed through its slot while its port's union brings a
+       cached loser's part into that slot
+     - combine input taken by a loser and a fill (190,342 states)
 
-The accumulator's patch was written for the model of the accumulator that
-performed one operation a cycle, and ``make model-faults`` fails at it
-until it is rewritten. The same fault in the current model, a union that
-does not rename the destination of a fill in flight, was run by hand on a
-copy and reported "close record is not the sum of its updates" after
-291,106 states.
+The figures are from one ``make model-faults`` run, which took 142 s.
 
 Counterexamples
 ---------------
@@ -399,5 +517,8 @@ fill is read. The returned part must be written to the word of 0, but
 without the rename it goes to the word of 1, which has lost. Two column
 ends close 0, and its record lacks the watched update.
 
-The current model found no failure of the specification's rules at the size
-that finished, so it adds no counterexample of its own.
+The current model found no failure of the specification's rules or of the
+release 1.1 return protocol at the size that finished, so it adds no
+counterexample of its own. In particular, no close was taken while a fill
+named its label, and no fill was absorbed into a label that had lost a
+union.
