@@ -1,7 +1,7 @@
 module mec_tb;
 
-  localparam int ECHO_MAX = 8192;
-  localparam int LAB_MAX = 8192;
+  localparam int ECHO_MAX = 12288;
+  localparam int LAB_MAX = 12288;
   localparam int CLOSE_MAX = 2048;
   localparam int COLUMN_MAX = 256;
   localparam int CONFIG_MAX = 32;
