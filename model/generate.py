@@ -350,6 +350,88 @@ def relay_columns(columns=3, teeth=7, row_beams=60, planes=(0, 2)):
     return [column_of(f(column)) for column in range(columns)]
 
 
+def window_columns(length=18, after=0, union=120, before=24):
+    """A returned fill whose destination D lies at the head of the cache. D, one beam tall at range 8000 in
+    plane 2 of column 0, takes its label before X, one beam tall at 8260 in the same plane at beam union,
+    and returns of plane 0 that link to nothing evict both. In column 1 D runs over the length beams above
+    union, which take one entry at the first of them and hit it in place, while a new return of plane 0 in
+    every beam from before beams earlier keeps the free count at 11. At beam union a return at 8130 joins X
+    to D, and X's word comes back by a fill. On the RTL a length of 18 puts D's entry at the head in the
+    cycle that the fill returns: with after 0 no slot hits D, so the fill falls back to the bank write, and
+    with D running on for after beams a slot hits it there, moves it to the tail and takes the fill along."""
+    first = union - length
+
+    def f(column):
+        def g(beam, plane):
+            if plane == 2:
+                if column == 0:
+                    if beam == first:
+                        return m.make_return(8000, 800, 40)
+                    return m.make_return(8260, 800, 40) if beam == union else 0
+                if column == 1 and (first <= beam < union or union < beam <= union + after):
+                    return m.make_return(8000, 800, 40)
+                return m.make_return(8130, 800, 40) if column == 1 and beam == union else 0
+            base = 1000 if beam % 2 == 0 else 2000
+            if column == 0 and union < beam <= union + 40:
+                return m.make_return(base + 500 * plane, 800, 40)
+            if column == 1 and plane == 0 and first - before <= beam <= union + 12:
+                return m.make_return(base, 800, 40)
+            return 0
+        return g
+    return [column_of(f(column)) for column in range(3)]
+
+
+def rename_columns(gap=2, union=100):
+    """A union whose loser is the destination of a fill returning in the same cycle, with the loser never
+    written to its bank. W (range 7740, plane 1) and D (8000, plane 2) run from beam 0 of column 0, so W
+    takes the smaller label and both stay in the cache, and X (8260, plane 0) at beam union of column 0 is
+    evicted by the returns of plane 0 below it. At beam union of column 1 a return at 8130 joins X to D,
+    which fetches X's word for D, and gap beams later a return at 7870 in plane 1 joins D to W. On the RTL a
+    gap of 2 brings the fill back in the cycle that D's union is in stage 2, so the fill is queued as a
+    write to D's word and D's own fill reads it after that write."""
+    end = union + gap
+
+    def f(column):
+        def g(beam, plane):
+            if column == 2 or (column == 1 and beam > end):
+                return 0
+            if plane == 1:
+                return m.make_return(7870 if column == 1 and beam == end else 7740, 800, 40)
+            if plane == 2:
+                return m.make_return(8000, 800, 40)
+            if beam == union:
+                return m.make_return(8260 if column == 0 else 8130, 800, 40)
+            if column == 0 and union < beam <= union + 40:
+                return m.make_return(1000 if beam % 2 == 0 else 2000, 800, 40)
+            return 0
+        return g
+    return [column_of(f(column)) for column in range(3)]
+
+
+def closing_union_columns(columns=3, spread=60):
+    """A frame end that closes the winner of its last beam's union right after the fill of the loser's word
+    is absorbed. D (8000, plane 2) and X (8260, plane 0) start one beam tall in beams 0 and 1 of column 0,
+    where returns of plane 1 over the next spread beams evict both, and then run over every later column.
+    Those returns close after column 1, so the frame end closes only D and X's cluster, and which of the
+    two labels wins does not matter: both are stored. A return at 8130 in beam 255 of the last column joins
+    them, the loser's word is fetched, and the close waits for the fill."""
+    last = columns - 1
+
+    def f(column):
+        def g(beam, plane):
+            if column == last and beam == 255:
+                return m.make_return(8130, 800, 40) if plane == 1 else 0
+            if plane == 2:
+                return m.make_return(8000, 800, 40) if column > 0 or beam == 0 else 0
+            if plane == 0:
+                return m.make_return(8260, 800, 40) if column > 0 or beam == 1 else 0
+            if column == 0 and 2 <= beam <= spread:
+                return m.make_return(1000 if beam % 2 == 0 else 2000, 800, 40)
+            return 0
+        return g
+    return [column_of(f(column)) for column in range(columns)]
+
+
 def wall_columns(columns=8, rows=64):
     """A wall in every plane over beams 0 to 191 at full intensity, one cluster, and rows one beam tall in
     plane 2 over the beams below it, which evict the wall to its bank in every column. Each later column's
@@ -748,6 +830,11 @@ def run_config():
     mid_frame_commits(stream, generator, 2, 0, 1)
     stream.frame(order_columns(), config=2)
     stream.frame(relay_columns(), config=2, wait_idle=True)
+    # returned fills at the head of the cache, under a union and under a close
+    stream.frame(rename_columns(), config=2, wait_idle=True)
+    stream.frame(window_columns(), config=2, wait_idle=True)
+    stream.frame(window_columns(after=3), config=2, wait_idle=True)
+    stream.frame(closing_union_columns(), config=2, wait_idle=True)
     return dict(stream=stream, configs=[default_config(), alternate_config(), structure_config()])
 
 
