@@ -431,6 +431,19 @@ module mec_accumulator
     end
   end
 
+  // the fills' leave and need-read terms rely on both
+  for (genvar p = 0; p < 2; p++) begin : g_fill_checks
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     !(close_take && fill_done[p] && hold_label == returned_destination[p]))
+      else $error("close of label %0d enters stage 1 while its fill returns", hold_label);
+
+    for (genvar u = 0; u < 2; u++) begin : g_loser
+      assert property (@(posedge clk) disable iff (!reset_n)
+                       !(fill_absorb[p] && union2_valid[u] && returned_destination[p] == union2_pair[u].loser))
+        else $error("fill of label %0d absorbed while that label loses in stage 2", returned_destination[p]);
+    end
+  end
+
   // room for the beams that may still arrive after the labeler is held; a fill whose data returns
   // now leaves the table at this edge, as it would before any later allocation
   assign room = free_next >= 6'd6
