@@ -646,7 +646,8 @@ when the destination's stored bit is set), as before. The need-read terms do not
 union in stage 2 of T whose loser is a returning fill's destination treats that fill as queued, which is
 exact, because the loser's entry left the cache in T - 1 and no later return carries a lost label, so
 that fill is never absorbed. A close of a label with a fill in the table never enters stage 1, so an
-entry never closes under a returning fill. The testbench asserts both.
+entry never closes under a returning fill. The accumulator asserts both, and every testbench run on the
+RTL checks them.
 
 Every job of a transfer takes its queue entry, and reads and writes the stored map, in stage 2 of the
 cycle that carries it. That cycle queues the evictions that stage 1 decided in the cycle before, with

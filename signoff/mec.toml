@@ -126,6 +126,16 @@ reason = "reset assertion is asynchronous by design: the synchronizer's asynchro
 patch = "tests/faults/bench_added_stall.patch"
 fails = "bench"
 
+# the accumulator's assertions: a close that no longer waits for a returning fill of its label, and a
+# returned fill that finds its destination in the cache's valid bits of the cycle before
+[[fault]]
+patch = "tests/faults/assert_close_at_return.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/assert_absorb_stale_lookup.patch"
+fails = "bench"
+
 [[fault]]
 name = "scan_out_swap"
 build = "sed -i -f tests/faults/scan_out_swap.sed build/final/mec.v"
