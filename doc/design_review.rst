@@ -6,7 +6,8 @@ through it. Findings R1 to R12 come from that review and were fixed in the plan.
 second reading of the fixed plan and were settled before the RTL. The accumulator was changed after
 the first freeze to take a whole beam a cycle. Findings A1 to A5 come from the review of that change in
 the plan, and B1 to B9 from a reading of the accumulator's specification as written, with the
-requirements alone. The fixes are part of :doc:`specification`. Bench runs are named by their ``+test`` argument, the Murphi models run with
+requirements alone. Findings C1 to C5 come from the review of release 1.1's plan, which combines returned
+fills into the cache. The fixes are part of :doc:`specification`. Bench runs are named by their ``+test`` argument, the Murphi models run with
 ``make model``, and the flow runs are the first full pass and the trial placement.
 
 .. list-table::
@@ -243,3 +244,47 @@ requirements alone. The fixes are part of :doc:`specification`. Bench runs are n
      - low
      - rewritten
      - reading
+   * - C1
+     - The cut of the long path (bank port 0's pending index, the returned destination's compare with 32
+       entries, the absorb and need-read terms, into bank port 1's read queue) moves a job, so a loser
+       part is lost or a close is released early, for example when the compare alone is registered.
+     - high
+     - no job moves: the destination is registered when the fill's read issues (the same value the
+       transfer table gives at the return), and the need-read terms come from the fill's end, which is
+       exact because a loser in stage 2 has no cache entry; two fills of one destination are absorbed
+       together or not at all (specification, Combine and rename)
+     - ``make model`` with the absorb; the accumulator's assertion, checked in every bench run, that no
+       absorbed fill names a stage-2 loser; the directed union of a returning fill's destination
+       (``+test=config``)
+   * - C2
+     - The cycle model keeps banks by bit 0 and has no absorb, so the close after an absorb and the absorb
+       into an entry that the head steps over are unproved, and a planned case (a close while a fill names
+       its label) cannot be built.
+     - high
+     - the model gains the parity bank, the absorb, its fallback and the fill's end terms; the close case
+       is asserted as unreachable and the fill's leave logic no longer tests closes
+     - ``make model`` covers of both races; the accumulator's assertion, checked in every bench run, that
+       no close enters with a returning fill of its label; directed scenes of both races
+       (``+test=config``)
+   * - C3
+     - The bank mapping rests on traces that were not kept, and K by bit 0 no longer describes the banks.
+     - medium
+     - K stays by bit 0; the reference model reports each column's accesses and K under both mappings
+       (``make bank-mapping``), and parity is kept on those figures; unions columns 1 and 7, where K by
+       bit 0 exceeds K by parity by 91 cycles, are listed as a weakness
+     - runs/bank_mapping.rst, every column's regression bar
+   * - C4
+     - The die goal leaves no budget for the timing fix.
+     - medium
+     - the die goal is 70,800 um2, and the synthesized area with macros is held to 33,900 um2 before
+       layout
+     - synthesis 33,600.0 um2 (run r6a), the own floorplan check and the die goal
+   * - C5
+     - The frame of four lost labels read in two or three planes of one word fails the latency run's own
+       regression bars on both designs.
+     - high
+     - the frame is in the latency run with bars measured on 0e348c5 (latency 276, 6 stalls, column 14);
+       its cause, a parent that is another lost label of the same word, is fixed in the resolve, and the
+       bars are lowered to release 1.1's figures (270, no stall)
+     - ``+test=latency``
+
