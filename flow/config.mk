@@ -65,6 +65,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # eco
 export ECO_HOLD_MARGIN = 5
 export ECO_CROSSING_HOLD_UNCERTAINTY = 18
+# buffer for an input port that placement repair left without one
+export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

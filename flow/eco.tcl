@@ -66,11 +66,35 @@ puts "eco: worst setup and hold by scene, before: $before"
 set log [open $::env(ECO_DIR)/eco.txt w]
 puts $log "before $before"
 
-if {[worst $before] < 0} {
+# placement repair may take the buffer off an input port whose path is short of time, and the port then
+# meets logic; each such port gets a buffer back
+set bare_ports {}
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$term getName] in {clk_core clk_fabric tck}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_ports [$term getName]
+      break
+    }
+  }
+}
+puts "eco: input ports without a buffer: $bare_ports"
+puts $log "bare_ports $bare_ports"
+
+if {[worst $before] < 0 || [llength $bare_ports] > 0} {
   # fill comes out so that repair has rows to use, and goes back after routing
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
+  foreach port $bare_ports {
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [[[[ord::get_db_block] findBTerm $port] getNet] getName]
+  }
   repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
   detailed_placement
   global_route -end_incremental
