@@ -180,8 +180,28 @@ sign-off command's ``--record``, against which later whole runs are compared.
      - none beyond stock rules (141 of 704 windows)
      - as r5
      - :doc:`rel1_release_run`
+   * - r6a
+     - 6c38d9f (release 1.1)
+     - trial route in release 1.0's outline, eight threads
+     - +15.6
+     - 0
+     - +10.2 (FF, ``clk_core``)
+     - not recorded
+     - 0 (router)
+     - 37,671 routed (56.0% of the core)
+     - :doc:`r6_release_1_1_layout`
+   * - r6
+     - 6c38d9f (release 1.1); ECO of c6b6178
+     - GDS in the outline of release 1.1, with the ECO stage
+     - +28.0
+     - 0
+     - +8.4 (FF, ``clk_fabric``)
+     - 335 edges, none short
+     - 0 (router)
+     - 54.1% of the core routed
+     - :doc:`r6_release_1_1_layout`
 
-Other records: :doc:`stall_rule_attempts` (the three accumulator designs judged against the stall rule,
+Other records: :doc:`stall_rule_attempts` (the accumulator designs judged against the stall rule,
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
 (the hand-off folders of the layouts of r3 and r5), :doc:`constraint_audit_time` (where the whole run's
 time goes in the sign-off command's constraint audits), :doc:`coverage_mutants` (coverage and mutants judged
