@@ -288,6 +288,24 @@ sources.VDD = [
   ["M9", 161.580, 256.000],
   ["M9", 161.580, 264.000],
   ["M9", 161.580, 272.000],
+  ["M9", 29.580, 304.000],
+  ["M9", 29.580, 312.000],
+  ["M9", 29.580, 320.000],
+  ["M9", 23.580, 304.000],
+  ["M9", 23.580, 312.000],
+  ["M9", 23.580, 320.000],
+  ["M9", 17.580, 304.000],
+  ["M9", 17.580, 312.000],
+  ["M9", 17.580, 320.000],
+  ["M9", 125.580, 304.000],
+  ["M9", 125.580, 312.000],
+  ["M9", 125.580, 320.000],
+  ["M9", 119.580, 304.000],
+  ["M9", 119.580, 312.000],
+  ["M9", 119.580, 320.000],
+  ["M9", 113.580, 304.000],
+  ["M9", 113.580, 312.000],
+  ["M9", 113.580, 320.000],
 ]
 sources.VSS = [
   ["M9", 80.580, 16.000],
@@ -398,4 +416,22 @@ sources.VSS = [
   ["M9", 116.580, 256.000],
   ["M9", 116.580, 264.000],
   ["M9", 116.580, 272.000],
+  ["M9", 80.580, 304.000],
+  ["M9", 80.580, 312.000],
+  ["M9", 80.580, 320.000],
+  ["M9", 74.580, 304.000],
+  ["M9", 74.580, 312.000],
+  ["M9", 74.580, 320.000],
+  ["M9", 68.580, 304.000],
+  ["M9", 68.580, 312.000],
+  ["M9", 68.580, 320.000],
+  ["M9", 176.580, 304.000],
+  ["M9", 176.580, 312.000],
+  ["M9", 176.580, 320.000],
+  ["M9", 170.580, 304.000],
+  ["M9", 170.580, 312.000],
+  ["M9", 170.580, 320.000],
+  ["M9", 164.580, 304.000],
+  ["M9", 164.580, 312.000],
+  ["M9", 164.580, 320.000],
 ]
