@@ -624,14 +624,14 @@ can still be evicted or renamed, and a union of two missing labels takes each ba
 When the data returns in cycle T, the fill's destination is the one that stood before T's renames. The
 fill joins the destination's cache entry (it is absorbed) when all of the following hold in stage 1 of T:
 
-* the destination is held in an entry in use, and that entry does not lose a union in T;
-* the slot that hits the entry carries it, or, when no slot hits the entry and the entry does not lie in
-  the head's step window of T (rule 3 above), a slot without a label of its own in the transfer, the
-  highest such slot for bank port 0 and the lowest for bank port 1;
-* the loser input of that slot for the fill's port is free, because the port's union of the transfer is
-  in another slot or its loser is not cached;
-* two fills of one destination in T are absorbed together through one slot, or neither is, and fills of
-  two destinations are both absorbed only through different slots.
+* The destination is held in an entry in use, and that entry does not lose a union in T.
+* The slot that hits the entry carries the fill. When no slot hits it and the entry does not lie in the
+  head's step window of T (rule 3 above), a slot without a label of its own in the transfer carries it,
+  the highest such slot for bank port 0 and the lowest for bank port 1.
+* The loser input of that slot for the fill's port is free, because the port's union of the transfer is
+  in another slot or its loser is not cached.
+* Two fills of one destination in T are absorbed together through one slot, or neither is. Fills of two
+  destinations are both absorbed only through different slots.
 
 An absorbed fill's word is combined in stage 2 of T + 1 on the slot's loser input (port 0 on the first,
 port 1 on the second) and written with the slot's result, to the tail entry when the slot's hit moves.
