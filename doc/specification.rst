@@ -253,7 +253,7 @@ three times with a label that the resolve reads again, and then two with a label
 holds. The resolve's words ahead of the compare absorb the extra reads, so the column meets the rule only
 while that entry of the list is used.
 
-The accumulator takes a whole beam a cycle but misses the rule in four patterns, which the testbench
+The accumulator takes a whole beam a cycle but misses the rule in three patterns, which the testbench
 fails where they show. The runs of the integrated design and their figures are in runs/.
 
 .. list-table::
@@ -265,18 +265,20 @@ fails where they show. The runs of the integrated design and their figures are i
      - Run
    * - three new labels a beam, sustained
      - the cache's head evicts at most two entries a cycle, so the free entries fall by one a beam and the
-       labeler waits once they are spent; new labels are not misses, so the rule allows no stall
+       labeler waits once they are spent. New labels are not misses, so the rule allows no stall.
      - ``+test=exhaustion``, ``+test=unions``
    * - two evicting misses of stored labels a beam, sustained
      - evictions leave in ring order, so while one bank's write queue is full the head waits and the other
-       bank idles; the ideal of `Bank credit`_ keeps both banks busy
-     - ``+test=misses``
-   * - unions whose losers have a bank word, in several beams running
-     - a fill takes three bank cycles (the loser's read and the winner's read, combine and write)
-     - ``+test=chains``, ``+test=unions``
-   * - union winners that miss the cache every second to fourth beam
-     - the same bank limits delay the labeler, and the latency reaches 290 cycles against 272
-     - ``+test=misses``
+       bank idles. The ideal of `Bank credit`_ keeps both banks busy.
+     - ``+test=misses``, ``+test=unions``
+   * - closes of records that left the cache, at a column start
+     - each takes a read, and reads go before writes, so the write queues fill and the head waits where
+       the ideal spreads the reads over the column
+     - ``+test=unions``
+
+A union whose loser has a bank word took three bank cycles in release 1.0. A returned fill now joins its
+destination's cache entry where it can, and the union winners that miss the cache no longer take the
+latency past 272 cycles.
 
 The testbench sees only the ports. A cycle that is held by the outputs is taken from the column's time
 even where the labeler worked or stalled in it, for example while a FIFO still has room. Under frequent
