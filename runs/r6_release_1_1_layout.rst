@@ -114,7 +114,28 @@ Placement repair had taken out ``lab_tready``'s port buffer, because its path wa
 later stage puts one back. In release 1.0's layout the same repair had left an inverter there, which
 counts as a buffer. The ECO stage now finds every input port whose net reaches a cell that is not a buffer
 or an inverter and inserts a buffer after the port before the hold repair (commit c6b6178). On r6 it
-found ``lab_tready`` alone, and the setup and hold figures above did not move.
+found ``lab_tready`` alone, and the setup and hold figures above did not move. The same partial run on
+the layout with the buffer (64 minutes) passed both checks::
+
+   PASS  electrical   25 of 25 items passed, 3838 s
+   PASS  slack        87 of 87 items passed, 3842 s
+   figures: period_ns=1 setup_slack_ns=0.02225 hold_slack_ns=0.00865
+
+A further partial run passed size, structure, grid, placement and equiv (6 of 6 items, 1,214 s); it was
+then stopped by the machine's memory limit while a CI rehearsal ran beside it, before its routing, drop,
+DRC, LVS, crossings and RTL checks ended.
+
+Own checks of the final netlist
+-------------------------------
+
+``make views bumps netlist-checks netlist-check-faults`` on the layout with the port buffer:
+
+* scan shift: 16 chains, 6,932 cycles, and each of the 26,954 scan elements rose and fell, passed;
+* reset to known state: 5,504 checks on the RTL and on the final netlist, passed;
+* memory test over the TAP and AHB-Lite on the final netlist, passed;
+* design figures and floorplan check, passed (figures above).
+
+Each of them failed on its planted fault, among them swapped scan outputs with 3,506 wrong bits.
 
 Equivalence
 -----------
@@ -125,6 +146,6 @@ in each and none without a partner, in 872 s.
 Not run
 -------
 
-The whole sign-off run of this layout and the release run of release 1.1 have not been run. The IR drop,
-DRC, LVS, crossings, power, constraint audits and goals of the sign-off command were therefore not judged
-on r6.
+The whole sign-off run of this layout and the release run of release 1.1 have not been run. Unless a
+later partial run below says otherwise, the IR drop, DRC, LVS, crossings, power, constraint audits, gate
+simulation and goals of the sign-off command were not judged on r6.
