@@ -123,7 +123,23 @@ the layout with the buffer (64 minutes) passed both checks::
 
 A further partial run passed size, structure, grid, placement and equiv (6 of 6 items, 1,214 s); it was
 then stopped by the machine's memory limit while a CI rehearsal ran beside it, before its routing, drop,
-DRC, LVS, crossings and RTL checks ended.
+DRC, LVS, crossings and RTL checks ended. They ran again alone (``--only
+routing,antenna,power,ir,drc,lvs,corners,parasitics,clocks,crossings,rtl,macros``, three jobs)::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  lvs          7 of 7 items passed, 952 s
+   PASS  crossings    18 of 18 items passed, 1356 s
+   PASS  rtl          7 of 7 items passed, 2840 s
+   PASS  power        5 of 5 items passed, 2869 s
+   PASS  macros       15 of 15 items passed, 3794 s
+   PASS  ir           2 of 2 items passed, 3942 s
+   PASS  parasitics   3 of 3 items passed, 5675 s
+   PASS  corners      17 of 17 items passed, 5682 s
+   PASS  routing      6 of 6 items passed, 7692 s
+
+The static drop at the workload's power was 1.29% on ``VDD`` and 1.40% on ``VSS`` against 2.4% (release
+1.0: 1.25% and 1.31%). The DRC and clock checks of that run had not ended after 8,400 s, when the run was stopped for the
+landing, so DRC was not judged on r6.
 
 Own checks of the final netlist
 -------------------------------
@@ -146,6 +162,6 @@ in each and none without a partner, in 872 s.
 Not run
 -------
 
-The whole sign-off run of this layout and the release run of release 1.1 have not been run. Unless a
-later partial run below says otherwise, the IR drop, DRC, LVS, crossings, power, constraint audits, gate
-simulation and goals of the sign-off command were not judged on r6.
+The whole sign-off run of this layout and the release run of release 1.1 have not been run. The
+constraint audits, the gate simulation of r6's netlists, the goals and the planted faults of the sign-off
+command were not judged on r6. Nor was DRC.
