@@ -195,7 +195,8 @@ fault-netlist-mbist:
 	grep -q '^mbist TAP: status 1006,' $(FINAL_FAULTS)/mbist/sim.log
 	grep -q '^mbist AHB: status 1006,' $(FINAL_FAULTS)/mbist/sim.log
 
-# the bad case as routed, and the same case with its wires taken off, which the routed check must not accept
+# the bad case as routed, the same case with its wires taken off, which the routed check must not accept, and
+# the case with a long functional wire, whose chain hops alone stay under 5% and fail with the enable tree
 fault-netlist-figures:
 	mkdir -p $(FINAL_FAULTS)
 	! python3 scripts/check_design_figures.py --routed --def tests/cases/design_figures.def \
@@ -206,6 +207,12 @@ fault-netlist-figures:
 	! python3 scripts/check_design_figures.py --routed --def $(FINAL_FAULTS)/design_figures_unrouted.def \
 	  --netlist tests/cases/design_figures.v > $(FINAL_FAULTS)/design_figures_unrouted.log
 	grep -q '^scan_wire_share .*the DEF is not routed FAIL$$' $(FINAL_FAULTS)/design_figures_unrouted.log
+	sed 's/( 6000 1890 ) ( 7560 \* )/( 6000 1890 ) ( 666000 * )/' tests/cases/design_figures.def \
+	  > $(FINAL_FAULTS)/design_figures_long.def
+	! python3 scripts/check_design_figures.py --routed --def $(FINAL_FAULTS)/design_figures_long.def \
+	  --netlist tests/cases/design_figures.v > $(FINAL_FAULTS)/design_figures_long.log
+	grep -q '^scan_chain_wire_share  *4\.49% .*info$$' $(FINAL_FAULTS)/design_figures_long.log
+	grep -q '^scan_wire_share  *5\.57% .*FAIL$$' $(FINAL_FAULTS)/design_figures_long.log
 
 # the final design with every tenth unnamed logic cell taken out, and a placed DEF given as routed
 fault-netlist-floorplan:

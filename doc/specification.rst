@@ -958,7 +958,7 @@ gates (ICGx1_ASAP7_75t_R behind ``mec_clock_gate``) take ``scan_en`` as their te
 synchronizers' flops and the TAP controller's state and instruction registers stay out of the chains.
 The other TCK-domain flops have an asynchronous reset. The kit has no scan flop with one, so they are
 scanned through a mux ahead of DFFASRHQNx1_ASAP7_75t_R, and ``trst_n`` must be held high during shift
-and capture. Scan nets take at most 5% of the routed wirelength. ``scan_out`` is tied low in the RTL and
+and capture. Scan nets, the chain hops and the whole ``scan_en`` tree, take at most 5% of the routed wirelength. ``scan_out`` is tied low in the RTL and
 the chains are stitched in the flow.
 
 Memory test

@@ -474,11 +474,18 @@ def figures(def_file, netlist_file, lefs, routed=False):
                 continue
             x, y = centre(design, sizes, name)
             scan += min(abs(x - other_x) + abs(y - other_y) for other_x, other_y in near)
-    enable = sum(design["nets"][net][1] for net in enable_nets(netlist) if net in design["nets"])
-    share = scan / total if total else 1.0
+    # the scan enable tree is a scan net too, from its port through every buffer to the flops and gates
+    enable_tree = enable_nets(netlist)
+    unrouted = sorted(net for net in enable_tree if net not in design["nets"])
+    if unrouted:
+        raise FigureError(f"scan enable net {unrouted[0]} is not in the DEF")
+    enable = sum(design["nets"][net][1] for net in enable_tree)
+    share = (scan + enable) / total if total else 1.0
     results.append(("scan_wire_share", f"{100 * share:.2f}%", f"at most {100 * SCAN_WIRE_MAX:.0f}%",
                     "pass" if total and share <= SCAN_WIRE_MAX else "FAIL"))
+    results.append(("scan_chain_wire_share", f"{100 * scan / total:.2f}%", "", "info"))
     results.append(("scan_enable_wire_share", f"{100 * enable / total:.2f}%", "", "info"))
+    results.append(("scan_enable_nets", str(len(enable_tree)), "", "info"))
     results.append(("routed_wirelength_um", f"{total / units:.0f}", "", "info"))
     return results
 
