@@ -242,7 +242,8 @@ class Labeler:
     Component ids are the model's own: a new group takes a fresh id, a merged group keeps the
     smallest id of the components it joins. Label numbers are modeled only for the accumulator
     cache and for exhaustion: the lowest free label is taken, a closed label is free two columns
-    after its close and a lost label two columns after its union.
+    after its close and a lost label two columns after its union. A beam that finds no free label
+    takes the lowest closed label still on its way back, because the design waits for it.
     """
 
     def __init__(self, connectivity=8):
@@ -250,6 +251,7 @@ class Labeler:
         self.next_id = 1
         self.free = set(range(LABEL_NONE))
         self.pending_free = []          # (column sequence when free, label)
+        self.returning = set()          # closed labels not yet free
         self.cache = []                 # labels, most recently used last
         self.sequence = 0               # centre columns labeled so far
         self.closes = []                # (sequence, component id, record word)
@@ -317,7 +319,12 @@ class Labeler:
 
     def _allocate(self):
         if not self.free:
-            return None
+            if not self.returning:
+                return None
+            label = min(self.returning)
+            self.returning.remove(label)
+            self.pending_free = [(when, other) for when, other in self.pending_free if other != label]
+            return label
         label = min(self.free)
         self.free.remove(label)
         return label
@@ -348,6 +355,7 @@ class Labeler:
 
     def _free(self, label):
         self.free.add(label)
+        self.returning.discard(label)
         self._redirect_remove(label)
         self.table_parent.pop(label, None)
 
@@ -564,6 +572,7 @@ class Labeler:
                 else:
                     count_access(close_reads, label)
                 self.pending_free.append((self.sequence + 2, label))
+                self.returning.add(label)
             stats.bank_credit, self.bank_waiting = bank_credit(
                 self.bank_waiting, stats.bank_accesses, stats.allowance)
             stats.parity_credit, self.parity_waiting = bank_credit(
