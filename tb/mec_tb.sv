@@ -1,10 +1,11 @@
 module mec_tb;
 
-  localparam int ECHO_MAX = 12288;
-  localparam int LAB_MAX = 12288;
-  localparam int CLOSE_MAX = 2048;
+  localparam int ECHO_MAX = 32768;
+  localparam int LAB_MAX = 32768;
+  localparam int CLOSE_MAX = 8192;
   localparam int COLUMN_MAX = 256;
   localparam int CONFIG_MAX = 32;
+  localparam int HOLD_MAX = 64;
   localparam int BEAMS = 256;
   localparam int LABEL_NONE = 511;
   localparam int MAX_FAILURES = 10;
@@ -104,12 +105,14 @@ module mec_tb;
   logic [167:0] close_mem [CLOSE_MAX];
   logic [127:0] column_mem [COLUMN_MAX];
   logic [47:0] config_mem [CONFIG_MAX];
+  logic [47:0] hold_mem [HOLD_MAX];
   logic [31:0] info [32];
 
   int echo_lines = 0;
   int lab_lines = 0;
   int close_lines = 0;
   int column_lines = 0;
+  int hold_lines = 0;
 
   // bench state
   longint cycle = 0;
@@ -146,8 +149,12 @@ module mec_tb;
   logic [255:0] lab_queue [$];
   longint lab_time [$];
   logic [29:0] pair_queue [$];
+  int pair_beat [$];
+  int pair_count [$];
   logic [127:0] got_close [512][$];
+  int got_position [512][$];
   logic [127:0] expected_close [512][$];
+  int expected_sequence [512][$];
   int open_got = 0;
   int open_expected = 0;
   int lab_beats = 0;
@@ -156,6 +163,15 @@ module mec_tb;
   longint last_echo_cycle = 0;
   int merge_pairs = 0;
   int close_records = 0;
+
+  // record order by centre column: record stream position of each merge beat and close, counted
+  // from the pass's first record
+  int record_position = 0;
+  int merge_beats [COLUMN_MAX][$];
+  int merge_beat_pairs [COLUMN_MAX][$];
+  int closes_left [COLUMN_MAX];
+  int close_positions [COLUMN_MAX][$];
+  int close_labels [COLUMN_MAX][$];
 
   // stall rule and latency figures: each pass's, and the run's largest
   int pass_seeds [$];
@@ -277,6 +293,8 @@ module mec_tb;
   longint hold_start = 0;
   longint lab_hold_start = 0;
   int lab_hold_closes = 0;
+  int hold_pointer = 0;
+  longint hold_end = 0;
 
   // output monitors: transfers are decided at the falling edge, where ready and valid are stable
   logic [255:0] lab_held_data = '0;
@@ -337,6 +355,15 @@ module mec_tb;
     if (lab_hold_start != 0 && cycle - lab_hold_start == HOLD_CYCLES) begin
       $display("NOTE %s: labeled echo stream released after %0d close records, %0d expected and not yet seen",
                test, close_records - lab_hold_closes, open_expected);
+    end
+
+    // short holds of the labeled echo stream from hold.hex
+    if (cycle >= hold_end && hold_pointer < hold_lines && lab_beats >= int'(hold_mem[hold_pointer][31:0])) begin
+      hold_end = cycle + longint'(hold_mem[hold_pointer][47:32]);
+      hold_pointer++;
+    end
+    if (cycle < hold_end) begin
+      lab_tready = 1'b0;
     end
 
     if (!rst_core_n) begin
@@ -411,14 +438,73 @@ module mec_tb;
   function automatic void match_closes(int label);
     logic [127:0] got;
     logic [127:0] expected;
+    int position;
+    int sequence_number;
     while (got_close[label].size() > 0 && expected_close[label].size() > 0) begin
       got = got_close[label].pop_front();
       expected = expected_close[label].pop_front();
+      position = got_position[label].pop_front();
+      sequence_number = expected_sequence[label].pop_front();
       open_got--;
       open_expected--;
       if (got !== expected) begin
         fail($sformatf("close record of label %0d: expected %032h, seen %032h", label, expected, got));
       end
+      if (merge_beats[sequence_number].size() != 0 && position < merge_beats[sequence_number][$]) begin
+        fail($sformatf("centre column %0d: close of label %0d is record %0d, ahead of the column's last merge beat (record %0d): the partial beat of a column is sent ahead of that column's closes",
+                       sequence_number, label, position, merge_beats[sequence_number][$]));
+      end
+      close_positions[sequence_number].push_back(position);
+      close_labels[sequence_number].push_back(label);
+      closes_left[sequence_number]--;
+      if (closes_left[sequence_number] == 0) begin
+        check_close_order(sequence_number);
+      end
+    end
+  endfunction
+
+  // closes of one centre column in stream order
+  function automatic void check_close_order(int sequence_number);
+    int order [$];
+    int previous;
+    order = {};
+    foreach (close_positions[sequence_number][index]) begin
+      order.push_back(index);
+    end
+    order.sort() with (close_positions[sequence_number][item]);
+    for (int index = 1; index < order.size(); index++) begin
+      previous = close_labels[sequence_number][order[index - 1]];
+      if (close_labels[sequence_number][order[index]] < previous) begin
+        fail($sformatf("centre column %0d: close of label %0d (record %0d) follows the close of label %0d: closes of a column are sent in ascending label order",
+                       sequence_number, close_labels[sequence_number][order[index]],
+                       close_positions[sequence_number][order[index]], previous));
+        break;
+      end
+    end
+  endfunction
+
+  // merge beats of one centre column, once all its pairs have been checked
+  function automatic void check_merge_beats(int sequence_number);
+    int beats;
+    beats = merge_beats[sequence_number].size();
+    for (int index = 0; index + 1 < beats; index++) begin
+      if (merge_beat_pairs[sequence_number][index] != 6) begin
+        fail($sformatf("centre column %0d: merge beat %0d of %0d (record %0d) holds %0d pairs: a merge beat is sent with six pairs, or as the column's partial beat once its last beam has been labeled",
+                       sequence_number, index + 1, beats, merge_beats[sequence_number][index],
+                       merge_beat_pairs[sequence_number][index]));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void clear_record_order();
+    record_position = 0;
+    for (int sequence_number = 0; sequence_number < COLUMN_MAX; sequence_number++) begin
+      merge_beats[sequence_number].delete();
+      merge_beat_pairs[sequence_number].delete();
+      closes_left[sequence_number] = 0;
+      close_positions[sequence_number].delete();
+      close_labels[sequence_number].delete();
     end
   endfunction
 
@@ -433,6 +519,7 @@ module mec_tb;
           fail("close record for label 511");
         end
         got_close[user[8:0]].push_back(data);
+        got_position[user[8:0]].push_back(record_position);
         open_got++;
         close_records++;
         match_closes(int'(user[8:0]));
@@ -445,6 +532,8 @@ module mec_tb;
         for (int pair = 0; pair < 6; pair++) begin
           if (pair < count) begin
             pair_queue.push_back({data[119:108], data[18 * pair +: 9], data[18 * pair + 9 +: 9]});
+            pair_beat.push_back(record_position);
+            pair_count.push_back(count);
             merge_pairs++;
           end else if (data[18 * pair +: 18] != 0) begin
             fail($sformatf("unused merge pair %0d not zero: %032h", pair, data));
@@ -455,6 +544,7 @@ module mec_tb;
         fail($sformatf("record of unknown kind, tuser %03h", user));
       end
     endcase
+    record_position++;
   endfunction
 
   // AHB-Lite master
@@ -801,6 +891,15 @@ module mec_tb;
       echo_line = line;
       if (word[148]) begin
         driver_wait_idle(int'(word[159:150]));
+        if (line == int'(info[27])) begin
+          logic [31:0] value;
+          ahb_read(REG_LABEL_EXHAUSTED, value);
+          $display("NOTE %s: LABEL_EXHAUSTED %0d before echo beat %0d", test, value, line);
+          if (value !== info[28]) begin
+            fail($sformatf("LABEL_EXHAUSTED %0d before echo beat %0d, expected %0d returns given 511 for want of a label",
+                           value, line, info[28]));
+          end
+        end
       end
       for (int gap = 0; gap < int'(word[143:128]); gap++) begin
         @(negedge clk_core);
@@ -892,7 +991,9 @@ module mec_tb;
       label_id[label] = -1;
       loser_sequence[label] = -100;
       got_close[label].delete();
+      got_position[label].delete();
       expected_close[label].delete();
+      expected_sequence[label].delete();
     end
     open_got = 0;
     open_expected = 0;
@@ -935,6 +1036,11 @@ module mec_tb;
   task automatic close_column(input int sequence_number);
     int identifier;
     int label;
+    check_merge_beats(sequence_number);
+    // the column's order is judged once all its closes are matched
+    for (int index = close_pointer; index < close_lines && int'(close_mem[index][163:148]) == sequence_number; index++) begin
+      closes_left[sequence_number]++;
+    end
     while (close_pointer < close_lines && int'(close_mem[close_pointer][163:148]) == sequence_number) begin
       identifier = int'(close_mem[close_pointer][147:128]);
       if (!id_label.exists(identifier)) begin
@@ -944,6 +1050,7 @@ module mec_tb;
         id_label.delete(identifier);
         label_id[label] = -1;
         expected_close[label].push_back(close_mem[close_pointer][127:0]);
+        expected_sequence[label].push_back(sequence_number);
         open_expected++;
         match_closes(label);
       end
@@ -1088,7 +1195,8 @@ module mec_tb;
         continue;
       end
       if (group_label[group] == LABEL_NONE) begin
-        fail($sformatf("%s: label 511 on a return that belongs to a cluster", where));
+        fail($sformatf("%s: label 511 on a return that the model labels: a return gets 511 only when no label is free or on its way back",
+                       where));
         continue;
       end
       if (prior_count[group] == 0) begin
@@ -1149,6 +1257,12 @@ module mec_tb;
       end
       for (int index = 0; index < unions; index++) begin
         pair = pair_queue.pop_front();
+        if (merge_beats[checker_sequence].size() == 0 || merge_beats[checker_sequence][$] != pair_beat[0]) begin
+          merge_beats[checker_sequence].push_back(pair_beat[0]);
+          merge_beat_pairs[checker_sequence].push_back(pair_count[0]);
+        end
+        void'(pair_beat.pop_front());
+        void'(pair_count.pop_front());
         if (int'(pair[29:18]) != column) begin
           fail($sformatf("%s: merge pair (%0d, %0d) names column %0d", where, pair[17:9], pair[8:0], pair[29:18]));
         end
@@ -1189,6 +1303,8 @@ module mec_tb;
         lab_queue.delete();
         lab_time.delete();
         pair_queue.delete();
+        pair_beat.delete();
+        pair_count.delete();
         frame_commits.delete();
         clear_labels();
         have_tag = 1'b0;
@@ -1335,9 +1451,12 @@ module mec_tb;
       end
       // 1.0: columns 1 and 14, excess 10
       "exhaustion": begin
-        missing[0] = 1'b1;
-        stalls = 91;
-        excess = 80;
+        // columns 5, 12 and 14 wait for labels on their way back, 7 and 10 take three new labels a beam as 0 does
+        foreach (missing[column]) begin
+          missing[column] = column inside {0, 5, 7, 10, 12, 14};
+        end
+        stalls = 1414;
+        excess = 871;
       end
       "latency": begin
         latency = 270;
@@ -1498,7 +1617,7 @@ module mec_tb;
     end
     ahb_read(REG_LABEL_EXHAUSTED, value);
     if (value !== info[7]) begin
-      fail($sformatf("LABEL_EXHAUSTED %0d, expected %0d", value, info[7]));
+      fail($sformatf("LABEL_EXHAUSTED %0d at the end, expected %0d returns given 511 for want of a label", value, info[7]));
     end
     ahb_read(REG_FRAMES, value);
     if (value !== info[8]) begin
@@ -2040,7 +2159,12 @@ module mec_tb;
     lab_queue.delete();
     lab_time.delete();
     pair_queue.delete();
+    pair_beat.delete();
+    pair_count.delete();
     clear_labels();
+    clear_record_order();
+    hold_pointer = 0;
+    hold_end = 0;
     lab_beats = 0;
     last_lab_cycle = 0;
     last_rec_cycle = 0;
@@ -2089,6 +2213,10 @@ module mec_tb;
     for (int index = 0; index < CONFIG_MAX; index++) begin
       config_mem[index] = '0;
     end
+    for (int index = 0; index < HOLD_MAX; index++) begin
+      hold_mem[index] = '0;
+    end
+    clear_record_order();
     for (int index = 0; index < 32; index++) begin
       info[index] = '0;
     end
@@ -2125,6 +2253,14 @@ module mec_tb;
     end
     $readmemh({folder, "/column.hex"}, column_mem, 0, column_lines - 1);
     $readmemh({folder, "/config.hex"}, config_mem, 0, int'(info[4]) * 9 - 1);
+    hold_lines = int'(info[26]);
+    if (hold_lines > HOLD_MAX) begin
+      fail("hold schedule larger than the bench's memory");
+      $finish;
+    end
+    if (hold_lines > 0) begin
+      $readmemh({folder, "/hold.hex"}, hold_mem, 0, hold_lines - 1);
+    end
     backpressure = test == "backpressure" || test == "random";
 
     // the backpressure run repeats its stimulus from reset under the output-stall patterns of seeds 6 and 8,
