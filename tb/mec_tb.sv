@@ -1783,11 +1783,62 @@ module mec_tb;
       plant(-1, mec_fault_pkg::FAULT_NONE, -1, 0, 0);
     end
 
+    mbist_status_resets();
+
     // refused while the pipeline is enabled
     commit_config(0, 1'b1);
     ahb_write(REG_MBIST_CTRL, 32'h1);
     poll(REG_MBIST_STATUS, 32'h9, 32'h8, 4000, "start refused while enabled");
     driver_go = 1'b1;
+  endtask
+
+  // after a failed run, a 4 cycle core reset between two rising tck edges while the TAP captures
+  // MBIST_STATUS scan after scan. The reset ends 10 to 14 ns after its edge, at a later edge in each case, so
+  // that in some case the TCK end copies the status in the cycles after the core end reloads it
+  task automatic mbist_status_resets();
+    logic [31:0] last_copy;
+    logic [31:0] seen [8];
+    logic [31:0] status;
+    bit cleared;
+    string what;
+    for (int index = 0; index < 4; index++) begin
+      what = $sformatf("TAP status across a 4 cycle core reset %0d ns after a tck edge", 6 + index);
+      plant(8, mec_fault_pkg::FAULT_STUCK, 5, 3, 1);
+      mbist_tap(10'h100, {what, ": failed run"}, last_copy);
+      plant(-1, mec_fault_pkg::FAULT_NONE, -1, 0, 0);
+      fork
+        for (int scan = 0; scan < 8; scan++) begin
+          tap_dr(32, 32'h0, seen[scan]);
+        end
+        begin
+          repeat (40 + 5 * index) @(posedge tck);
+          #((6.0 + index) * 1ns);
+          @(posedge clk_core);
+          rst_core_n = 1'b0;
+          repeat (4) @(posedge clk_core);
+          rst_core_n = 1'b1;
+        end
+      join
+      cleared = 1'b0;
+      foreach (seen[scan]) begin
+        if (seen[scan][1] === 1'b1 && seen[scan][2] !== 1'b1) begin
+          fail($sformatf("%s: scan %0d reads %08h, done without fail after a failed run", what, scan, seen[scan]));
+        end else if (!(seen[scan] === last_copy && !cleared) && seen[scan] !== 32'h1 && seen[scan] !== 32'h0) begin
+          fail($sformatf("%s: scan %0d reads %08h, neither the copy from last_copy the reset (%08h), busy alone nor 00000000",
+                         what, scan, seen[scan], last_copy));
+        end
+        cleared |= seen[scan] === 32'h0;
+      end
+      if (!cleared) begin
+        fail($sformatf("%s: no scan reads 00000000 after the reset, last %08h", what, seen[7]));
+      end
+      poll(REG_STATUS, 32'h0000_0010, 32'h0, 4000, {what, ": core out of reset"});
+      repeat (20) @(negedge clk_fabric);
+      ahb_read(REG_MBIST_STATUS, status);
+      if (status !== 32'h0) begin
+        fail($sformatf("%s: MBIST_STATUS %08h after the core reset, expected 00000000", what, status));
+      end
+    end
   endtask
 
   // fabric reset with an ID read in the first cycle after it; test_mode bypasses the synchronizer
@@ -1906,11 +1957,46 @@ module mec_tb;
     poll(REG_STATUS, 32'h0000_0019, 32'h0000_0009, 20000, "enabled and configured after the core resets");
   endtask
 
+  // TAP starts with the pipeline disabled, each followed by a short core reset 2 to 14 clk_core cycles
+  // after the rising tck edge that leaves Update-DR and ending before the next rising edge
+  task automatic mbist_dropped_starts();
+    int offsets [6] = '{2, 5, 8, 11, 14, 8};
+    int lengths [6] = '{4, 4, 4, 4, 4, 10};
+    logic [31:0] value;
+    string what;
+    ahb_write(REG_CTRL, 32'h0);
+    poll(REG_STATUS, 32'h0000_0003, 32'h0000_0002, 20000, "disabled and idle before the dropped starts");
+    tap_reset();
+    foreach (offsets[index]) begin
+      what = $sformatf("TAP start with a %0d cycle core reset %0d cycles after Update-DR (a start in its crossing at a core reset is dropped)",
+                       lengths[index], offsets[index]);
+      tap_mbist_start();
+      repeat (offsets[index]) @(posedge clk_core);
+      rst_core_n = 1'b0;
+      repeat (lengths[index]) @(posedge clk_core);
+      rst_core_n = 1'b1;
+      mbist_status_after(what, 1'b1);
+      ahb_read(REG_MBIST_CYCLES, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("%s: MBIST_CYCLES %0d after the core reset, expected 0", what, value));
+      end
+      // a run that started would hold the enable off for its 5,382 cycles
+      ahb_write(REG_CTRL, 32'h1);
+      poll(REG_STATUS, 32'h0000_0001, 32'h0000_0001, 1000, {what, ": pipeline enabled"});
+      poll(REG_MBIST_STATUS, 32'h0000_0001, 32'h0, 8000, {what, ": no run in progress"});
+      ahb_write(REG_CTRL, 32'h0);
+      poll(REG_STATUS, 32'h0000_0003, 32'h0000_0002, 20000, {what, ": disabled and idle"});
+    end
+    ahb_write(REG_CTRL, 32'h1);
+    poll(REG_STATUS, 32'h0000_0001, 32'h0000_0001, 20000, "enabled after the dropped starts");
+  endtask
+
   // resets, each alone in the middle of traffic
 
   task automatic scenario_resets();
     bit unused;
 
+    mbist_dropped_starts();
     mbist_core_resets();
     driver_go = 1'b1;
 
