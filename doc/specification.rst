@@ -511,7 +511,10 @@ member is a return labeled with the root, or with a loser that merged into it, i
 labeled later lie in column k+1 or beyond and link only to columns k and later, so nothing can reach
 the root any more. At the end of a frame's last
 centre column every open root closes. The closes of a column are sent to the accumulator one a cycle in
-ascending label order, after the column's last union.
+ascending label order, after the column's last union. The scan always sends the lowest label that waits
+to close, so the closes of a column that arrive while those of the column before are still being sent
+interleave with them, and each column keeps its own order. Moving the scan down to a lower 32-label group
+costs a cycle without a close.
 
 Freeing
 ~~~~~~~

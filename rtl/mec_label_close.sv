@@ -14,7 +14,11 @@ module mec_label_close
 
   localparam int GROUPS = LABELS / 32;
 
+  logic [LABELS-1:0] pending;
   logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0] group_below;
+  logic lower;
+  logic send;
   logic [3:0] group_index;
   logic [31:0] group_bits;
   logic [4:0] lowest;
@@ -23,21 +27,20 @@ module mec_label_close
   logic [3:0] next_group;
   logic next_found;
   logic load;
-  logic [31:0] leaving;
   logic [5:0][31:0] found_tree;
   logic [5:0][31:0] two_tree;
   logic [5:0][31:0][4:0] index_tree;
 
   // the close taken last cycle leaves the state only now
   always_comb begin
-    leaving = '0;
-    if (take_valid && take_label[8:5] == group_index) begin
-      leaving[take_label[4:0]] = 1'b1;
+    pending = closing;
+    if (take_valid) begin
+      pending[take_label] = 1'b0;
     end
   end
 
   // closes of the group in hand
-  assign group_bits = closing[group_index * 32 +: 32] & ~leaving;
+  assign group_bits = pending[group_index * 32 +: 32];
   assign load = !close_valid || close_ready;
   assign pending_any = closing != '0;
 
@@ -70,7 +73,8 @@ module mec_label_close
   // next group with a close, chosen from the other groups
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_any[g] = |closing[32 * g +: 32] && group_index != 4'(g) && !(take_valid && take_label[8:5] == 4'(g));
+      group_any[g] = |pending[32 * g +: 32] && group_index != 4'(g);
+      group_below[g] = 4'(g) < group_index;
     end
     next_found = group_any != '0;
     next_group = '0;
@@ -80,6 +84,11 @@ module mec_label_close
       end
     end
   end
+
+  // closes of a later column can arrive below the scan, so a close is sent only when it is the lowest of all
+  // pending, and the scan first moves down
+  assign lower = (group_any & group_below) != '0;
+  assign send = found && !lower;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -92,16 +101,21 @@ module mec_label_close
       if (close_ready) begin
         close_valid <= 1'b0;
       end
-      take_valid <= load && found;
+      take_valid <= load && send;
       take_label <= {group_index, lowest};
       if (load) begin
-        close_valid <= found;
+        close_valid <= send;
         close_label <= {group_index, lowest};
       end
-      if ((load ? !more : !found) && next_found) begin
+      if ((lower || (load ? !more : !found)) && next_found) begin
         group_index <= next_group;
       end
     end
   end
+
+  // every close leaves as the lowest pending, so each column's closes ascend
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   load && send |-> (pending & ((LABELS'(1) << {group_index, lowest}) - 1'b1)) == '0)
+    else $error("close of label %0d sent while a lower label waits to close", {group_index, lowest});
 
 endmodule
