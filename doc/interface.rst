@@ -448,9 +448,10 @@ One beat is one record, and ``rec_tlast`` is 1 on every beat.
 
 The total count of a cluster is the sum of its surface and vegetation counts. A close record is the
 aggregate of every return of the cluster, merged losers included. Merge beats hold unions of one column
-only, in union order, and the partial beat of a column is sent ahead of that column's closes. Closes of
-a column are sent in ascending label order, and they can interleave with the closes of the column
-before. At the end of a frame every open cluster closes. A cluster that lost a union gets no close record.
+only, in union order, and every beat but the last of a column holds six pairs. The last beat of a column
+is sent ahead of that column's closes. Closes of a column are sent in ascending label order, and they can
+interleave with the closes of the column before. At the end of a frame every open cluster closes. A
+cluster that lost a union gets no close record.
 
 Both streams follow AXI4-Stream. Once ``tvalid`` is high, ``tdata``, ``tuser`` and ``tlast`` hold until
 ``tready`` is high.

@@ -670,13 +670,14 @@ loses to the smallest root of its group, so a new fill takes its union's winner 
 Close and merge records
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Closes from the labeler wait in a buffer of two. The accumulator takes one a cycle into stage 1, in the
-order the labeler sends them. A close waits while a fill in the transfer table names the label as its
-destination, while stage 2 holds a union with the label as winner (whose fill or rename is still being
-queued), and while stage 1 or the labeler's offered transfer names the label as a return's label or a
-winner. The last of these matters at a frame end, where every open cluster closes right after the last
-beam, and the labeler can send that beam's closes while the beam itself waits for room. Stage 1 finds the label's entry and makes it a hole, and stage 2 reads
-its part into the close queue (four entries). When the label's stored bit is
+Closes from the labeler wait in a buffer of two. A close enters it only while the labeler does not offer
+the last beam of a column, because the closes of a column exist once that beam has been emitted and must
+not pass its unions. The accumulator takes one a cycle into stage 1, in the order the labeler sends them.
+A close waits while a fill in the transfer table names the label as its destination, while stage 2 holds
+a union with the label as winner (whose fill or rename is still being queued), and while stage 1 or the
+labeler's offered transfer names the label as a return's label or a winner. The last of these matters at
+a frame end, where every open cluster closes right after the last beam. Stage 1 finds the label's entry
+and makes it a hole, and stage 2 reads its part into the close queue (four entries). When the label's stored bit is
 set, a close read of its bank word is queued and its data is combined with the cached part when it
 returns. Records leave the close queue in order, so close records keep the labeler's ascending label
 order within a column, and the label is returned to the labeler's free list only after its close beat
@@ -690,9 +691,12 @@ cycle counts in ``STALLS``. A return gets label 511 only when neither holds, whi
 reference model has no free label either.
 
 Merge records carry the unions of one centre column in union order, up to six (loser, winner) pairs a
-beat. A merge beat is sent when it holds six pairs, and the partial beat of a column is sent once the
-column's last beam has been labeled, ahead of the column's closes. The record stream carries one beat a
-cycle.
+beat. A merge beat is sent when it holds six pairs, and the partial beat of a column is sent in the cycle
+in which the column's last beam reaches the back end. When that beam brings a seventh pair, the six leave
+first and the seventh follows alone in the next cycle, in which no close is written. The closes of a
+column reach the record FIFO at least three cycles after its last beam, so they follow its merge beats.
+Closes of an earlier column never wait for the pairs of a later one. The record stream carries one beat
+a cycle.
 
 Bank ports and stalls
 ~~~~~~~~~~~~~~~~~~~~~

@@ -51,6 +51,9 @@ module mec_back_end
   label_t close_request_label;
   record_t close_request_record;
   logic close_accept;
+  logic column_last;
+  logic last_offered;
+  logic accumulator_close_ready;
 
   // accumulator side
   logic [1:0] bank_ce;
@@ -98,13 +101,15 @@ module mec_back_end
   );
 
   // merge records
+  assign column_last = beam_valid && beam.beam.beam == 8'd255;
+
   mec_record_packer u_packer (
     .clk(clk),
     .reset_n(reset_n),
     .union_valid(union_valid),
     .union_pair(union_pair),
     .union_column(union_column),
-    .close_waiting(close_request),
+    .column_last(column_last),
     .emit(merge_push),
     .emit_data(merge_data),
     .emit_user(merge_user),
@@ -133,6 +138,11 @@ module mec_back_end
     .rec_tlast(rec_tlast)
   );
 
+  // the closes of a column exist once its last beam is offered, and they enter only after the packer has that
+  // beam, so that they cannot pass its unions on the shorter way through the accumulator
+  assign last_offered = in_valid && in_beam.beam.beam == 8'd255;
+  assign close_ready = accumulator_close_ready && !last_offered;
+
   // cluster records
   mec_accumulator u_accumulator (
     .clk(clk),
@@ -146,9 +156,9 @@ module mec_back_end
     .offer_label(in_beam.label),
     .offer_union_valid(in_union_valid),
     .offer_union(in_union),
-    .close_valid(close_valid),
+    .close_valid(close_valid && !last_offered),
     .close_label(close_label),
-    .close_ready(close_ready),
+    .close_ready(accumulator_close_ready),
     .free_valid(free_valid),
     .free_label(free_label),
     .close_request(close_request),
@@ -208,5 +218,16 @@ module mec_back_end
                        && accumulator_idle;
     end
   end
+
+  // no close is written while the unions of a column's last beam reach the packer
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   close_request && close_accept |-> !(column_last && union_valid != '0))
+    else $error("close of label %0d written with the unions of the last beam of column %0d", close_request_label,
+                union_column);
+
+  // a merge beat leaves full, or as its column's partial beat with the last beam (a seventh pair a cycle later)
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   merge_push && merge_user[2:0] != 3'd6 |-> column_last || $past(column_last))
+    else $error("merge beat of %0d pairs for column %0d before its last beam", merge_user[2:0], merge_data[119:108]);
 
 endmodule

@@ -6,7 +6,7 @@ module mec_record_packer
   input  logic [1:0] union_valid,
   input  union_t [1:0] union_pair,
   input  logic [COLUMN_WIDTH-1:0] union_column,
-  input  logic close_waiting,
+  input  logic column_last,
   output logic emit,
   output logic [127:0] emit_data,
   output logic [10:0] emit_user,
@@ -17,6 +17,7 @@ module mec_record_packer
   union_t [5:0] pairs;
   logic [2:0] count;
   logic [COLUMN_WIDTH-1:0] column;
+  logic ended;
   union_t [1:0] arriving;
   logic [1:0] arrivals;
   logic flush_old;
@@ -41,8 +42,8 @@ module mec_record_packer
     end
   end
 
-  // old pairs leave alone on a new column, a quiet cycle or a waiting close
-  assign flush_old = count != '0 && (arrivals == '0 || union_column != column || close_waiting);
+  // a seventh pair of a column's last beam is held one cycle and leaves alone
+  assign flush_old = count != '0 && ended;
 
   always_comb begin
     joined = '0;
@@ -72,13 +73,16 @@ module mec_record_packer
       emit_count = 3'd6;
       next_pairs[0] = joined[6];
       next_count = 3'(joined_count - 4'd6);
+    end else if (column_last) begin
+      emit_pairs = joined[5:0];
+      emit_count = 3'(joined_count);
     end else begin
       next_pairs = joined[5:0];
       next_count = 3'(joined_count);
     end
   end
 
-  assign emit = flush_old || joined_count >= 4'd6;
+  assign emit = flush_old || joined_count >= 4'd6 || (column_last && joined_count != '0);
 
   always_comb begin
     emit_data = '0;
@@ -87,7 +91,7 @@ module mec_record_packer
         emit_data[18*i +: 18] = {emit_pairs[i].winner, emit_pairs[i].loser};
       end
     end
-    emit_data[108 +: 12] = column;
+    emit_data[108 +: 12] = flush_old ? column : union_column;
     emit_user = {RECORD_MERGE, 6'd0, emit_count};
   end
 
@@ -96,17 +100,19 @@ module mec_record_packer
       pairs <= '0;
       count <= '0;
       column <= '0;
+      ended <= 1'b0;
     end else begin
       pairs <= next_pairs;
       count <= next_count;
+      ended <= column_last && next_count != '0;
       if (arrivals != '0) begin
         column <= union_column;
       end
     end
   end
 
-  // a close may follow once every older pair has left
-  assign close_clear = count == '0 || flush_old;
+  // a close waits while the partial beat of a labeled column is held
+  assign close_clear = !flush_old;
   assign holding = count != '0;
 
 endmodule
