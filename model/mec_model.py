@@ -242,7 +242,8 @@ class Labeler:
     Component ids are the model's own: a new group takes a fresh id, a merged group keeps the
     smallest id of the components it joins. Label numbers are modeled only for the accumulator
     cache and for exhaustion: the lowest free label is taken, a closed label is free two columns
-    after its close and a lost label two columns after its union.
+    after its close and a lost label two columns after its union. When no label is free, the lowest
+    label closed after the column before is taken, because the labeler waits for its return.
     """
 
     def __init__(self, connectivity=8):
@@ -250,6 +251,7 @@ class Labeler:
         self.next_id = 1
         self.free = set(range(LABEL_NONE))
         self.pending_free = []          # (column sequence when free, label)
+        self.returning = set()          # labels closed after the column before
         self.cache = []                 # labels, most recently used last
         self.sequence = 0               # centre columns labeled so far
         self.closes = []                # (sequence, component id, record word)
@@ -316,10 +318,17 @@ class Labeler:
         return max(0, len(reads) - 2), hops
 
     def _allocate(self):
-        if not self.free:
+        if self.free:
+            label = min(self.free)
+            self.free.remove(label)
+        elif self.returning:
+            label = min(self.returning)
+            self.returning.remove(label)
+            self.pending_free.remove((self.sequence + 1, label))
+            self._free(label)
+            self.free.remove(label)
+        else:
             return None
-        label = min(self.free)
-        self.free.remove(label)
         return label
 
     def _touch(self, label, new, accesses):
@@ -340,6 +349,7 @@ class Labeler:
         for _, label in self.pending_free:
             self._free(label)
         self.pending_free = []
+        self.returning = set()
         self.bank_waiting = [0] * BANKS
         self.parity_waiting = [0] * BANKS
         self.close_reads = ([0] * BANKS, [0] * BANKS)
@@ -356,6 +366,7 @@ class Labeler:
         for when, label in self.pending_free:
             if when <= self.sequence:
                 self._free(label)
+                self.returning.discard(label)
             else:
                 keep.append((when, label))
         self.pending_free = keep
@@ -564,6 +575,7 @@ class Labeler:
                 else:
                     count_access(close_reads, label)
                 self.pending_free.append((self.sequence + 2, label))
+                self.returning.add(label)
             stats.bank_credit, self.bank_waiting = bank_credit(
                 self.bank_waiting, stats.bank_accesses, stats.allowance)
             stats.parity_credit, self.parity_waiting = bank_credit(

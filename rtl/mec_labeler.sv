@@ -163,6 +163,8 @@ module mec_labeler
   logic close_pending;
   logic [LABEL_WIDTH:0] closes_out;
   logic labels_coming;
+  logic column_end_late;
+  logic closes_ahead;
   logic label_wait;
 
   assign flush = bist_op.active;
@@ -650,19 +652,30 @@ module mec_labeler
     .pending_any(close_pending)
   );
 
-  // a beam waits for a third fresh label while the free map or an unfinished close still holds one,
-  // because the fifo refills one word a cycle and a close frees its label only after its record
-  assign label_wait = !fresh_ok[2] && labels_coming;
+  // a beam with a return to label waits for a third fresh label while the free map or an unfinished
+  // close still holds one, because the fifo refills one word a cycle and a close frees its label only
+  // after its record. The closes and frees of an ended column reach labels_coming three cycles after
+  // its last beam leaves the emission stage, so the wait is held over that gap.
+  assign closes_ahead = (ev_valid && ev_beam.beam == 8'd255) || column_end || column_end_late;
+  assign label_wait = !fresh_ok[2] && return_ok != '0 && (labels_coming || closes_ahead);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       closes_out <= '0;
       labels_coming <= 1'b0;
+      column_end_late <= 1'b0;
     end else begin
       closes_out <= closes_out + (LABEL_WIDTH+1)'(take_valid) - (LABEL_WIDTH+1)'(free_valid);
       labels_coming <= label_free != '0 || label_closing != '0 || closes_out != '0 || take_valid;
+      column_end_late <= column_end;
     end
   end
+
+  // a return takes 511 for want of a label only when no label is free, closing or in flight
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   !(fire && exhausted) || (label_free == '0 && label_closing == '0 && closes_out == '0
+                   && !take_valid && !column_end && !(ev_valid && ev_beam.beam == 8'd255)))
+    else $error("return given label 511 while a label is on its way");
 
   // counters and status
   always_ff @(posedge clk) begin
