@@ -485,13 +485,13 @@ class Labeler:
                 live_labels = set(label_of.values())
                 third, hops = self._resolve_reads(
                     [label for _, label in sorted(set(lost_order))], live_labels)
-                exhausted_beam = False
                 for group in groups:
                     if not group.priors:
                         label = self._allocate()
                         if label is None:
+                            # a group without roots is a single return
                             group.exhausted = True
-                            exhausted_beam = True
+                            self.exhausted += len(group.returns)
                             continue
                         group.new_id = self.next_id
                         self.next_id += 1
@@ -539,9 +539,6 @@ class Labeler:
                             component[(column, beam, plane)] = group.new_id
                             written[(column, beam, plane)] = label_of[group.new_id]
 
-                # the counter rises once for each beam that found no free label
-                if exhausted_beam:
-                    self.exhausted += 1
                 misses = 0
                 for label, new in touched:
                     misses += self._touch(label, new, accesses)

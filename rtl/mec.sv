@@ -67,7 +67,7 @@ module mec
   logic dropped_beat;
   logic frame_done;
   logic stall_cycle;
-  logic label_exhausted;
+  logic [1:0] label_exhausted;
   logic miss_stall;
 
   logic beam_valid;

@@ -38,7 +38,7 @@ module mec_control
   input  logic dropped_beat,
   input  logic frame_done,
   input  logic stall_cycle,
-  input  logic label_exhausted,
+  input  logic [1:0] label_exhausted,
   input  logic miss_stall,
   output bist_op_t bist_op,
   input  logic [MACROS-1:0] bist_fail,

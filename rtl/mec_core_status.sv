@@ -13,7 +13,7 @@ module mec_core_status (
   input  logic dropped_beat,
   input  logic frame_done,
   input  logic stall_cycle,
-  input  logic label_exhausted,
+  input  logic [1:0] label_exhausted,
   input  logic miss_stall,
   input  logic config_valid,
   input  logic mbist_done,
@@ -28,6 +28,7 @@ module mec_core_status (
   logic [15:0] framing_errors;
   logic [15:0] dropped_beats;
   logic [15:0] labels_exhausted;
+  logic [16:0] exhausted_sum;
   logic [15:0] frames;
   logic [31:0] stalls;
   logic enabled;
@@ -53,6 +54,8 @@ module mec_core_status (
   assign mbist_blocked = enable_request || enable || enabled || !idle;
 
   // saturating counters
+  assign exhausted_sum = {1'b0, labels_exhausted} + 17'(label_exhausted);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       framing_errors <= '0;
@@ -67,8 +70,8 @@ module mec_core_status (
       if (dropped_beat && dropped_beats != 16'hffff) begin
         dropped_beats <= dropped_beats + 16'd1;
       end
-      if (label_exhausted && labels_exhausted != 16'hffff) begin
-        labels_exhausted <= labels_exhausted + 16'd1;
+      if (label_exhausted != '0) begin
+        labels_exhausted <= exhausted_sum[16] ? 16'hffff : exhausted_sum[15:0];
       end
       if (frame_done && frames != 16'hffff) begin
         frames <= frames + 16'd1;

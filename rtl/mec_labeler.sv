@@ -19,7 +19,7 @@ module mec_labeler
   input  label_t free_label,
   output logic labeler_idle,
   output logic stall_cycle,
-  output logic label_exhausted,
+  output logic [1:0] label_exhausted,
   // no clock gate in this unit, so scan enable has no load
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
@@ -67,7 +67,7 @@ module mec_labeler
   logic [2:0] return_ok;
   label_t [2:0] label;
   logic [1:0] taken;
-  logic exhausted;
+  logic [1:0] unlabeled;
   logic [11:0] loser;
   label_t [11:0] winner_of;
   label_t [5:0] renamed;
@@ -251,7 +251,7 @@ module mec_labeler
     .fresh_ok(fresh_ok),
     .label(label),
     .taken(taken),
-    .exhausted(exhausted),
+    .unlabeled(unlabeled),
     .loser(loser),
     .winner_of(winner_of),
     .renamed(renamed),
@@ -673,7 +673,7 @@ module mec_labeler
 
   // a return takes 511 for want of a label only when no label is free, closing or in flight
   assert property (@(posedge clk) disable iff (!reset_n)
-                   !(fire && exhausted) || (label_free == '0 && label_closing == '0 && closes_out == '0
+                   !(fire && unlabeled != '0) || (label_free == '0 && label_closing == '0 && closes_out == '0
                    && !take_valid && !column_end && !(ev_valid && ev_beam.beam == 8'd255)))
     else $error("return given label 511 while a label is on its way");
 
@@ -681,11 +681,11 @@ module mec_labeler
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stall_cycle <= 1'b0;
-      label_exhausted <= 1'b0;
+      label_exhausted <= '0;
       labeler_idle <= 1'b0;
     end else begin
       stall_cycle <= (ev_valid && out_free && (!queue_ok || !emit_last)) || (a_valid && ev_free && !flush && (!feed_ok || label_wait));
-      label_exhausted <= fire && exhausted;
+      label_exhausted <= fire ? unlabeled : 2'd0;
       labeler_idle <= skid_count == '0 && !a_valid && !ev_valid && !out_valid && out_union_valid == '0
                       && commit_valid == '0 && !column_end && !write_valid && queue_empty && !close_pending
                       && !close_valid;

@@ -13,7 +13,7 @@ module mec_labeler_compare
   input  logic [2:0] fresh_ok,
   output label_t [2:0] label,
   output logic [1:0] taken,
-  output logic exhausted,
+  output logic [1:0] unlabeled,
   output logic [11:0] loser,
   output label_t [11:0] winner_of,
   output label_t [5:0] renamed,
@@ -238,12 +238,8 @@ module mec_labeler_compare
     slot[0] = 2'd0;
     slot[1] = {1'b0, need[0]};
     slot[2] = 2'(need[0]) + 2'(need[1]);
-    exhausted = 1'b0;
     for (int p = 0; p < 3; p++) begin
       granted[p] = need[p] & offered_ok[slot[p]];
-      if (need[p] && !offered_ok[slot[p]]) begin
-        exhausted = 1'b1;
-      end
       if (!return_ok[p]) begin
         label[p] = LABEL_NONE;
       end else if (rooted[p]) begin
@@ -255,6 +251,7 @@ module mec_labeler_compare
       end
     end
     taken = 2'(granted[0]) + 2'(granted[1]) + 2'(granted[2]);
+    unlabeled = 2'(need[0] & !granted[0]) + 2'(need[1] & !granted[1]) + 2'(need[2] & !granted[2]);
   end
 
 endmodule
