@@ -241,8 +241,11 @@ The following patterns stall beyond the allowance. Each is a stated limit with i
    * - chains of winners longer than the redirect list holds
      - one stall a hop of the table walk (R)
      - ``+test=chains``
-   * - more than 511 open clusters
-     - no stall, but returns get label 511 (see `New labels and the free list`_)
+   * - more new labels than are free, while closed labels are on their way back
+     - the beam waits for them (see `New labels and the free list`_). Closed labels return at most one a
+       cycle, so a beam of three new labels from the closes of the column before waits two cycles beyond
+       its own, and a beam at a column start that finds fewer than three labels in the free FIFO waits
+       up to three cycles for the closes of the column before, also when none come.
      - ``+test=exhaustion``
 
 A lost label that hits the redirect list costs no stall. The ``chains`` run therefore also holds two
@@ -498,10 +501,24 @@ New labels and the free list
 A new label is taken from the head of a small free FIFO in the compare cycle, so it is forwarded to the
 next beam like a winner. The FIFO is refilled from the 512-bit free map in ascending label order. Labels
 0 to 510 are usable, and after a core reset they are handed out from 0 upward. A return that needs a new
-label while the FIFO is empty gets 511, and ``LABEL_EXHAUSTED`` rises (saturating). The pipeline never
-waits for a label, because labels are freed only as columns complete. Label numbers are otherwise not
-defined, so the testbench compares clusters (the partition of returns and the records), not label
-values.
+label gets 511 only when no label is free and none is on its way, and ``LABEL_EXHAUSTED`` counts each
+such return (saturating). When fewer labels are free than the returns of a beam need, the lower planes
+take them and the others get 511. Label numbers are otherwise not defined, so the testbench compares
+clusters (the partition of returns and the records), not label values.
+
+The FIFO takes one word of the free map a cycle, and a closed label returns only after its close record
+(`Close and merge records`_), at most one a cycle. A beam with a return of class surface or vegetation
+therefore waits in the compare while the FIFO holds fewer than three labels and a label is on its way,
+that is, while any of the following holds:
+
+* the free map holds a label
+* a close taken from the root map has not yet returned its label
+* the last beam of a column has left the compare, until two cycles after it has been sent on to the
+  output register, because the closes and frees of that column reach the first two terms only then
+
+The first two terms are registered, so they act one cycle late. Each cycle of the wait counts in
+``STALLS``. The reference model takes a label from the closes of the column before when no other label
+is free, so it gives 511 to the same returns as the labeler.
 
 Closing
 ~~~~~~~
@@ -678,13 +695,6 @@ set, a close read of its bank word is queued and its data is combined with the c
 returns. Records leave the close queue in order, so close records keep the labeler's ascending label
 order within a column, and the label is returned to the labeler's free list only after its close beat
 has been sent. A label is therefore never reused while its close is queued.
-
-Labels freed by closes thus return one at a time, and the free FIFO takes one table word a cycle from
-the free map. A beam waits in the labeler's compare while the free FIFO holds fewer than three labels
-and a label is still on its way, that is, while the free map holds a label or a close taken from the
-root map has not yet returned its label (the condition is registered, so it acts one cycle late). The
-cycle counts in ``STALLS``. A return gets label 511 only when neither holds, which is when the
-reference model has no free label either.
 
 Merge records carry the unions of one centre column in union order, up to six (loser, winner) pairs a
 beat. A merge beat is sent when it holds six pairs, and the partial beat of a column is sent once the
