@@ -488,7 +488,7 @@ Write queue
 
 Each table copy has one write port, so the table takes one union a cycle, the same write to both copies.
 The 16-entry write queue lets two unions meet in one cycle without a stall. A union to a word that is
-already queued merges into that entry under the bit mask. Labels are handed out in ascending order, so
+already queued merges into that entry under the bit mask. Labels are handed out a word at a time, so
 losers allocated together often share a word. The queue writes its oldest entry to both copies every
 cycle in which it holds one. A beam that finds the queue full stalls (Q).
 
@@ -496,8 +496,8 @@ New labels and the free list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new label is taken from the head of a small free FIFO in the compare cycle, so it is forwarded to the
-next beam like a winner. The FIFO is refilled from the 512-bit free map in ascending label order. Labels
-0 to 510 are usable, and after a core reset they are handed out from 0 upward. A return that needs a new
+next beam like a winner. The FIFO is refilled from the 512-bit free map with the free labels of one
+table word (four labels) at a time, in an order that is not specified. Labels 0 to 510 are usable. A return that needs a new
 label while the FIFO is empty gets 511, and ``LABEL_EXHAUSTED`` rises (saturating). The pipeline never
 waits for a label, because labels are freed only as columns complete. Label numbers are otherwise not
 defined, so the testbench compares clusters (the partition of returns and the records), not label
