@@ -466,9 +466,11 @@ For each valid centre return that is not rain, the labeler collects the current 
 causal neighbours. Returns of the beam that share a root form a group, and groups that come to share a
 root through a third return are one group. Two centre returns never link directly. In each group with
 roots, the winner is the root with the smallest label number, every other root loses one union (loser,
-winner), and every return of the group takes the winner. The unions of a beam are made in order of the
-group's lowest plane, and within a group in ascending loser label. This is the union order of the merge
-records. A return with no root forms a group of its own and takes a new label.
+winner), and every return of the group takes the winner. The unions of a beam are made in the order of
+the neighbour return through which each losing root is first found: beams b-1, b and b+1 of the left
+column, then beam b-1 of the centre column, each in plane order. Every losing root gives one union. This
+is the union order of the merge records. No winner loses in the same beam, so the unions of a beam give
+the same clusters in any order. A return with no root forms a group of its own and takes a new label.
 
 Unions and forwarding
 ~~~~~~~~~~~~~~~~~~~~~
