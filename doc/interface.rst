@@ -935,8 +935,9 @@ Requests that meet
        fresh record.
    * - a configuration commit during a frame
      - The running frame keeps its set to its last beam. The new set is used from the next ``echo_sof``
-       that ingest accepts after the set has been loaded. The loading waits while the other set is still
-       used by a frame in the front.
+       that ingest accepts after the set has been loaded. An ``echo_sof`` at beam j > 0 is stored only
+       after the open frame's column has been padded, and its frame takes a set loaded during the padding.
+       The loading waits while the other set is still used by a frame in the front.
    * - two commits before a frame starts
      - The second loads the other set once it is free, and the next frame uses the second.
    * - a configuration write while a commit is pending

@@ -898,8 +898,10 @@ Configuration sets and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers write a shadow set in the fabric. Writing ``CTRL.commit`` sends it to the core, which holds
-two sets. Every beam carries the set of its frame, and a frame uses the set that was next at its
-``echo_sof``, so each stage switches when the first beam of the new frame passes it. A commit loads the
+two sets. Every beam carries the set of its frame, and a frame uses the set that is next when ingest
+stores its ``echo_sof`` beat, so each stage switches when the first beam of the new frame passes it. An
+``echo_sof`` at beam j > 0 waits while the open frame's column is padded, so a set loaded during the padding
+applies to the new frame. A commit loads the
 set that the next frame would not use, once no frame between ingest and the classifier uses it, and
 makes it the next frame's set. A commit that finds that set in use waits, with ``STATUS.commit_pending``
 high. After a core reset, the first configuration received loads set 0 and the core counts as
