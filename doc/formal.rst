@@ -302,9 +302,9 @@ back-pressure, the record fields and the combine logic, and the free FIFO
 of the labeler (new labels are the lowest free ones). Slots hold existing
 labels in ascending order ahead of new labels, so slot order is not varied.
 A loser is freed at a column end only once no job, fill or entry names its
-bank word. The design frees it two columns after its union, at least 512
-cycles, which the queues drain far within, so this is assumed rather than
-checked.
+bank word. The design frees it at the second column end after its union,
+at least 256 cycles later, which the queues drain far within, so this is
+assumed rather than checked.
 
 Two of the absorb's refusals never decide the outcome at this size. A head
 step evicts only while its bank has no write queued and no fill has been

@@ -527,8 +527,8 @@ Freeing
    * - closed root
      - the accumulator has read its close record out of the cache or bank and returned the label
    * - loser
-     - the second centre column after the column of its union has been labeled, when no slot can name it
-       any more (also across a frame end)
+     - the centre column after the column of its union has been labeled, when no slot can name it any
+       more (also across a frame end), so it can be taken again from the second column after its union
 
 A freed label is set in the free map and removed from the redirect list. A union never meets a close on
 one label, because a closing root has no member in the column just labeled, and closes follow the
