@@ -52,7 +52,7 @@ Pipeline
      - classifier
      - features, then the depth-3 decision tree for each of the three centre returns
    * - B
-     - 4
+     - 3
      - labeler
      - reads the left column's labels, finds roots, unions, takes new labels, writes the centre
        column's labels
@@ -72,11 +72,12 @@ Latency is counted from the clock edge at which an echo beat is accepted (``echo
 ``echo_ready`` high) to the edge at which its labeled beat is transferred, with ``lab_tready`` held high
 and no stall. If (c-1, b) is accepted at edge n, its last neighbour (c, b+1) is accepted at edge
 n+257, after the 255 - b beats that follow it in column c-1 and the first b + 2 of column c, one a
-cycle. That edge loads stage I. Stages W, L, C, B and O load at edges n+258 to n+270, and the labeled beat is transferred at
-edge n+271. The latency is therefore 271 cycles against the limit of 272. Beam 255 of a column is
+cycle. That edge loads stage I. Stage W loads at edges n+258 to n+260, L at n+261 and n+262, C at n+263
+to n+265, B at n+266 to n+268 and O at n+269, and the labeled beat is transferred at edge n+270. The
+latency is therefore 270 cycles against the limit of 272. Beam 255 of a column is
 issued when beam 0 of the column after next arrives, which also gives 257 cycles to its issue, so the
-figure holds for every beam. The margin is one cycle, so any added register stage between ingest and
-the east edge breaks the limit.
+figure holds for every beam. The margin is two cycles, so at most two register stages can be added
+between ingest and the east edge.
 
 Throughput and the stall rule
 -----------------------------
