@@ -882,7 +882,8 @@ Reset of one domain alone
        memory test controller, and aborts a running test. Data in flight is lost, and a beat transferred
        at the first edge of the reset is lost with it. ``echo_ready``, ``lab_tvalid`` and ``rec_tvalid``
        are low from that edge. The fabric keeps its registers, reads ``STATUS.core_in_reset`` as 1, drops
-       a pending test start, and after the reset sends the whole shadow configuration again. The core
+       a pending test start, and after the reset sends the last committed set again, or the shadow set if
+       a commit was pending. A configuration write without a commit stays in the shadow set. The core
        refuses frames until the configuration has arrived, follows the enable level again, and then drops
        beats until ``echo_sof``. Macro contents are kept but not used.
    * - ``rst_fabric_n``
