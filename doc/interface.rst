@@ -451,6 +451,8 @@ aggregate of every return of the cluster, merged losers included. Merge beats ho
 only, in union order, and the partial beat of a column is sent ahead of that column's closes. Closes of
 a column are sent in ascending label order. At the end of a frame every open cluster closes. A cluster
 that lost a union gets no close record.
+Records of different columns and frames may interleave, so a long run of closes can end after merge
+beats and closes of a later column, also of the next frame.
 
 Both streams follow AXI4-Stream. Once ``tvalid`` is high, ``tdata``, ``tuser`` and ``tlast`` hold until
 ``tready`` is high.
