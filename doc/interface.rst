@@ -360,7 +360,7 @@ every column.
      - 0 surface, 1 vegetation, 2 rain, 3 none (invalid return)
    * - support
      - 55:51
-     - links to all neighbours, 0 to 24
+     - links to the returns of the four neighbours, 0 to 12 (the block is built at ``CONNECTIVITY`` 4)
    * - reserved
      - 63:56
      - 0

@@ -346,7 +346,8 @@ eight neighbours, 72 comparisons. At ``CONNECTIVITY`` 4 the neighbours are (c-2,
 and (c-1, b+1), 36 comparisons. The support count of a centre return is the number of its links to all
 neighbours (0 to 24, or 0 to 12 at ``CONNECTIVITY`` 4). The causal link vector of a centre return has
 12 bits. Bit 3n+q is the link to plane q of causal neighbour n, where n = 0 is (c-2, b-1), 1 is (c-2, b),
-2 is (c-2, b+1) and 3 is (c-1, b-1). At ``CONNECTIVITY`` 4 only n = 1 and n = 3 can be set.
+2 is (c-2, b+1) and 3 is (c-1, b-1). At ``CONNECTIVITY`` 4 only n = 1 and n = 3 can be set. The block is
+built at ``CONNECTIVITY`` 4 (``mec_pkg``), so its support counts run from 0 to 12.
 
 Classifier
 ~~~~~~~~~~
@@ -366,7 +367,7 @@ rain. An invalid return gets class 3 (none) whatever the tree.
      - Value
    * - 0
      - support
-     - support count, 0 to 24
+     - support count, 0 to 12
    * - 1
      - multiplicity
      - valid returns of the beam, 1 to 3
