@@ -909,7 +909,10 @@ set that the next frame would not use, once no frame between ingest and the clas
 makes it the next frame's set. A commit that finds that set in use waits, with ``STATUS.commit_pending``
 high. After a core reset, the first configuration received loads set 0 and the core counts as
 configured (``STATUS.configured``). A commit during a frame therefore takes effect at the next
-``echo_sof``, and the running frame keeps its set to its end.
+``echo_sof``, and the running frame keeps its set to its end. At power-up, whichever of ``rst_core_n``
+and ``rst_fabric_n`` is released first, the core receives a single configuration and loads it as set 0.
+It is the shadow set as it stands when the transfer starts, which is the reset set unless software has
+already written the registers. Frames carry set 0 until a later commit has been loaded.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
