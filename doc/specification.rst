@@ -215,6 +215,16 @@ centre columns 3 to 10. ``column_stall_allowance`` is the reference model's mean
 columns. The goal admits only the stalls that the requirements allow, so every cycle of F, R, Q or K
 counts against it. The goal is the same at ``CONNECTIVITY`` 4 and 8.
 
+The workload is one frame of 12 columns of foliage under the reset configuration. Each plane holds one
+layer, the first return at a range of about 2,000 units (18.75 m), the strongest at 3,500 and the last at
+5,000, with an offset of 0 to 26 units that varies with beam and column. In each column and plane, every
+block of four beams is pushed back by 400 units with a probability of one in four. The gate at these
+ranges is 39 to 92 units, wider than the offsets and narrower than the push. A return therefore links to
+each neighbour of its own layer whose block lies at the same depth, which holds within a block and with
+a probability of 0.625 across a block edge or a column boundary, and the layers never link to each
+other. Every return thus has a support of 1 to 4. Intensities run from 200 to 3,999 and pulse widths
+from 24 to 59 samples, so the reset tree classes every return as vegetation.
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -1424,8 +1434,8 @@ net. Each 16 um pad lies over three M9 straps of its own net and feeds them.
 IR drop
 ~~~~~~~
 
-The requirement limits the static drop to 3% per rail at 1.25 times the power of the workload (a column
-of dense vegetation with every echo valid). Static drop scales linearly with current, so the limit at
+The requirement limits the static drop to 3% per rail at 1.25 times the power of the workload (the
+scene of `Throughput goal`_). Static drop scales linearly with current, so the limit at
 the workload's own power is 3% / 1.25 = 2.4%, which is the figure held in the sign-off limits. It is
 checked at SS with the workload run's activity. The macros count 3 mW for each 256x128 macro and 1.2 mW
 for each other macro at 1 GHz, 22.8 mW in all, and these figures are estimates. The drop is measured
