@@ -620,11 +620,12 @@ A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 
    * - IDLE or BUSY, or ``ahb_hsel`` low
      - OKAY with no wait state, no effect
    * - any transfer during fabric reset
-     - ``ahb_hreadyout`` is 0 from the first fabric edge of the reset until the first cycle after the
-       synchronized reset ends, and no address phase is taken in between. A transfer whose address phase
-       the interconnect completed during the reset (with ``ahb_hready`` high from another slave) waits
-       in its data phase and completes after the reset with OKAY. Its write has no effect and its read
-       returns 0. An address phase presented in the first cycle after the reset is taken normally.
+     - ``ahb_hreadyout`` is 0 from the first fabric edge of the reset and rises at the third
+       ``clk_fabric`` edge after ``rst_fabric_n`` rises, and no address phase is taken in between. A
+       transfer whose address phase the interconnect completed during the reset (with ``ahb_hready``
+       high from another slave) waits in its data phase and completes after the reset with OKAY. Its
+       write has no effect and its read returns 0. An address phase sampled at that third edge is taken
+       normally.
    * - data phase that ends at the first fabric edge of the reset
      - OKAY. A read returns its data, and a write is lost, because the registers reset at that edge.
 
