@@ -369,8 +369,11 @@ Returns of surface or vegetation that are linked, directly or through other such
 end in one cluster, unless one of them got label 511. A return's label names its cluster as it stood
 when the return was labeled, and a merge record names each later union, so the cluster of any labeled
 return is found by following the merge records from its label. Label values are otherwise not
-specified. A label is reused only after the close record of its cluster has been sent, or two columns
-after it lost a union.
+specified. A closed label is free again in the cycle after its close record enters the output FIFO of
+the record stream, so while ``rec_tready`` is low the labeled echo stream can carry the label for a new
+cluster before that close record has left the block. On the record stream the close record precedes
+every record of the new cluster. A label that lost a union can be reused from the second centre column
+after its union.
 
 Record stream
 -------------

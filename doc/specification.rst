@@ -690,8 +690,8 @@ beam, and the labeler can send that beam's closes while the beam itself waits fo
 its part into the close queue (four entries). When the label's stored bit is
 set, a close read of its bank word is queued and its data is combined with the cached part when it
 returns. Records leave the close queue in order, so close records keep the labeler's ascending label
-order within a column, and the label is returned to the labeler's free list only after its close beat
-has been sent. A label is therefore never reused while its close is queued.
+order within a column, and the label is returned to the labeler's free list in the cycle after its close
+record enters the record FIFO. A label is therefore never reused while its close is queued.
 
 Labels freed by closes thus return one at a time, and the free FIFO takes one table word a cycle from
 the free map. A beam waits in the labeler's compare while the free FIFO holds fewer than three labels
