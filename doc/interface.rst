@@ -360,7 +360,7 @@ every column.
      - 0 surface, 1 vegetation, 2 rain, 3 none (invalid return)
    * - support
      - 55:51
-     - links to all neighbours, 0 to 24
+     - links to the returns of the four neighbours, 0 to 12 (the block is built at ``CONNECTIVITY`` 4)
    * - reserved
      - 63:56
      - 0
@@ -369,8 +369,11 @@ Returns of surface or vegetation that are linked, directly or through other such
 end in one cluster, unless one of them got label 511. A return's label names its cluster as it stood
 when the return was labeled, and a merge record names each later union, so the cluster of any labeled
 return is found by following the merge records from its label. Label values are otherwise not
-specified. A label is reused only after the close record of its cluster has been sent, or two columns
-after it lost a union.
+specified. A closed label is free again in the cycle after its close record enters the output FIFO of
+the record stream, so while ``rec_tready`` is low the labeled echo stream can carry the label for a new
+cluster before that close record has left the block. On the record stream the close record precedes
+every record of the new cluster. A label that lost a union can be reused from the second centre column
+after its union.
 
 Record stream
 -------------
@@ -449,9 +452,10 @@ One beat is one record, and ``rec_tlast`` is 1 on every beat.
 The total count of a cluster is the sum of its surface and vegetation counts. A close record is the
 aggregate of every return of the cluster, merged losers included. Merge beats hold unions of one column
 only, in union order, and every beat but the last of a column holds six pairs. The last beat of a column
-is sent ahead of that column's closes. Closes of a column are sent in ascending label order, and they can
-interleave with the closes of the column before. At the end of a frame every open cluster closes. A
-cluster that lost a union gets no close record.
+is sent ahead of that column's closes. Closes of a column are sent in ascending label order. At the end
+of a frame every open cluster closes. A cluster that lost a union gets no close record. Records of
+different columns and frames may interleave, so a long run of closes can end after merge beats and closes
+of a later column, also of the next frame.
 
 Both streams follow AXI4-Stream. Once ``tvalid`` is high, ``tdata``, ``tuser`` and ``tlast`` hold until
 ``tready`` is high.
@@ -619,11 +623,12 @@ A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 
    * - IDLE or BUSY, or ``ahb_hsel`` low
      - OKAY with no wait state, no effect
    * - any transfer during fabric reset
-     - ``ahb_hreadyout`` is 0 from the first fabric edge of the reset until the first cycle after the
-       synchronized reset ends, and no address phase is taken in between. A transfer whose address phase
-       the interconnect completed during the reset (with ``ahb_hready`` high from another slave) waits
-       in its data phase and completes after the reset with OKAY. Its write has no effect and its read
-       returns 0. An address phase presented in the first cycle after the reset is taken normally.
+     - ``ahb_hreadyout`` is 0 from the first fabric edge of the reset and rises at the third
+       ``clk_fabric`` edge after ``rst_fabric_n`` rises, and no address phase is taken in between. A
+       transfer whose address phase the interconnect completed during the reset (with ``ahb_hready``
+       high from another slave) waits in its data phase and completes after the reset with OKAY. Its
+       write has no effect and its read returns 0. An address phase sampled at that third edge is taken
+       normally.
    * - data phase that ends at the first fabric edge of the reset
      - OKAY. A read returns its data, and a write is lost, because the registers reset at that edge.
 
@@ -936,8 +941,9 @@ Requests that meet
        fresh record.
    * - a configuration commit during a frame
      - The running frame keeps its set to its last beam. The new set is used from the next ``echo_sof``
-       that ingest accepts after the set has been loaded. The loading waits while the other set is still
-       used by a frame in the front.
+       that ingest accepts after the set has been loaded. An ``echo_sof`` at beam j > 0 is stored only
+       after the open frame's column has been padded, and its frame takes a set loaded during the padding.
+       The loading waits while the other set is still used by a frame in the front.
    * - two commits before a frame starts
      - The second loads the other set once it is free, and the next frame uses the second.
    * - a configuration write while a commit is pending

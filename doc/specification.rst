@@ -52,7 +52,7 @@ Pipeline
      - classifier
      - features, then the depth-3 decision tree for each of the three centre returns
    * - B
-     - 4
+     - 3
      - labeler
      - reads the left column's labels, finds roots, unions, takes new labels, writes the centre
        column's labels
@@ -72,11 +72,12 @@ Latency is counted from the clock edge at which an echo beat is accepted (``echo
 ``echo_ready`` high) to the edge at which its labeled beat is transferred, with ``lab_tready`` held high
 and no stall. If (c-1, b) is accepted at edge n, its last neighbour (c, b+1) is accepted at edge
 n+257, after the 255 - b beats that follow it in column c-1 and the first b + 2 of column c, one a
-cycle. That edge loads stage I. Stages W, L, C, B and O load at edges n+258 to n+270, and the labeled beat is transferred at
-edge n+271. The latency is therefore 271 cycles against the limit of 272. Beam 255 of a column is
+cycle. That edge loads stage I. Stage W loads at edges n+258 to n+260, L at n+261 and n+262, C at n+263
+to n+265, B at n+266 to n+268 and O at n+269, and the labeled beat is transferred at edge n+270. The
+latency is therefore 270 cycles against the limit of 272. Beam 255 of a column is
 issued when beam 0 of the column after next arrives, which also gives 257 cycles to its issue, so the
-figure holds for every beam. The margin is one cycle, so any added register stage between ingest and
-the east edge breaks the limit.
+figure holds for every beam. The margin is two cycles, so at most two register stages can be added
+between ingest and the east edge.
 
 Throughput and the stall rule
 -----------------------------
@@ -214,6 +215,16 @@ centre columns 3 to 10. ``column_stall_allowance`` is the reference model's mean
 columns. The goal admits only the stalls that the requirements allow, so every cycle of F, R, Q or K
 counts against it. The goal is the same at ``CONNECTIVITY`` 4 and 8.
 
+The workload is one frame of 12 columns of foliage under the reset configuration. Each plane holds one
+layer, the first return at a range of about 2,000 units (18.75 m), the strongest at 3,500 and the last at
+5,000, with an offset of 0 to 26 units that varies with beam and column. In each column and plane, every
+block of four beams is pushed back by 400 units with a probability of one in four. The gate at these
+ranges is 39 to 92 units, wider than the offsets and narrower than the push. A return therefore links to
+each neighbour of its own layer whose block lies at the same depth, which holds within a block and with
+a probability of 0.625 across a block edge or a column boundary, and the layers never link to each
+other. Every return thus has a support of 1 to 4. Intensities run from 200 to 3,999 and pulse widths
+from 24 to 59 samples, so the reset tree classes every return as vegetation.
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -348,7 +359,8 @@ eight neighbours, 72 comparisons. At ``CONNECTIVITY`` 4 the neighbours are (c-2,
 and (c-1, b+1), 36 comparisons. The support count of a centre return is the number of its links to all
 neighbours (0 to 24, or 0 to 12 at ``CONNECTIVITY`` 4). The causal link vector of a centre return has
 12 bits. Bit 3n+q is the link to plane q of causal neighbour n, where n = 0 is (c-2, b-1), 1 is (c-2, b),
-2 is (c-2, b+1) and 3 is (c-1, b-1). At ``CONNECTIVITY`` 4 only n = 1 and n = 3 can be set.
+2 is (c-2, b+1) and 3 is (c-1, b-1). At ``CONNECTIVITY`` 4 only n = 1 and n = 3 can be set. The block is
+built at ``CONNECTIVITY`` 4 (``mec_pkg``), so its support counts run from 0 to 12.
 
 Classifier
 ~~~~~~~~~~
@@ -368,7 +380,7 @@ rain. An invalid return gets class 3 (none) whatever the tree.
      - Value
    * - 0
      - support
-     - support count, 0 to 24
+     - support count, 0 to 12
    * - 1
      - multiplicity
      - valid returns of the beam, 1 to 3
@@ -469,9 +481,11 @@ For each valid centre return that is not rain, the labeler collects the current 
 causal neighbours. Returns of the beam that share a root form a group, and groups that come to share a
 root through a third return are one group. Two centre returns never link directly. In each group with
 roots, the winner is the root with the smallest label number, every other root loses one union (loser,
-winner), and every return of the group takes the winner. The unions of a beam are made in order of the
-group's lowest plane, and within a group in ascending loser label. This is the union order of the merge
-records. A return with no root forms a group of its own and takes a new label.
+winner), and every return of the group takes the winner. The unions of a beam are made in the order of
+the neighbour return through which each losing root is first found: beams b-1, b and b+1 of the left
+column, then beam b-1 of the centre column, each in plane order. Every losing root gives one union. This
+is the union order of the merge records. No winner loses in the same beam, so the unions of a beam give
+the same clusters in any order. A return with no root forms a group of its own and takes a new label.
 
 Unions and forwarding
 ~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +505,7 @@ Write queue
 
 Each table copy has one write port, so the table takes one union a cycle, the same write to both copies.
 The 16-entry write queue lets two unions meet in one cycle without a stall. A union to a word that is
-already queued merges into that entry under the bit mask. Labels are handed out in ascending order, so
+already queued merges into that entry under the bit mask. Labels are handed out a word at a time, so
 losers allocated together often share a word. The queue writes its oldest entry to both copies every
 cycle in which it holds one. A beam that finds the queue full stalls (Q).
 
@@ -499,8 +513,8 @@ New labels and the free list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new label is taken from the head of a small free FIFO in the compare cycle, so it is forwarded to the
-next beam like a winner. The FIFO is refilled from the 512-bit free map in ascending label order. Labels
-0 to 510 are usable, and after a core reset they are handed out from 0 upward. A return that needs a new
+next beam like a winner. The FIFO is refilled from the 512-bit free map with the free labels of one
+table word (four labels) at a time, in an order that is not specified. Labels 0 to 510 are usable. A return that needs a new
 label gets 511 only when no label is free and none is on its way, and ``LABEL_EXHAUSTED`` counts each
 such return (saturating). When fewer labels are free than the returns of a beam need, the lower planes
 take them and the others get 511. Label numbers are otherwise not defined, so the testbench compares
@@ -545,8 +559,8 @@ Freeing
    * - closed root
      - the accumulator has read its close record out of the cache or bank and returned the label
    * - loser
-     - the second centre column after the column of its union has been labeled, when no slot can name it
-       any more (also across a frame end)
+     - the centre column after the column of its union has been labeled, when no slot can name it any
+       more (also across a frame end), so it can be taken again from the second column after its union
 
 A freed label is set in the free map and removed from the redirect list. A union never meets a close on
 one label, because a closing root has no member in the column just labeled, and closes follow the
@@ -697,8 +711,8 @@ a frame end, where every open cluster closes right after the last beam. Stage 1 
 and makes it a hole, and stage 2 reads its part into the close queue (four entries). When the label's stored bit is
 set, a close read of its bank word is queued and its data is combined with the cached part when it
 returns. Records leave the close queue in order, so close records keep the labeler's ascending label
-order within a column, and the label is returned to the labeler's free list only after its close beat
-has been sent. A label is therefore never reused while its close is queued.
+order within a column, and the label is returned to the labeler's free list in the cycle after its close
+record enters the record FIFO. A label is therefore never reused while its close is queued.
 
 Merge records carry the unions of one centre column in union order, up to six (loser, winner) pairs a
 beat. A merge beat is sent when it holds six pairs, and the partial beat of a column is sent in the cycle
@@ -896,7 +910,8 @@ Reset of one domain alone
        memory test controller, and aborts a running test. Data in flight is lost, and a beat transferred
        at the first edge of the reset is lost with it. ``echo_ready``, ``lab_tvalid`` and ``rec_tvalid``
        are low from that edge. The fabric keeps its registers, reads ``STATUS.core_in_reset`` as 1, drops
-       a pending test start, and after the reset sends the whole shadow configuration again. The core
+       a pending test start, and after the reset sends the last committed set again, or the shadow set if
+       a commit was pending. A configuration write without a commit stays in the shadow set. The core
        refuses frames until the configuration has arrived, follows the enable level again, and then drops
        beats until ``echo_sof``. Macro contents are kept but not used.
    * - ``rst_fabric_n``
@@ -913,13 +928,18 @@ Configuration sets and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers write a shadow set in the fabric. Writing ``CTRL.commit`` sends it to the core, which holds
-two sets. Every beam carries the set of its frame, and a frame uses the set that was next at its
-``echo_sof``, so each stage switches when the first beam of the new frame passes it. A commit loads the
+two sets. Every beam carries the set of its frame, and a frame uses the set that is next when ingest
+stores its ``echo_sof`` beat, so each stage switches when the first beam of the new frame passes it. An
+``echo_sof`` at beam j > 0 waits while the open frame's column is padded, so a set loaded during the padding
+applies to the new frame. A commit loads the
 set that the next frame would not use, once no frame between ingest and the classifier uses it, and
 makes it the next frame's set. A commit that finds that set in use waits, with ``STATUS.commit_pending``
 high. After a core reset, the first configuration received loads set 0 and the core counts as
 configured (``STATUS.configured``). A commit during a frame therefore takes effect at the next
-``echo_sof``, and the running frame keeps its set to its end.
+``echo_sof``, and the running frame keeps its set to its end. At power-up, whichever of ``rst_core_n``
+and ``rst_fabric_n`` is released first, the core receives a single configuration and loads it as set 0.
+It is the shadow set as it stands when the transfer starts, which is the reset set unless software has
+already written the registers. Frames carry set 0 until a later commit has been loaded.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -1431,8 +1451,8 @@ net. Each 16 um pad lies over three M9 straps of its own net and feeds them.
 IR drop
 ~~~~~~~
 
-The requirement limits the static drop to 3% per rail at 1.25 times the power of the workload (a column
-of dense vegetation with every echo valid). Static drop scales linearly with current, so the limit at
+The requirement limits the static drop to 3% per rail at 1.25 times the power of the workload (the
+scene of `Throughput goal`_). Static drop scales linearly with current, so the limit at
 the workload's own power is 3% / 1.25 = 2.4%, which is the figure held in the sign-off limits. It is
 checked at SS with the workload run's activity. The macros count 3 mW for each 256x128 macro and 1.2 mW
 for each other macro at 1 GHz, 22.8 mW in all, and these figures are estimates. The drop is measured
