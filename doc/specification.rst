@@ -514,9 +514,9 @@ New labels and the free list
 
 A new label is taken from the head of a small free FIFO in the compare cycle, so it is forwarded to the
 next beam like a winner. The FIFO is refilled from the 512-bit free map with the free labels of one
-table word (four labels) at a time, in an order that is not specified. Labels 0 to 510 are usable. A return that needs a new
-label gets 511 only when no label is free and none is on its way, and ``LABEL_EXHAUSTED`` counts each
-such return (saturating). When fewer labels are free than the returns of a beam need, the lower planes
+table word (four labels) at a time, in an order that is not specified. Labels 0 to 510 are usable. A
+return that needs a new label gets 511 only when no label is free and none is on its way, and
+``LABEL_EXHAUSTED`` counts each such return (saturating). When fewer labels are free than the returns of a beam need, the lower planes
 take them and the others get 511. Label numbers are otherwise not defined, so the testbench compares
 clusters (the partition of returns and the records), not label values.
 
@@ -531,8 +531,8 @@ that is, while any of the following holds:
   output register, because the closes and frees of that column reach the first two terms only then
 
 The first two terms are registered, so they act one cycle late. Each cycle of the wait counts in
-``STALLS``. The reference model takes a label from the closes of the column before when no other label
-is free, so it gives 511 to the same returns as the labeler.
+``STALLS``. When no other label is free, the reference model takes a closed label that is still on its
+way back, so it gives 511 to the same returns as the labeler.
 
 Closing
 ~~~~~~~
