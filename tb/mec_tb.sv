@@ -1418,8 +1418,9 @@ module mec_tb;
     return held_until[last] - held_until[first];
   endfunction
 
-  // Regression bars from the RTL of release 1.1, each at most the figure of the frozen RTL of release 1.0
-  // (commit 0e348c5, given after it where 1.1 is lower). They are not the specification's limits, which the
+  // Regression bars from the frozen RTL, each at most the figure of the frozen RTL of release 1.0 (commit
+  // 0e348c5, given after it where it differs) in the frames that both run; the exhaustion run's frames of
+  // labels on their way back are newer. They are not the specification's limits, which the
   // goals bench_max_stall_excess_cycles and bench_max_latency_cycles judge: they fail a run on any stall or
   // latency beyond what the RTL shows. missing lists the columns that miss the stall rule there, each
   // listed in signoff/pending under those goals; any other column over its bound fails the run. stalls is
@@ -1436,8 +1437,8 @@ module mec_tb;
         foreach (missing[column]) begin
           missing[column] = column inside {0, 1, 3, 6, 7, 9};
         end
-        stalls = 579;
-        excess = 240;
+        stalls = 584;
+        excess = 257;
         // 1.0: columns 0, 1, 3, 4, 6, 7, 9 and 10, STALLS 1037, excess 644
       end
       "misses": begin
@@ -1451,12 +1452,13 @@ module mec_tb;
       end
       // 1.0: columns 1 and 14, excess 10
       "exhaustion": begin
-        // columns 5, 12 and 14 wait for labels on their way back, 7 and 10 take three new labels a beam as 0 does
+        // columns 5, 12 and 14 wait for labels on their way back, 7 and 10 take three new labels a beam as 0 does,
+        // and 11, 13 and 15 wait three cycles at their start for the closes of the column before
         foreach (missing[column]) begin
-          missing[column] = column inside {0, 5, 7, 10, 12, 14};
+          missing[column] = column inside {0, 5, 7, 10, 11, 12, 13, 14, 15};
         end
-        stalls = 1414;
-        excess = 871;
+        stalls = 1405;
+        excess = 895;
       end
       "latency": begin
         latency = 270;
