@@ -816,8 +816,9 @@ first is still in its crossing is dropped, so the status keeps showing the first
        reset is active
      - dropped, nothing runs
    * - a TAP start in its crossing when the core is reset
-     - dropped, nothing runs. This holds for a start that the core has not taken when its reset begins,
-       and for one that reaches the core within two ``clk_core`` cycles after the reset ends.
+     - dropped, nothing runs. A TAP start is in its crossing from the ``tck`` edge that leaves Update-DR
+       until the core takes it. A start that reaches the core within two ``clk_core`` cycles after the
+       reset ends is dropped as well.
    * - an AHB-Lite start in its crossing when the core is reset
      - dropped, or run once the reset has ended, depending on when the fabric samples the reset.
        MBIST_STATUS reports the outcome.

@@ -105,13 +105,9 @@ module mec_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      mbist_start <= 1'b0;
-    end else begin
-      mbist_start <= state == UPDATE_DR && instruction == MBIST_CTRL && data_shift[0];
-    end
-  end
+  // decoded, not registered, so that the bridge's request rises at the edge that leaves Update-DR. A start
+  // held in a register of its own until the next edge could pass a short core reset unseen.
+  assign mbist_start = state == UPDATE_DR && instruction == MBIST_CTRL && data_shift[0];
 
   // output on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
