@@ -94,8 +94,9 @@ order and each may be applied alone. While a reset is low the ports behind it ac
      - Resets the TAP and the TCK ends of its crossings. A memory test that is running continues.
 
 The other domains see a core reset through synchronizers. A core reset that the TCK domain misses
-(shorter than two ``tck`` cycles, or while ``tck`` is stopped) needs no ``trst_n``: the TAP's memory
-test status recovers from the first status copy that it takes after the reset (see :doc:`interface`).
+(shorter than two ``tck`` cycles, or while ``tck`` is stopped) needs no ``trst_n``. The TAP's memory test
+status recovers from the first status copy loaded after the reset has begun, because a core reset leaves
+the status handshake to TCK running (see :doc:`interface`).
 At power-up all three resets are asserted together and released after the clocks run.
 
 .. list-table::

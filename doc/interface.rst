@@ -824,7 +824,8 @@ first is still in its crossing is dropped, so the status keeps showing the first
        MBIST_STATUS reports the outcome.
    * - status read during a core reset
      - MBIST_STATUS holds the last copy from before the reset, or reads ``busy`` alone while a start
-       from that port awaits its copy. The copies sent after the reset replace it. Read it only with
+       from that port awaits its copy, until copies of the cleared status replace it. The TAP's copies
+       go on during the reset, and over AHB-Lite they resume after it. Read it only with
        STATUS.core_in_reset 0.
    * - a fabric reset during a run
      - The run continues. MBIST_STATUS reads 0 until the first status transfer after the reset, then the

@@ -837,7 +837,9 @@ Crossings
 Single-bit levels and toggles cross through two-flop synchronizers (``mec_sync``). Multi-bit values
 cross as a bundle held stable under a request and acknowledge handshake. Each end sees the other end's
 reset as a synchronized level and clears its handshake state while the other end is in reset, so either
-reset clears both ends.
+reset clears both ends. The memory test status to TCK is the exception. Only ``trst_n`` clears its
+handshake, because the TCK end can miss a short core reset and would then copy a bundle that the core
+reloads.
 
 .. list-table::
    :header-rows: 1

@@ -26,6 +26,7 @@ module mec_tck_bridge (
   logic start_request_seen;
   logic status_acknowledge_seen;
   logic tck_up_seen;
+  logic status_tck_up_seen;
   logic status_valid;
 
   // tck end
@@ -54,14 +55,12 @@ module mec_tck_bridge (
     end
   end
 
-  assign status_valid = status_request_seen & !status_acknowledge & core_up_seen;
+  assign status_valid = status_request_seen & !status_acknowledge;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       status_acknowledge <= 1'b0;
       status_seen <= '0;
-    end else if (!core_up_seen) begin
-      status_acknowledge <= 1'b0;
     end else if (status_valid) begin
       status_acknowledge <= 1'b1;
       status_seen <= status_hold;
@@ -72,13 +71,14 @@ module mec_tck_bridge (
 
   // start awaiting its status
   // A copy taken once the start handshake is idle again was held after the core took or dropped the
-  // start. Nothing is counted, so a core reset that this end missed leaves nothing to disagree on.
+  // start. Nothing is counted, so a core reset that this end missed leaves nothing to disagree on. While
+  // this end sees the core in reset it may drop the request itself, so no copy counts then.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_unreported <= 1'b0;
     end else if (start_raise) begin
       start_unreported <= 1'b1;
-    end else if (status_valid && start_idle) begin
+    end else if (status_valid && start_idle && core_up_seen) begin
       start_unreported <= 1'b0;
     end
   end
@@ -92,12 +92,12 @@ module mec_tck_bridge (
 
   // core end
   mec_sync #(
-    .WIDTH(3)
+    .WIDTH(2)
   ) u_core_sync (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .d({start_request, status_acknowledge, trst_n}),
-    .q({start_request_seen, status_acknowledge_seen, tck_up_seen})
+    .d({start_request, trst_n}),
+    .q({start_request_seen, tck_up_seen})
   );
 
   // stale request after a core reset
@@ -125,10 +125,19 @@ module mec_tck_bridge (
   end
 
   // periodic status, held while the tck end takes it
+  // A core reset leaves this handshake alone, because the tck end can miss a short one and would then copy
+  // a bundle that this end reloads. Only trst_n clears it.
+  mec_sync #(
+    .WIDTH(2)
+  ) u_status_sync (
+    .clk(clk_core),
+    .reset_n(1'b1),
+    .d({status_acknowledge, trst_n}),
+    .q({status_acknowledge_seen, status_tck_up_seen})
+  );
+
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      status_request <= 1'b0;
-    end else if (!tck_up_seen) begin
+    if (!status_tck_up_seen) begin
       status_request <= 1'b0;
     end else if (!status_request && !status_acknowledge_seen) begin
       status_request <= 1'b1;
@@ -138,9 +147,13 @@ module mec_tck_bridge (
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset_n && !status_request && !status_acknowledge_seen) begin
+    if (!status_request && !status_acknowledge_seen) begin
       status_hold <= core_status;
     end
   end
+
+  // no change while the tck end may copy
+  assert property (@(posedge clk_core) disable iff (!trst_n) status_valid |=> $stable(status_hold))
+    else $error("memory test status changes while the tck end may copy it");
 
 endmodule

@@ -89,7 +89,7 @@ reason = "status and counters are held stable under the status handshake and cap
 scheme = "qualified"
 from = ["u_control.u_tck_bridge.status_hold"]
 to = ["u_control.u_tck_bridge.status_seen"]
-reason = "the memory test status is held in the core under the status handshake and captured in TCK on its synchronized request"
+reason = "the memory test status is held in the core under the status handshake, which a core reset leaves running, and captured in TCK on its synchronized request"
 
 [[crossing]]
 scheme = "reset"
@@ -106,13 +106,13 @@ reason = "two-flop reset synchronizer with asynchronous assertion and synchronou
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["u_control.u_tck_bridge.u_core_sync.first"]
-reason = "the TAP reset reaches the core as a synchronized level, so that the core side of the bridge clears its handshake"
+to = ["u_control.u_tck_bridge.u_core_sync.first", "u_control.u_tck_bridge.u_status_sync.first"]
+reason = "the TAP reset reaches the core as a synchronized level, so that the core side of the bridge clears its handshakes"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.second", "u_fabric_reset_sync.second"]
-reason = "each domain sees the other domain's reset as a level through a two-flop synchronizer and clears its end of the handshakes"
+reason = "each domain sees the other domain's reset as a level through a two-flop synchronizer and clears its end of the handshakes, except the TCK end of the memory test status, which a core reset leaves running"
 
 [[crossing]]
 scheme = "other"
