@@ -63,7 +63,7 @@ $(BUILD)/floorplan/done: $(BUILD)/stamps/floorplan
 
 # global placement, scan stitching, detailed placement and timing repair
 $(BUILD)/stamps/place: $(BUILD)/floorplan/done FORCE
-	$(call stamp,$(BUILD)/stamps/floorplan flow/scan_stitch.tcl flow/report_place.tcl)
+	$(call stamp,$(BUILD)/stamps/floorplan flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/report_place.tcl)
 
 $(BUILD)/place/done: $(BUILD)/stamps/place
 	mkdir -p $(BUILD)/place

@@ -43,6 +43,199 @@ foreach element $elements {
 }
 set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]]] {lindex $item 4}]
 
+# shorter hops: a segment of up to 40 flops of one domain and edge is reversed wherever that shortens the
+# two hops at its ends, until a pass gains little; the serpentine alone left the chain hops at 3.5% of the
+# routed wire, which with the scan enable tree came to more than the 5% that scan may take
+set count [llength $ordered]
+for {set index 0} {$index < $count} {incr index} {
+  set element [lindex $ordered $index]
+  set order($index) $index
+  set at_x($index) [dict get $element x]
+  set at_y($index) [dict get $element y]
+  set group($index) [expr {2 * [lsearch $domain_order [dict get $element clock]] + [dict get $element falling]}]
+}
+proc hop_sum {} {
+  upvar 1 order order at_x at_x at_y at_y count count
+  set sum 0
+  for {set index 1} {$index < $count} {incr index} {
+    set a $order([expr {$index - 1}])
+    set b $order($index)
+    incr sum [expr {abs($at_x($a) - $at_x($b)) + abs($at_y($a) - $at_y($b))}]
+  }
+  return $sum
+}
+set window 40
+set before [hop_sum]
+set last $before
+for {set pass 0} {$pass < 8} {incr pass} {
+  for {set first 0} {$first < $count - 3} {incr first} {
+    set a $order($first)
+    set b $order([expr {$first + 1}])
+    if {$group($a) != $group($b)} {
+      continue
+    }
+    set end [expr {min($first + $window, $count - 2)}]
+    for {set last_index [expr {$first + 2}]} {$last_index <= $end} {incr last_index} {
+      set c $order($last_index)
+      set e $order([expr {$last_index + 1}])
+      if {$group($c) != $group($a)} {
+        break
+      }
+      set gain [expr {abs($at_x($a) - $at_x($b)) + abs($at_y($a) - $at_y($b)) \
+                      + abs($at_x($c) - $at_x($e)) + abs($at_y($c) - $at_y($e)) \
+                      - abs($at_x($a) - $at_x($c)) - abs($at_y($a) - $at_y($c)) \
+                      - abs($at_x($b) - $at_x($e)) - abs($at_y($b) - $at_y($e))}]
+      if {$gain > 0} {
+        for {set low [expr {$first + 1}]; set high $last_index} {$low < $high} {incr low; incr high -1} {
+          set swap $order($low)
+          set order($low) $order($high)
+          set order($high) $swap
+        }
+        set b $order([expr {$first + 1}])
+      }
+    }
+  }
+  set sum [hop_sum]
+  if {$last - $sum < $before / 200} {
+    set last $sum
+    break
+  }
+  set last $sum
+}
+set reversed $last
+
+# then runs of one to three flops are moved between two near flops of their group wherever that shortens
+# the chain, on a linked list, with the eight nearest flops of each as the places to try
+for {set index 0} {$index < $count} {incr index} {
+  set element $order($index)
+  set previous_of($element) [expr {$index > 0 ? $order([expr {$index - 1}]) : -1}]
+  set next_of($element) [expr {$index < $count - 1 ? $order([expr {$index + 1}]) : -1}]
+}
+set bucket_size [expr {11 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+for {set element 0} {$element < $count} {incr element} {
+  lappend bucket([expr {$at_x($element) / $bucket_size}],[expr {$at_y($element) / $bucket_size}]) $element
+}
+for {set element 0} {$element < $count} {incr element} {
+  set column [expr {$at_x($element) / $bucket_size}]
+  set row [expr {$at_y($element) / $bucket_size}]
+  set found {}
+  foreach step_x {-1 0 1} {
+    foreach step_y {-1 0 1} {
+      set key [expr {$column + $step_x}],[expr {$row + $step_y}]
+      if {![info exists bucket($key)]} {
+        continue
+      }
+      foreach other $bucket($key) {
+        if {$other != $element && $group($other) == $group($element)} {
+          lappend found [list [expr {abs($at_x($element) - $at_x($other)) + abs($at_y($element) - $at_y($other))}] $other]
+        }
+      }
+    }
+  }
+  set near($element) [lmap item [lrange [lsort -integer -index 0 $found] 0 7] {lindex $item 1}]
+}
+
+proc hop {a b} {
+  upvar 1 at_x at_x at_y at_y
+  if {$a < 0 || $b < 0} {
+    return 0
+  }
+  return [expr {abs($at_x($a) - $at_x($b)) + abs($at_y($a) - $at_y($b))}]
+}
+
+for {set pass 0} {$pass < 6} {incr pass} {
+  set moves 0
+  for {set head 0} {$head < $count} {incr head} {
+    foreach length {1 2 3} {
+      set run [list $head]
+      set tail $head
+      while {[llength $run] < $length} {
+        set tail $next_of($tail)
+        if {$tail < 0 || $group($tail) != $group($head)} {
+          break
+        }
+        lappend run $tail
+      }
+      if {[llength $run] < $length} {
+        break
+      }
+      set before_run $previous_of($head)
+      set after_run $next_of($tail)
+      if {$before_run < 0 && $after_run < 0} {
+        continue
+      }
+      set removed [expr {[hop $before_run $head] + [hop $tail $after_run] \
+                         - ($before_run < 0 || $after_run < 0 ? 0 : [hop $before_run $after_run])}]
+      set best 0
+      foreach candidate [concat $near($head) $near($tail)] {
+        if {$candidate in $run} {
+          continue
+        }
+        foreach {left right} [list $candidate $next_of($candidate) $previous_of($candidate) $candidate] {
+          if {$left < 0 || $right < 0 || $left in $run || $right in $run} {
+            continue
+          }
+          if {$group($left) != $group($head) || $group($right) != $group($head)} {
+            continue
+          }
+          set forward [expr {[hop $left $head] + [hop $tail $right] - [hop $left $right]}]
+          set backward [expr {[hop $left $tail] + [hop $head $right] - [hop $left $right]}]
+          set gain [expr {$removed - min($forward, $backward)}]
+          if {$gain > $best} {
+            set best $gain
+            set best_left $left
+            set best_right $right
+            set best_run [expr {$backward < $forward ? [lreverse $run] : $run}]
+          }
+        }
+      }
+      if {$best > 0} {
+        if {$before_run >= 0} {
+          set next_of($before_run) $after_run
+        }
+        if {$after_run >= 0} {
+          set previous_of($after_run) $before_run
+        }
+        set link $best_left
+        foreach element $best_run {
+          set previous_of($element) $link
+          set next_of($link) $element
+          set link $element
+        }
+        set next_of($link) $best_right
+        set previous_of($best_right) $link
+        incr moves
+        break
+      }
+    }
+  }
+  if {$moves < 50} {
+    break
+  }
+}
+set first -1
+for {set element 0} {$element < $count} {incr element} {
+  if {$previous_of($element) < 0} {
+    set first $element
+  }
+}
+set sequence {}
+for {set element $first} {$element >= 0} {set element $next_of($element)} {
+  lappend sequence $element
+}
+if {[llength $sequence] != $count} {
+  error "scan: the reordered chain holds [llength $sequence] of $count flops"
+}
+set moved 0
+for {set index 1} {$index < $count} {incr index} {
+  incr moved [hop [lindex $sequence [expr {$index - 1}]] [lindex $sequence $index]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+puts [format "scan: hops between flops %.0f um in the serpentine, %.0f um after reversals, %.0f um after moves" \
+  [expr {double($before) / $dbu}] [expr {double($reversed) / $dbu}] [expr {double($moved) / $dbu}]]
+set ordered [lmap element $sequence {lindex $ordered $element}]
+
 # equal lengths, differing by one at most
 set chain_list {}
 set start 0
@@ -153,3 +346,5 @@ puts "scan: $total flops in $chains chains of [tcl::mathfunc::min {*}$lengths] t
 
 # lockup latches and scan-out buffers are created after the grid was connected
 global_connect
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
