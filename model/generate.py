@@ -509,6 +509,30 @@ def partial_columns():
     return [column_of(f(column)) for column in range(2)]
 
 
+def seventh_pair_columns(held=5):
+    """A seventh merge pair brought by a column's last beam. Column 0 holds the given number of cluster
+    pairs in plane 0 at beams b and b + 2 (b = 10, 50, 90 and so on), which column 1 joins over beams b to
+    b + 2, one union each. Beam 255 of column 0 holds 3000 in plane 0 and 3080 in plane 1, and beam 254 of
+    column 1 starts a cluster at 3040, so that the return at 3040 in plane 0 of column 1's beam 255 meets
+    three roots and makes two unions."""
+    firsts = range(10, 10 + 40 * held, 40)
+
+    def f(column):
+        def g(beam, plane):
+            if beam == 255:
+                if column == 0:
+                    return m.make_return(3000 + 80 * plane, 500, 30) if plane < 2 else 0
+                return m.make_return(3040, 500, 30) if plane == 0 else 0
+            if beam == 254:
+                return m.make_return(3040, 500, 30) if column == 1 and plane == 0 else 0
+            for first in firsts:
+                if plane == 0 and (beam in (first, first + 2) or (column == 1 and beam == first + 1)):
+                    return m.make_return(5000, 500, 30)
+            return 0
+        return g
+    return [column_of(f(column)) for column in range(2)]
+
+
 def last_union_columns():
     """A union in the last beam of a frame's last column ahead of that column's closes. Beam 255 of column
     0 holds 3000 in plane 0 and 3080 in plane 1, which a return at 3040 in plane 0 of column 1 joins, and
@@ -617,6 +641,9 @@ def run_frames():
     # first after the reset, so that the labels are taken in ascending order from 0
     stream.frame(close_order_columns())
     stream.frame(partial_columns())
+    # five pairs held ahead of the last beam's two unions, then four, which fill the beat there
+    stream.frame(seventh_pair_columns())
+    stream.frame(seventh_pair_columns(held=4))
     # the labeled echo stream held from beam 252 of the last column, released a cycle later in each frame
     for release in range(LAST_UNION_RELEASES):
         stream.frame(last_union_columns())
