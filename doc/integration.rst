@@ -347,11 +347,11 @@ the ``func`` model in ``mbist``, whose constraints equal those of ``func``.
 Known limits
 ------------
 
-The design of this revision is not signed off. Its accumulator takes a whole beam a cycle. In the
-patterns that the specification lists under its known limits, it misses the requirement's stall rule, and
-in one frame of the misses run the latency limit. Release 1.0 goes out with both open. The testbench
-reports them as figures, which the sign-off goals judge, and every run passes on function. They stand in
-``signoff/pending`` with their figures.
+The design of this revision is not signed off. Its accumulator takes a whole beam a cycle, and its
+labeler waits for a closed label on its way back rather than give a return label 511. In the patterns
+that the specification lists under its known limits, it misses the requirement's stall rule. The
+testbench reports the misses as figures, which the sign-off goals judge, and every run passes on
+function. They stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -360,19 +360,17 @@ reports them as figures, which the sign-off goals judge, and every run passes on
    * - Limit
      - Figure
      - Run
-   * - three new labels a beam, sustained
-     - STALLS 91 against an allowance of 0, one column 80 cycles over
+   * - three new labels a beam, sustained, and more new labels than are free while closed labels are on
+       their way back
+     - STALLS 1,405 against 508 of allowance and bank credit; two columns 275 cycles over while labels
+       return one a cycle, three columns up to 84 over, and the columns after them 3 over at their start
      - ``+test=exhaustion``
    * - unions with losers in the banks, and new labels
-     - STALLS 1,037 against 392, 8 of 11 judged columns over, the worst by 111 cycles
+     - STALLS 584 against 392, 6 of 11 judged columns over, the worst by 74 cycles
      - ``+test=unions``
    * - two evicting misses a beam, sustained
-     - STALLS 1,166 against 918, the worst column 106 cycles over, latency 290 cycles against 272 where
-       union winners miss the cache
+     - STALLS 1,083 against 918, the worst column 49 cycles over
      - ``+test=misses``
-   * - unions with stored losers over several beams
-     - 2 of 20 judged columns over, by 9 cycles and 1
-     - ``+test=chains``
    * - random output ready (two of the three patterns of the run)
      - STALLS 171 and 176 against 134, one column 15 cycles over
      - ``+test=backpressure``
