@@ -28,7 +28,7 @@ endef
 # the good inputs run first, as the faults they already have are no proof against a bad case
 fault-flow-check: $(BUILD)/place/done
 	rm -rf $(FLOW_FAULTS)
-	mkdir -p $(FLOW_FAULTS)/tdo_unconstrained.sdc $(FLOW_FAULTS)/missing_port.sdc
+	mkdir -p $(FLOW_FAULTS)/tdo_unconstrained.sdc $(FLOW_FAULTS)/trst_unbounded.sdc $(FLOW_FAULTS)/missing_port.sdc
 	-$(call flow_check_run,good,$(BUILD)/place/mec.odb,constraints)
 	sort $(FLOW_FAULTS)/good/faults.txt > $(FLOW_FAULTS)/good.faults
 
@@ -38,6 +38,14 @@ fault-flow-check: $(BUILD)/place/done
 	! $(call flow_check_run,tdo_unconstrained,$(BUILD)/place/mec.odb,$(FLOW_FAULTS)/tdo_unconstrained.sdc)
 	grep '^flow check FAIL unconstrained: mode func endpoint tdo$$' $(FLOW_FAULTS)/tdo_unconstrained.log
 	$(call flow_check_new,tdo_unconstrained,unconstrained)
+
+	cp constraints/mec_*.sdc $(FLOW_FAULTS)/trst_unbounded.sdc/
+	sed -f tests/faults/flow_check_trst_unbounded.sed constraints/mec_func.sdc > $(FLOW_FAULTS)/trst_unbounded.sdc/mec_func.sdc
+	! cmp -s constraints/mec_func.sdc $(FLOW_FAULTS)/trst_unbounded.sdc/mec_func.sdc
+	! $(call flow_check_run,trst_unbounded,$(BUILD)/place/mec.odb,$(FLOW_FAULTS)/trst_unbounded.sdc)
+	grep '^flow check FAIL unconstrained: mode func endpoint u_control.u_tck_bridge.u_status_sync.first\[0\]' \
+	  $(FLOW_FAULTS)/trst_unbounded.log
+	$(call flow_check_new,trst_unbounded,unconstrained)
 
 	cp constraints/mec_*.sdc $(FLOW_FAULTS)/missing_port.sdc/
 	sed -f tests/faults/flow_check_missing_port.sed constraints/mec_capture.sdc > $(FLOW_FAULTS)/missing_port.sdc/mec_capture.sdc

@@ -16,7 +16,37 @@ if {[info exists ::env(FLOW_CHECK_MODE)]} {
   read_sdc $sdc_dir/mec_$mode.sdc
   puts "flow check mark: read"
   if {$mode eq "func"} {
+    sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints
+    set report [sta::redirect_string_end]
+    puts -nonewline $report
+
+    # an endpoint that only input ports reach, each with a maximum delay from it, is timed by that bound
+    set sdc_file [open $sdc_dir/mec_$mode.sdc]
+    set sdc_text [read $sdc_file]
+    close $sdc_file
+    foreach line [split $report "\n"] {
+      if {![regexp {^  (\S+)$} $line -> endpoint]} {
+        continue
+      }
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
+      if {[llength $pins] != 1} {
+        continue
+      }
+      set sources [get_fanin -to $pins -startpoints_only -flat]
+      set bounded [llength $sources]
+      foreach source $sources {
+        set name [get_full_name $source]
+        set escaped [regsub -all {[][$.*+?(){}|^\\]} $name {\\&}]
+        set bound "^set_max_delay .*-from \\\[get_ports \\{?$escaped\\}?\\\]"
+        if {![llength [get_ports -quiet [string map {[ \\[ ] \\]} $name]]] || ![regexp -line $bound $sdc_text]} {
+          set bounded 0
+        }
+      }
+      if {$bounded} {
+        puts "flow check bounded: $endpoint"
+      }
+    }
   }
   puts "flow check mark: end"
   exit 0
@@ -215,6 +245,7 @@ foreach mode $modes {
 
   set part before
   set unconstrained {}
+  set bounded_endpoints {}
   set counted 0
   set listing 0
   foreach line $lines {
@@ -230,7 +261,10 @@ foreach mode $modes {
       }
     }
     if {$part eq "read"} {
-      if {[regexp {There (are|is) ([0-9]+) unconstrained endpoints?} $line -> verb count]} {
+      if {[regexp {^flow check bounded: (\S+)$} $line -> endpoint]} {
+        lappend bounded_endpoints $endpoint
+        set listing 0
+      } elseif {[regexp {There (are|is) ([0-9]+) unconstrained endpoints?} $line -> verb count]} {
         incr counted $count
         set listing 1
       } elseif {$listing && [regexp {^  (\S+)$} $line -> endpoint]} {
@@ -247,7 +281,7 @@ foreach mode $modes {
     fault log "mode $mode: the timer counts $counted unconstrained endpoints and names [llength $unconstrained]"
   }
   foreach endpoint $unconstrained {
-    set covered 0
+    set covered [expr {$endpoint in $bounded_endpoints}]
     foreach pattern $exempt {
       if {[regexp "^$pattern\$" $endpoint]} {
         set covered 1
@@ -257,7 +291,7 @@ foreach mode $modes {
       fault unconstrained "mode $mode endpoint $endpoint"
     }
   }
-  puts "flow check: mode $mode read, [llength $unconstrained] unconstrained endpoints"
+  puts "flow check: mode $mode read, [llength $unconstrained] unconstrained endpoints, [llength $bounded_endpoints] of them bounded by a maximum delay from their ports"
 }
 
 # verdict
