@@ -200,6 +200,16 @@ sign-off command's ``--record``, against which later whole runs are compared.
      - 0 (router)
      - 54.1% of the core routed
      - :doc:`r6_release_1_1_layout`
+   * - r7
+     - b6af955 (release 1.1, repaired)
+     - GDS in the outline of release 1.1, with the ECO stage
+     - +23.9
+     - 0
+     - +5.5 (FF, ``clk_fabric``)
+     - 194 edges, none short
+     - 0 (router)
+     - 54.2% of the core routed
+     - :doc:`r7_repairs_layout`
 
 Other records: :doc:`stall_rule_attempts` (the accumulator designs judged against the stall rule,
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
