@@ -120,6 +120,21 @@ cells; the same stage on r6's netlist with the new scan steps found 107.5 ps the
 mended 47 hold misses in shift, the worst on the reset synchronizers' clear (-59.8 ps at SS). The picture of the routed layout is
 ``doc/figures/mec_final.png``.
 
+Own checks of the final netlist
+-------------------------------
+
+``make views bumps netlist-checks netlist-check-faults``, run by ``make signoff`` in the clean checkout
+of f7:
+
+* scan shift: 16 chains, 6,932 cycles, and each of the 26,958 scan elements rose and fell, passed;
+* reset to known state: 5,504 checks on the RTL and on the final netlist, passed;
+* memory test over the TAP and AHB-Lite on the final netlist, 5,382 cycles, passed;
+* design figures and floorplan check, passed (figures above).
+
+Each of them failed on its planted fault: swapped scan outputs with 3,506 wrong bits, 1,830 unknown
+of the 5,504 reset checks, two memory test failures, and the figure check's case with a long functional
+wire at 5.57% against 4.49% for its chain hops alone.
+
 Equivalence
 -----------
 
