@@ -210,6 +210,17 @@ sign-off command's ``--record``, against which later whole runs are compared.
      - 0 (router)
      - 54.2% of the core routed
      - :doc:`r7_repairs_layout`
+   * - f7
+     - cadc9fd (RTL of b6af955)
+     - whole sign-off from a clean checkout, layout of r7 rebuilt; stopped before the audits of three modes
+       and the checks after them ended
+     - +34.9
+     - 0
+     - +6.8 (FF)
+     - as r7
+     - DRC check passed (146 windows)
+     - as r7
+     - :doc:`f7_whole_signoff_r7`
 
 Other records: :doc:`stall_rule_attempts` (the accumulator designs judged against the stall rule,
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
