@@ -44,6 +44,7 @@
     "rtl/mec_sram_1rw.sv",
     "rtl/mec_stream_fifo.sv",
     "rtl/mec_sync.sv",
+    "rtl/mec_sync_clear.sv",
     "rtl/mec_tap.sv",
     "rtl/mec_tck_bridge.sv",
     "rtl/mec_union_queue.sv",

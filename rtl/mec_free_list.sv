@@ -55,7 +55,8 @@ module mec_free_list
 
   // first stage: lowest free word of each group of eight, leaving out the words being
   // offered, whose labels are still free in the state. A pick that the full fifo turns
-  // away stays a candidate, so the lowest free word always goes first.
+  // away is not left out, so it stays in the search. The order of the words is not
+  // ascending, because the second stage skips a group whose word was just offered.
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
       word_any[w] = |free[4 * w +: 4] && !(candidate_offered && candidate == 7'(w))

@@ -30,12 +30,14 @@ module mec_tck_bridge (
   logic status_valid;
 
   // tck end
-  // the synchronizers here have no reset, because tck may be stopped while trst_n is low.
-  mec_sync #(
+  // trst_n clears the synchronizers here at once, also while tck is stopped, so that after trst_n this end
+  // acts only on values that the core end raised after the release, and not on a request taken before
+  // trst_n or on the flops' power-up state.
+  mec_sync_clear #(
     .WIDTH(3)
   ) u_tck_sync (
     .clk(tck),
-    .reset_n(1'b1),
+    .clear_n(trst_n),
     .d({start_acknowledge, status_request, core_reset_n}),
     .q({start_acknowledge_seen, status_request_seen, core_up_seen})
   );
