@@ -34,6 +34,8 @@ module mec_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4D454301;
   localparam logic [31:0] IDCODE_VALUE = 32'h0A1EC001;
+  // a clean memory test as the TAP reads it: 5,382 cycles, done
+  localparam logic [31:0] MBIST_CLEAN_TAP = {16'd5382, 16'h0002};
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -1744,8 +1746,21 @@ module mec_tb;
     end
     tap_paths();
 
+    // status after power-up
+    tap_ir(IR_MBIST_STATUS, captured_ir);
+    tap_dr(32, 32'h0, captured);
+    ahb_read(REG_MBIST_STATUS, status);
+    if (captured !== 32'h0 || status !== 32'h0) begin
+      fail($sformatf("MBIST_STATUS after power-up reads %08h over the TAP and %08h over AHB-Lite, expected 0",
+                     captured, status));
+    end
+
     // clean runs from both ports
     mbist_tap(10'h000, "clean run over the TAP", tap_status);
+    ahb_read(REG_MBIST_STATUS, status);
+    if (status[13:0] !== tap_status[13:0] || tap_status[15:14] !== 2'b00) begin
+      fail($sformatf("MBIST_STATUS %08h, TAP status %08h", status, tap_status));
+    end
     ahb_read(REG_MBIST_CYCLES, value);
     if (value[15:0] !== tap_status[31:16]) begin
       fail($sformatf("MBIST_CYCLES %0d, TAP status gives %0d", value, tap_status[31:16]));
@@ -1786,6 +1801,7 @@ module mec_tb;
     end
 
     mbist_status_resets();
+    mbist_short_tap_resets();
 
     // refused while the pipeline is enabled
     commit_config(0, 1'b1);
@@ -1840,6 +1856,97 @@ module mec_tb;
       if (status !== 32'h0) begin
         fail($sformatf("%s: MBIST_STATUS %08h after the core reset, expected 00000000", what, status));
       end
+    end
+  endtask
+
+  // trst_n of one tck period while a run started over AHB-Lite goes on. The pulse falls lead_ns before a
+  // rising tck edge and lasts one period, or ends 0.5 ns after the second edge (tms high)
+  task automatic trst_pulse_running(input real lead_ns, input bit past_edge);
+    @(posedge tck);
+    #((20.0 - lead_ns) * 1ns);
+    trst_n = 1'b0;
+    #((past_edge ? 20.5 + lead_ns : 20.0) * 1ns);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic trst_pulse_stopped();
+    @(negedge tck);
+    tck_stopped = 1'b1;
+    #(50ns);
+    trst_n = 1'b0;
+    #(20ns);
+    trst_n = 1'b1;
+    #(100ns);
+    tck_stopped = 1'b0;
+  endtask
+
+  // six pulses during one run. The gap to the next pulse grows by one tck period, so that the pulses meet
+  // the status handshake to TCK in each of its phases
+  task automatic mbist_short_tap_resets();
+    real leads [3] = '{1.0, 1.5, 2.0};
+    logic [3:0] captured_ir;
+    logic [31:0] seen;
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [15:0] last_cycles;
+    longint start;
+    bit unused;
+    string what;
+    for (int index = 0; index < 7; index++) begin
+      if (index < 6) begin
+        what = $sformatf("trst_n from %0.1f ns before a tck edge, %s", leads[index / 2],
+                         index % 2 == 1 ? "over two edges" : "one tck period");
+      end else begin
+        what = "trst_n of one tck period with tck stopped";
+      end
+      ahb_write(REG_MBIST_CTRL, 32'h1);
+      poll(REG_MBIST_STATUS, 32'h1, 32'h1, 4000, {what, ": busy"});
+      @(negedge tck);
+      tms = 1'b1;
+      for (int pulse = 0; pulse < 6; pulse++) begin
+        repeat (12 + pulse) @(posedge tck);
+        if (index < 6) begin
+          trst_pulse_running(leads[index / 2], index % 2 == 1);
+        end else begin
+          trst_pulse_stopped();
+        end
+      end
+
+      // run in progress
+      ahb_read(REG_MBIST_STATUS, status);
+      if (status !== 32'h1) begin
+        fail($sformatf("%s: MBIST_STATUS %08h after the pulses, expected the run in progress (00000001)", what, status));
+      end
+      tap_step(1'b0, 1'b0, unused);
+      tap_ir(IR_MBIST_STATUS, captured_ir);
+      last_cycles = '0;
+      for (int scan = 0; scan < 2; scan++) begin
+        tap_dr(32, 32'h0, seen);
+        if (seen !== MBIST_CLEAN_TAP
+            && (seen[15:0] !== 16'h0001 || seen[31:16] <= last_cycles || seen[31:16] > MBIST_CLEAN_TAP[31:16])) begin
+          fail($sformatf("%s: TAP scan %0d reads %08h, neither a run in progress after %04h cycles nor its end",
+                         what, scan, seen, last_cycles));
+        end
+        last_cycles = seen[31:16];
+      end
+
+      // end of the run, as both ports read it
+      poll(REG_MBIST_STATUS, 32'h3, 32'h2, 40000, {what, ": done"});
+      ahb_read(REG_MBIST_STATUS, status);
+      ahb_read(REG_MBIST_CYCLES, cycles);
+      start = cycle;
+      do begin
+        tap_dr(32, 32'h0, seen);
+      end while (seen[0] !== 1'b0 && cycle - start < 4000);
+      if (status !== 32'h2 || cycles !== 32'(MBIST_CLEAN_TAP[31:16])) begin
+        fail($sformatf("%s: MBIST_STATUS %08h and MBIST_CYCLES %0d, expected a clean run of %0d cycles", what,
+                       status, cycles, MBIST_CLEAN_TAP[31:16]));
+      end
+      if (seen !== {cycles[15:0], 2'b00, status[13:0]}) begin
+        fail($sformatf("%s: TAP MBIST_STATUS %08h, AHB-Lite reads status %08h and %0d cycles", what, seen, status,
+                       cycles));
+      end
+      $display("NOTE mbist: %s, TAP status %08h", what, seen);
     end
   endtask
 
@@ -2084,7 +2191,9 @@ module mec_tb;
     longint limit;
     #(1ns);
     limit = 40000 + 6 * BEAMS * longint'(column_lines);
-    if (test == "mbist" || test == "frames") begin
+    if (test == "mbist") begin
+      limit += 200000;
+    end else if (test == "frames") begin
       limit += 150000;
     end
     limit *= longint'(pass_seeds.size());
@@ -2100,8 +2209,19 @@ module mec_tb;
 
   // one pass of the run's stimulus, from a power-on reset
   task automatic run_pass();
-    // power on: every domain sees its reset settle before any is released
-    while (core_reset_edges < 20 || fabric_reset_edges < 10 || tap_reset_edges < RESET_SETTLE) begin
+    // power on: every domain sees its reset settle before any is released. The mbist run releases trst_n
+    // after one tck period, its minimum low time. trst_n clears the TAP at once, so tdo_en is judged from
+    // the release
+    if (test == "mbist") begin
+      fork
+        begin
+          #(20ns);
+          trst_n = 1'b1;
+          tap_reset_known = 1'b1;
+        end
+      join_none
+    end
+    while (core_reset_edges < 20 || fabric_reset_edges < 10 || (tap_reset_edges < RESET_SETTLE && test != "mbist")) begin
       @(negedge clk_core);
     end
     rst_fabric_n = 1'b1;
