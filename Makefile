@@ -21,14 +21,14 @@ CHECKS = $(BUILD)/checks
 FAULTS = $(BUILD)/faults
 
 .PHONY: help ci bench front cases bank-mapping early signoff
-.PHONY: reset-x reset-x-synth scan-shift design-figures floorplan-check
+.PHONY: reset-x reset-x-synth power-up fault-power-up scan-shift design-figures floorplan-check
 .PHONY: check-faults fault-reset-x fault-scan-chains fault-scan-shift fault-design-figures fault-floorplan
 .PHONY: netlist-checks netlist-scan-shift netlist-reset-x netlist-mbist netlist-figures netlist-floorplan
 .PHONY: netlist-check-faults fault-netlist-scan-shift fault-netlist-scan-order fault-netlist-reset-x fault-netlist-mbist
 .PHONY: fault-netlist-figures fault-netlist-floorplan
 
 # checks of every landing
-ci: front place floorplan-check design-figures flow-check fault-flow-check equiv early reset-x check-faults
+ci: front place floorplan-check design-figures flow-check fault-flow-check equiv early reset-x power-up check-faults
 
 help:
 	@echo "make ci        checks of every landing: front sign-off checks, flow to placement, own checks, early sign-off"
@@ -68,6 +68,10 @@ reset-x:
 reset-x-synth: synth
 	tools/reset_x.sh --netlist $(BUILD)/synth/mec.v $(CHECKS)/reset_x_synth
 
+# the bench's mbist run from all-ones and random register states, with trst_n low for one tck period
+power-up:
+	tools/power_up.sh rtl $(CHECKS)/power_up
+
 # placed design against the floorplan and scan targets
 floorplan-check: place
 	python3 scripts/check_floorplan.py
@@ -89,7 +93,7 @@ early: place
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/mec.def --out $(SIGNOFF_OUT)/early
 
 # each own check seen to fail on a bad input
-check-faults: fault-reset-x fault-scan-chains fault-design-figures fault-floorplan
+check-faults: fault-reset-x fault-power-up fault-scan-chains fault-design-figures fault-floorplan
 
 fault-reset-x:
 	rm -rf $(FAULTS)/reset_x
@@ -98,6 +102,17 @@ fault-reset-x:
 	patch -s -d $(FAULTS)/reset_x -p1 < tests/faults/reset_x_hresp.patch
 	! tools/reset_x.sh --rtl $(FAULTS)/reset_x/rtl $(FAULTS)/reset_x/run
 	grep -q 'unknown ahb_hresp' $(FAULTS)/reset_x/run/sim.log
+
+# the TCK end's status synchronizer without its trst_n clear: the assertion of the status crossing fires in
+# the first memory test after power-up, before any later trst_n pulse
+fault-power-up:
+	rm -rf $(FAULTS)/power_up
+	mkdir -p $(FAULTS)/power_up
+	cp -r rtl $(FAULTS)/power_up/
+	patch -s -d $(FAULTS)/power_up -p1 < tests/faults/power_up_tck_sync.patch
+	! tools/power_up.sh $(FAULTS)/power_up/rtl $(FAULTS)/power_up/run
+	grep -A 1 -m 1 'memory test status changes while the tck end may copy it' $(FAULTS)/power_up/run/start_1.log \
+	  | awk '/Time:/ {found = 1; if ($$2 < 100000000) early = 1} END {exit !(found && early)}'
 
 fault-scan-chains:
 	mkdir -p $(FAULTS)
