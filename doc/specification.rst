@@ -865,7 +865,9 @@ accepts no transfer while the logic behind it is in reset.
 Crossings
 ~~~~~~~~~
 
-Single-bit levels and toggles cross through two-flop synchronizers (``mec_sync``). Multi-bit values
+Single-bit levels and toggles cross through two-flop synchronizers (``mec_sync``). Those into TCK
+(``mec_sync_clear``) are cleared asynchronously by ``trst_n``, so that after ``trst_n`` the TCK ends act
+only on values raised after the release, also when ``tck`` was stopped over the reset. Multi-bit values
 cross as a bundle held stable under a request and acknowledge handshake. Each end sees the other end's
 reset as a synchronized level and clears its handshake state while the other end is in reset, so either
 reset clears both ends. The memory test status to TCK is the exception. Only ``trst_n`` clears its
