@@ -221,6 +221,16 @@ sign-off command's ``--record``, against which later whole runs are compared.
      - DRC check passed (146 windows)
      - as r7
      - :doc:`f7_whole_signoff_r7`
+   * - r8
+     - 823581e (release 1.1, TCK-end synchronizer cleared by ``trst_n``)
+     - GDS in the outline of release 1.1, with the ECO stage
+     - +14.5
+     - 0
+     - +6.2 (FF, ``clk_core``)
+     - 91 tracks, none short
+     - 0 (router)
+     - 53.6% of the core routed
+     - :doc:`r8_trst_layout`
 
 Other records: :doc:`stall_rule_attempts` (the accumulator designs judged against the stall rule,
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
