@@ -231,6 +231,17 @@ sign-off command's ``--record``, against which later whole runs are compared.
      - 0 (router)
      - 53.6% of the core routed
      - :doc:`r8_trst_layout`
+   * - f8
+     - 0cae8b9 (RTL of 823581e)
+     - whole sign-off from a clean checkout with r8's layout; stopped during the audit of the last mode,
+       before the checks after the audits ended
+     - +23.6
+     - 0
+     - +2.4 (FF)
+     - as r8
+     - DRC check passed
+     - as r8
+     - :doc:`f8_whole_signoff_r8`
 
 Other records: :doc:`stall_rule_attempts` (the accumulator designs judged against the stall rule,
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
