@@ -73,11 +73,11 @@ its figures equal those of b6af955: latency 270 cycles, the stall rule's largest
 Not ended
 ---------
 
-The run was stopped at the landing, after about five hours and twenty minutes of the command. The
-constraint audits, one mode after another at SS, began 97 minutes after the command started and took 67
-minutes for func (14:28 to 15:35), 56 for shift (to 16:31) and 64 for capture (to 17:35). The audit of
-mbist had started at 17:35. The checks sdc, constrained, exceptions and clocks, which wait for the
-audits, and goals, faults and record had not ended, so the command gave no verdict and did not renew
+The run was stopped at 17:53 for the landing, five hours after the command started. The constraint
+audits, one mode after another at SS, began 97 minutes after the command started and took 67 minutes for
+func (14:28 to 15:35), 56 for shift (to 16:31) and 64 for capture (to 17:35). The audit of mbist had
+started at 17:35. The checks sdc, constrained, exceptions and clocks, which wait for the audits, and
+goals, faults and record had not ended, so the command gave no verdict and did not renew
 ``runs/signoff.csv``. The clocks check (port registers' skew to their clock's mean arrival) is therefore
 not judged on r8 either; the flow's own figures after routing put the port registers of ``clk_core`` 17.6
 ps from the mean arrival at SS and 15.7 ps at FF.
