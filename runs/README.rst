@@ -242,6 +242,17 @@ sign-off command's ``--record``, against which later whole runs are compared.
      - DRC check passed
      - as r8
      - :doc:`f8_whole_signoff_r8`
+   * - f9
+     - a59a026 (RTL of 823581e)
+     - whole sign-off from a clean checkout with r8's layout, four jobs, carried to its end: SIGNOFF OPEN,
+       28 checks passed, the stall rule's goal open (897 against 0)
+     - +23.6
+     - 0
+     - +2.4 (FF)
+     - as r8
+     - DRC check passed
+     - as r8
+     - :doc:`f9_whole_signoff_r8`
 
 Other records: :doc:`stall_rule_attempts` (the accumulator designs judged against the stall rule,
 with their bench figures and patches in ``runs/stall_rule``), :doc:`handoff_r3` and :doc:`handoff_f6`
