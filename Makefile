@@ -12,8 +12,9 @@ export FLOW_HOME
 
 SIGNOFF = signoff run signoff/mec.toml
 SIGNOFF_JOBS ?= 8
-# the whole run holds up to four copies of the routed design at once; three jobs stay inside 48 GB
-SIGNOFF_FULL_JOBS ?= 3
+# the whole run holds several copies of the routed design at once; at four jobs its memory in use
+# peaked at 31 GB of 47 (run f9), and two constraint audits run side by side
+SIGNOFF_FULL_JOBS ?= 4
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
