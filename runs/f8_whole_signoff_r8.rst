@@ -64,7 +64,9 @@ The slack check's reports give the worst setup and hold of each mode and corner:
      - +13.5
      - +2.4
 
-The worst setup path ends in the labeler's redirect list (``u_labeler.u_redirect_list.key[20]``). The
+The worst setup path (+23.6 ps at SS) runs from ``u_back_end.u_accumulator.g_port[0].u_port.pending_merge``
+to an entry of port 1's write queue; the worst path from an input port, +162.8 ps from ``rst_core_n``,
+ends in the labeler's redirect list (``u_labeler.u_redirect_list.key[20]``). The
 static drop at the workload's power (93.6 mW) was 1.09% on ``VDD`` and 1.26% on ``VSS`` against 2.4%
 (f7: 1.21% and 1.18%). The bench passed its 12 runs with the new ``trst_n`` cases of the mbist run, and
 its figures equal those of b6af955: latency 270 cycles, the stall rule's largest excess 897 cycles
